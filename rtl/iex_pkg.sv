@@ -13,6 +13,9 @@ package iex_pkg;
   localparam int OP_BITS = 5;
   localparam int EXC_BITS = 4;
 
+  // issue-queue depth, the main size parameter (16 to 32)
+  localparam int IQ_DEPTH = 24;
+
   // scan chains per level
   localparam int CLUSTER_CHAINS = 4;
   localparam int NETWORK_CHAINS = 6;
