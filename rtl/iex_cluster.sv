@@ -52,4 +52,326 @@ module iex_cluster
   output logic [CLUSTER_CHAINS-1:0] scan_out
 );
 
+  // dispatch input register
+  logic disp_valid_q;
+  uop_t disp_uop_q;
+  logic [CLUSTERS-1:0] alloc_valid_q;
+  logic [CLUSTERS-1:0][TAG_BITS-1:0] alloc_tag_q;
+
+  // bus input register
+  logic [BUSES-1:0] bus_accept;
+  logic [BUSES-1:0] bus_valid_q;
+  logic [BUSES-1:0][TAG_BITS-1:0] bus_tag_q;
+  logic [BUSES-1:0][DATA_BITS-1:0] bus_data_q;
+  logic [BUSES-1:0] bus_write;
+
+  // live-value table
+  logic [1:0] insert_src1_state;
+  logic [1:0] insert_src2_state;
+  logic insert_src1_allocated;
+  logic insert_src2_allocated;
+  logic [1:0] read_a_state;
+  logic [1:0] read_b_state;
+
+  // select in c0
+  logic issue_valid;
+  logic [OP_BITS-1:0] issue_op;
+  logic [TAG_BITS-1:0] issue_src1_tag;
+  logic [TAG_BITS-1:0] issue_src2_tag;
+  logic issue_use_imm;
+  logic issue_dst_valid;
+  logic [TAG_BITS-1:0] issue_dst_tag;
+  logic [ROB_BITS-1:0] issue_rob;
+  logic [IMM_BITS-1:0] issue_imm;
+  logic issue_pred_taken;
+  logic read_enable;
+
+  // operand read in c1
+  logic [TAG_BITS-1:0] read_a_tag;
+  logic [TAG_BITS-1:0] read_b_tag;
+  logic [1:0][2:0][DATA_BITS-1:0] read_data;
+
+  // execute in c2
+  logic exec_valid;
+  logic [OP_BITS-1:0] exec_op;
+  logic exec_dst_valid;
+  logic [TAG_BITS-1:0] exec_dst_tag;
+  logic [ROB_BITS-1:0] exec_rob;
+  logic exec_pred_taken;
+  logic [DATA_BITS-1:0] exec_operand_a;
+  logic [DATA_BITS-1:0] exec_operand_b;
+  logic exec_bypass_a;
+  logic exec_bypass_b;
+  logic [1:0] exec_live_a;
+  logic [1:0] exec_live_b;
+
+  // result register in c3
+  logic result_valid;
+  logic result_dst_valid;
+  logic [TAG_BITS-1:0] result_dst_tag;
+  logic [ROB_BITS-1:0] result_rob;
+  logic [DATA_BITS-1:0] result_data;
+  logic result_taken;
+  logic result_mispredict;
+  logic [EXC_BITS-1:0] result_exc;
+  logic result_kill;
+  logic result_write;
+
+  // local macro write port
+  logic sweep_write;
+  logic [TAG_BITS-1:0] sweep_addr;
+  logic local_write;
+  logic [TAG_BITS-1:0] local_write_addr;
+  logic [DATA_BITS-1:0] local_write_data;
+
+  // register the dispatch and the allocations
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      disp_valid_q <= 1'b0;
+      alloc_valid_q <= '0;
+    end else begin
+      disp_valid_q <= disp_valid;
+      alloc_valid_q <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    disp_uop_q <= disp_uop;
+    alloc_tag_q <= alloc_tag;
+  end
+
+  // accept broadcasts from other home clusters only
+  always_comb begin
+    for (int b = 0; b < BUSES; b++) begin
+      bus_accept[b] = bus_valid[b] & (bus_home[2*b +: 2] != cluster_id);
+    end
+  end
+
+  // Register the buses. A flush does not filter them here, because an aged result can carry
+  // an identifier that looks younger than the survivor; the network drops killed results.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_valid_q <= '0;
+    end else begin
+      bus_valid_q <= bus_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_tag_q <= bus_tag;
+    bus_data_q <= bus_data;
+  end
+
+  assign bus_write = bus_valid_q;
+
+  iex_live_table u_live_table (
+    .clk(clk),
+    .rst(rst),
+    .alloc_valid(alloc_valid_q),
+    .alloc_tag(alloc_tag_q),
+    .local_valid(issue_dst_valid),
+    .local_tag(issue_dst_tag),
+    .bus_valid(bus_valid_q),
+    .bus_tag(bus_tag_q),
+    .insert_src1_tag(disp_uop_q.src1_tag),
+    .insert_src2_tag(disp_uop_q.src2_tag),
+    .insert_src1_state(insert_src1_state),
+    .insert_src2_state(insert_src2_state),
+    .insert_src1_allocated(insert_src1_allocated),
+    .insert_src2_allocated(insert_src2_allocated),
+    .read_a_tag(read_a_tag),
+    .read_b_tag(read_b_tag),
+    .read_a_state(read_a_state),
+    .read_b_state(read_b_state)
+  );
+
+  iex_issue_queue u_issue_queue (
+    .clk(clk),
+    .rst(rst),
+    .insert_valid(disp_valid_q),
+    .insert_uop(disp_uop_q),
+    .insert_src1_state(insert_src1_state),
+    .insert_src1_allocated(insert_src1_allocated),
+    .insert_src2_state(insert_src2_state),
+    .insert_src2_allocated(insert_src2_allocated),
+    .bus_valid_q(bus_valid_q),
+    .bus_tag_q(bus_tag_q),
+    .bus_next_valid(bus_accept),
+    .bus_next_tag(bus_tag),
+    .hold(hold),
+    .flush_valid(flush_valid),
+    .flush_rob(flush_rob),
+    .issue_valid(issue_valid),
+    .issue_op(issue_op),
+    .issue_src1_tag(issue_src1_tag),
+    .issue_src2_tag(issue_src2_tag),
+    .issue_use_imm(issue_use_imm),
+    .issue_dst_valid(issue_dst_valid),
+    .issue_dst_tag(issue_dst_tag),
+    .issue_rob(issue_rob),
+    .issue_imm(issue_imm),
+    .issue_pred_taken(issue_pred_taken),
+    .read_enable(read_enable),
+    .iq_room(iq_room)
+  );
+
+  iex_operand u_operand (
+    .clk(clk),
+    .rst(rst),
+    .flush_valid(flush_valid),
+    .flush_rob(flush_rob),
+    .issue_valid(issue_valid),
+    .issue_op(issue_op),
+    .issue_src1_tag(issue_src1_tag),
+    .issue_src2_tag(issue_src2_tag),
+    .issue_use_imm(issue_use_imm),
+    .issue_dst_valid(issue_dst_valid),
+    .issue_dst_tag(issue_dst_tag),
+    .issue_rob(issue_rob),
+    .issue_imm(issue_imm),
+    .issue_pred_taken(issue_pred_taken),
+    .read_a_tag(read_a_tag),
+    .read_b_tag(read_b_tag),
+    .read_a_state(read_a_state),
+    .read_b_state(read_b_state),
+    .read_data(read_data),
+    .write_valid({bus_write, result_write}),
+    .write_tag({bus_tag_q, result_dst_tag}),
+    .write_data({bus_data_q, result_data}),
+    .result_write(result_valid & result_dst_valid),
+    .result_tag(result_dst_tag),
+    .result_data(result_data),
+    .exec_valid(exec_valid),
+    .exec_op(exec_op),
+    .exec_dst_valid(exec_dst_valid),
+    .exec_dst_tag(exec_dst_tag),
+    .exec_rob(exec_rob),
+    .exec_pred_taken(exec_pred_taken),
+    .exec_operand_a(exec_operand_a),
+    .exec_operand_b(exec_operand_b),
+    .exec_bypass_a(exec_bypass_a),
+    .exec_bypass_b(exec_bypass_b),
+    .exec_live_a(exec_live_a),
+    .exec_live_b(exec_live_b)
+  );
+
+  iex_alu u_alu (
+    .clk(clk),
+    .rst(rst),
+    .flush_valid(flush_valid),
+    .flush_rob(flush_rob),
+    .exec_valid(exec_valid),
+    .exec_op(exec_op),
+    .exec_dst_valid(exec_dst_valid),
+    .exec_dst_tag(exec_dst_tag),
+    .exec_rob(exec_rob),
+    .exec_pred_taken(exec_pred_taken),
+    .exec_operand_a(exec_operand_a),
+    .exec_operand_b(exec_operand_b),
+    .exec_bypass_a(exec_bypass_a),
+    .exec_bypass_b(exec_bypass_b),
+    .result_valid(result_valid),
+    .result_dst_valid(result_dst_valid),
+    .result_dst_tag(result_dst_tag),
+    .result_rob(result_rob),
+    .result_data(result_data),
+    .result_taken(result_taken),
+    .result_mispredict(result_mispredict),
+    .result_exc(result_exc)
+  );
+
+  // drop a result that this cycle's flush kills
+  assign result_kill = flush_valid & rob_younger(result_rob, flush_rob);
+  assign result_write = result_valid & result_dst_valid & ~result_kill;
+
+  // send the result to the network
+  assign res_valid = result_write;
+  assign res_tag = result_dst_tag;
+  assign res_rob = result_rob;
+  assign res_data = result_data;
+
+  // complete every surviving operation
+  assign cmp_valid = result_valid & ~result_kill;
+  assign cmp_rob = result_rob;
+  assign cmp_taken = result_taken;
+  assign cmp_mispredict = result_mispredict;
+  assign cmp_exc = result_exc;
+
+  iex_reset_sweep u_reset_sweep (
+    .clk(clk),
+    .rst(rst),
+    .sweep_write(sweep_write),
+    .sweep_addr(sweep_addr),
+    .sweep_done(sweep_done)
+  );
+
+  // write zeros during the sweep, results after it
+  assign local_write = sweep_write | result_write;
+  assign local_write_addr = sweep_write ? sweep_addr : result_dst_tag;
+  assign local_write_data = sweep_write ? '0 : result_data;
+
+  // register files by read port
+  iex_regfile u_regfile_local_a (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_addr(issue_src1_tag),
+    .read_data(read_data[0][0]),
+    .write_enable(local_write),
+    .write_addr(local_write_addr),
+    .write_data(local_write_data)
+  );
+
+  iex_regfile u_regfile_bus0_a (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_addr(issue_src1_tag),
+    .read_data(read_data[0][1]),
+    .write_enable(bus_write[0]),
+    .write_addr(bus_tag_q[0]),
+    .write_data(bus_data_q[0])
+  );
+
+  iex_regfile u_regfile_bus1_a (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_addr(issue_src1_tag),
+    .read_data(read_data[0][2]),
+    .write_enable(bus_write[1]),
+    .write_addr(bus_tag_q[1]),
+    .write_data(bus_data_q[1])
+  );
+
+  iex_regfile u_regfile_local_b (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_addr(issue_src2_tag),
+    .read_data(read_data[1][0]),
+    .write_enable(local_write),
+    .write_addr(local_write_addr),
+    .write_data(local_write_data)
+  );
+
+  iex_regfile u_regfile_bus0_b (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_addr(issue_src2_tag),
+    .read_data(read_data[1][1]),
+    .write_enable(bus_write[0]),
+    .write_addr(bus_tag_q[0]),
+    .write_data(bus_data_q[0])
+  );
+
+  iex_regfile u_regfile_bus1_b (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_addr(issue_src2_tag),
+    .read_data(read_data[1][2]),
+    .write_enable(bus_write[1]),
+    .write_addr(bus_tag_q[1]),
+    .write_data(bus_data_q[1])
+  );
+
+  // leave the chains to the layout flow
+  assign scan_out = '0;
+
 endmodule

@@ -14,7 +14,7 @@ package iex_pkg;
   localparam int EXC_BITS = 4;
 
   // issue-queue depth, the main size parameter (16 to 32)
-  localparam int IQ_DEPTH = 24;
+  localparam int IQ_DEPTH = 32;
 
   // scan chains per level
   localparam int CLUSTER_CHAINS = 4;
