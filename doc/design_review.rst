@@ -1,0 +1,169 @@
+Meionite-IEX design review
+==========================
+
+The plan was reviewed by readers who had only the requirements and the plan
+and who worked concrete cases through it. Each row below holds a fault they
+showed, its failing case and what was done about it. Rows R1 to R11 come from
+the first review and S1 to S6 from the second. The fixes are part of the
+specification and the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A producer and its remote consumer cross in one group, and the tag was
+       global in its previous life. The consumer's cluster inserts it against
+       the stale table entry and it issues with the old value.
+     - serious
+     - Allocations apply before insertion. A source allocated in the cycle is
+       absent and ignores that cycle's global wakeup.
+     - Directed test of a producer and remote consumer in one group over a
+       formerly global tag. Pipeline model.
+   * - R2
+     - With ready on some links only, a consumer crosses a cycle before its
+       producer. The producer's allocation then clears the demand, the result
+       is evicted and the consumer waits for ever.
+     - serious
+     - Program order across the links is required of rename, and the ready
+       bits are one register (S3).
+     - Testbench assertion of program order on all runs. Directed
+       back-pressure test.
+   * - R3
+     - A macro read on the edge that writes the same word returns the old
+       word, for a local dependent three cycles behind its producer, a remote
+       consumer in cycle 7 and the home switching to a bus bank.
+     - serious
+     - A forwarding register with tag for each write source. The home ignores
+       its own broadcast.
+     - Directed tests at dependence distances 1 to 8, local and remote.
+       Pipeline model.
+   * - R4
+     - The table learned a local result only at the macro write. A consumer
+       inserted one to three cycles after its producer's select missed the
+       wakeup, found the entry absent and waited for ever, and the second
+       stepping would machine-check bypassed dependents.
+     - serious
+     - The table is marked at the select. Bypass and forwarding supply the
+       value until the write.
+     - Directed test sweeping the insertion cycle after a select. ECO test
+       with bypassed dependents and no machine check.
+   * - R5
+     - Four-entry result queues overflow when three or four clusters issue
+       each cycle and all results have a remote consumer.
+     - serious
+     - Live queue of 12 entries, at most four undemanded, holdback at six
+       occupied, and the victim store of S4.
+     - Stress run with all results demanded from three and from four
+       clusters. Pipeline model.
+   * - R6
+     - Grant, demand and eviction had no order in a cycle. A full queue's
+       undemanded head was granted and evicted at once and reported twice,
+       and a three-cycle window missed a dispatch launched two cycles after
+       the eviction.
+     - serious
+     - Order of allocations, demands, grants and arriving results. Heads are
+       not evicted. The window runs to four cycles after the report, the
+       eviction cycle included.
+     - Directed test with a remote consumer launched in each cycle around an
+       eviction. Message and pipeline models.
+   * - R7
+     - The macros have no reset, so the first read of a register gave X or
+       differed between copies, and the second stepping would machine-check
+       ordinary code.
+     - serious
+     - Zero sweep of the local macros, tables local, all tags present
+       everywhere, ``disp_ready`` low until the sweep ends.
+     - Four-state reset simulation. Resets run reading all tags in all clusters
+       right after reset.
+   * - R8
+     - Clusters 0 and 2 left 16 um of the west edge, room for 333 M4 pins,
+       against about 575 rename signals, and nothing could route round them.
+     - serious
+     - A band across the full width holds the network and top logic, and the
+       rename ports enter its west edge.
+     - Floorplan check of pin sides in CI. First top placement and global
+       route with no overflow at the band's west end.
+   * - R9
+     - A network of 45 by 85 um at 50% leaves 0.064 um2 a cell after its
+       scan flops, below the smallest gate.
+     - serious
+     - The network is sized from its flops and corrected from the first
+       synthesis.
+     - Cell count of the first synthesis. Utilization check.
+   * - R10
+     - With the clock balanced at the partition pins, a cluster's input
+       register captures the top flop stage's launch at least 140 ps late at
+       SS, and fixing hold at FF would take thousands of buffers.
+     - serious
+     - Balance on flop arrival, each partition stating its insertion, skew
+       split 40, 40 and 20 ps.
+     - Flat timing from flop to flop at both corners after the first clock
+       tree.
+   * - R11
+     - Wakeup, select and payload to the six macro addresses take about 1,050
+       of 1,072 ps at LVT (estimate).
+     - minor
+     - SLVT on that path, or one payload stage within the remote budget of
+       eight cycles.
+     - Placed timing at the slow corner on the trial netlist.
+   * - S1
+     - Both sources of an operation were evicted in two different clusters,
+       so each cluster lacks one of them and the operation can execute
+       nowhere. Sent anyway, it hangs the core.
+     - serious
+     - Fixed by specification. Rename inserts a copy (an ``ADD`` of 0) to one
+       source's home with a new tag and sends the consumer to the other home
+       in the same group.
+     - Directed copy test. Random run whose rename model generates copies.
+       Message model.
+   * - S2
+     - A consumer held back by ``disp_ready`` beyond the revival window is
+       accepted after its producer's entry has gone, and waits for ever.
+     - serious
+     - Fixed by specification. A held micro-op may be changed or withdrawn, and
+       rename re-steers it so that a crossing in P+2 reflects all reports of
+       cycle P.
+     - Directed test with stalls longer than the window around an eviction.
+       Random run with long back-pressure.
+   * - S3
+     - With four separate ready bits, rename cannot gate valid by ready
+       within the port budgets, so a consumer can cross before its producer
+       and read a stale value.
+     - serious
+     - Fixed. One register drives all four ready bits, so a group crosses
+       whole or not at all.
+     - Testbench assertion that the ready bits are equal, on all runs.
+       Directed back-pressure test.
+   * - S4
+     - Evicted entries held in the twelve-entry queue push the average
+       occupancy to the holdback threshold, capping throughput near three
+       results a cycle.
+     - serious
+     - Fixed. Evicted entries wait in a victim store sized for one eviction a
+       cycle over the retention time, and the holdback counts the live queue
+       only.
+     - Workload run measuring four results and two broadcasts a cycle.
+       Stress run. Pipeline model.
+   * - S5
+     - A killed operation's completion leaves after rename has reused its
+       identifier, and marks the new operation done before it executes.
+     - serious
+     - Fixed. Killed identifiers and tags wait until the third cycle after the
+       flush, and the top drops killed completions from the second.
+     - Directed test reusing an identifier and a tag in the first permitted
+       cycle after a flush. Random run with flushes.
+   * - S6
+     - An undemanded head starved for over 128 identifiers looks younger than
+       current work. It keeps losing the grant and is killed by the next flush
+       while its consumer still waits.
+     - serious
+     - Fixed. A sticky aged bit ranks the entry as oldest and exempts it from
+       flushes.
+     - Directed test holding an undemanded head past 128 identifiers and then
+       flushing. Stress run.

@@ -1,0 +1,868 @@
+Meionite-IEX interface specification
+====================================
+
+Rename hands the complex up to four micro-operations a cycle over four
+valid/ready links, one for each cluster, and can flush it. The complex answers
+with a completion record for each operation, which goes to the reorder buffer,
+and with reports that tell rename where each result lives. Configuration and
+counters are reached over an AHB-Lite slave on a separate clock.
+
+Core-domain ports are sampled and launched on the rising edge of ``clk``, and
+AHB-Lite ports on the rising edge of ``ahb_hclk``. A packed port holds one
+slice for each cluster or bus, slice k at bits ``[k*W +: W]`` for a field of W
+bits. Budgets are the delay outside the complex, counted from the mean clock
+arrival at the registers. The specification, section Timing budgets, gives
+what they leave inside.
+
+
+Ports
+-----
+
+Rename dispatch
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 10 44
+
+   * - Name
+     - Width
+     - Dir
+     - Edge
+     - Budget
+     - Meaning
+   * - ``disp_valid``
+     - 4
+     - in
+     - west
+     - 430 ps
+     - Slice k offers a micro-op to cluster k.
+   * - ``disp_ready``
+     - 4
+     - out
+     - west
+     - 480 ps
+     - The complex takes the offered slices. All four bits carry one register.
+   * - ``disp_op``
+     - 20
+     - in
+     - west
+     - 430 ps
+     - Operation code.
+   * - ``disp_src1_tag``
+     - 28
+     - in
+     - west
+     - 430 ps
+     - Source 1 tag (operand A).
+   * - ``disp_src1_ready``
+     - 4
+     - in
+     - west
+     - 430 ps
+     - Source 1 is present in the target cluster.
+   * - ``disp_src2_tag``
+     - 28
+     - in
+     - west
+     - 430 ps
+     - Source 2 tag (operand B unless ``use_imm``).
+   * - ``disp_src2_ready``
+     - 4
+     - in
+     - west
+     - 430 ps
+     - Source 2 is present in the target cluster.
+   * - ``disp_use_imm``
+     - 4
+     - in
+     - west
+     - 430 ps
+     - Operand B is the sign-extended immediate.
+   * - ``disp_dst_valid``
+     - 4
+     - in
+     - west
+     - 430 ps
+     - The micro-op writes a destination.
+   * - ``disp_dst_tag``
+     - 28
+     - in
+     - west
+     - 430 ps
+     - Destination tag.
+   * - ``disp_rob``
+     - 32
+     - in
+     - west
+     - 430 ps
+     - Reorder-buffer identifier, 8 bits with the wrap bit.
+   * - ``disp_imm``
+     - 128
+     - in
+     - west
+     - 430 ps
+     - 32-bit immediate.
+   * - ``disp_pred_taken``
+     - 4
+     - in
+     - west
+     - 430 ps
+     - Predicted branch direction.
+   * - ``disp_flush_valid``
+     - 1
+     - in
+     - west
+     - 430 ps
+     - A flush crosses in this cycle.
+   * - ``disp_flush_rob``
+     - 8
+     - in
+     - west
+     - 430 ps
+     - Youngest surviving identifier.
+
+Report to rename
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 10 44
+
+   * - Name
+     - Width
+     - Dir
+     - Edge
+     - Budget
+     - Meaning
+   * - ``rpt_glb_valid``
+     - 2
+     - out
+     - west
+     - 480 ps
+     - Slot b reports a tag broadcast on bus b.
+   * - ``rpt_glb_tag``
+     - 14
+     - out
+     - west
+     - 480 ps
+     - The tag is now present in all clusters.
+   * - ``rpt_loc_valid``
+     - 4
+     - out
+     - west
+     - 480 ps
+     - Slot k reports a tag evicted in home cluster k.
+   * - ``rpt_loc_tag``
+     - 28
+     - out
+     - west
+     - 480 ps
+     - The tag is present only in cluster k.
+
+Completion to the reorder buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 10 44
+
+   * - Name
+     - Width
+     - Dir
+     - Edge
+     - Budget
+     - Meaning
+   * - ``cmp_valid``
+     - 4
+     - out
+     - north
+     - 540 ps
+     - Slot k carries a completion from cluster k.
+   * - ``cmp_rob``
+     - 32
+     - out
+     - north
+     - 540 ps
+     - Identifier of the completed operation.
+   * - ``cmp_taken``
+     - 4
+     - out
+     - north
+     - 540 ps
+     - Branch outcome, 0 for other operations.
+   * - ``cmp_mispredict``
+     - 4
+     - out
+     - north
+     - 540 ps
+     - Outcome differs from ``pred_taken``, 0 for other operations.
+   * - ``cmp_exc``
+     - 16
+     - out
+     - north
+     - 540 ps
+     - Exception code.
+
+AHB-Lite
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 10 44
+
+   * - Name
+     - Width
+     - Dir
+     - Edge
+     - Budget
+     - Meaning
+   * - ``ahb_hsel``
+     - 1
+     - in
+     - south
+     - 1.1 ns
+     - Slave select.
+   * - ``ahb_haddr``
+     - 12
+     - in
+     - south
+     - 1.1 ns
+     - Byte address.
+   * - ``ahb_htrans``
+     - 2
+     - in
+     - south
+     - 1.1 ns
+     - Transfer type.
+   * - ``ahb_hwrite``
+     - 1
+     - in
+     - south
+     - 1.1 ns
+     - Write when 1.
+   * - ``ahb_hsize``
+     - 3
+     - in
+     - south
+     - 1.1 ns
+     - Transfer size. Only 3'b010 (word) is accepted.
+   * - ``ahb_hwdata``
+     - 32
+     - in
+     - south
+     - 1.1 ns
+     - Write data.
+   * - ``ahb_hready``
+     - 1
+     - in
+     - south
+     - 1.1 ns
+     - Previous transfer complete on the bus.
+   * - ``ahb_hrdata``
+     - 32
+     - out
+     - south
+     - 1.1 ns
+     - Read data, 0 outside a read's last cycle.
+   * - ``ahb_hreadyout``
+     - 1
+     - out
+     - south
+     - 1.1 ns
+     - Low while the slave extends the data phase.
+   * - ``ahb_hresp``
+     - 1
+     - out
+     - south
+     - 1.1 ns
+     - ERROR when 1.
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 10 44
+
+   * - Name
+     - Width
+     - Dir
+     - Edge
+     - Budget
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - west, north corner
+     -
+     - Core clock.
+   * - ``rst_n``
+     - 1
+     - in
+     - west, north corner
+     - asynchronous
+     - Core reset, active low.
+   * - ``ahb_hclk``
+     - 1
+     - in
+     - south
+     -
+     - AHB-Lite clock.
+   * - ``ahb_hresetn``
+     - 1
+     - in
+     - south
+     - asynchronous
+     - AHB-Lite reset, active low.
+   * - ``scan_en``
+     - 1
+     - in
+     - east
+     - 30% of 10 ns
+     - Shift enable. 0 in ``func``.
+   * - ``scan_mode``
+     - 1
+     - in
+     - east
+     - 30% of 10 ns
+     - Test mode, which gives the tester ``rst_n`` directly. 0 in ``func``.
+   * - ``scan_in``
+     - 25
+     - in
+     - east
+     - 30% of 10 ns
+     - Chain inputs. The specification, section Scan, maps the bits.
+   * - ``scan_out``
+     - 25
+     - out
+     - east
+     - 30% of 10 ns
+     - Chain outputs.
+
+
+Micro-operations
+----------------
+
+A micro-op has 71 bits (``uop_t``). The bit positions are those of the
+cluster's ``disp_uop`` input, and the top-level ports carry each field
+separately.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``op``
+     - 70:66
+     - Operation code.
+   * - ``src1_tag``
+     - 65:59
+     - Source of operand A, always read.
+   * - ``src1_ready``
+     - 58
+     - Rename knows that source 1 is present in the target cluster.
+   * - ``src2_tag``
+     - 57:51
+     - Source of operand B when ``use_imm`` is 0.
+   * - ``src2_ready``
+     - 50
+     - As ``src1_ready``, for source 2.
+   * - ``use_imm``
+     - 49
+     - Operand B is ``imm`` sign-extended to 64 bits. Source 2 is then ready
+       and sets no demand.
+   * - ``dst_valid``
+     - 48
+     - The result is written and goes to the network.
+   * - ``dst_tag``
+     - 47:41
+     - Destination tag, allocated when the micro-op takes effect.
+   * - ``rob``
+     - 40:33
+     - Reorder-buffer identifier.
+   * - ``imm``
+     - 32:1
+     - Immediate.
+   * - ``pred_taken``
+     - 0
+     - Predicted direction of a branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Code
+     - Name
+     - Result
+   * - 0
+     - ``ADD``
+     - A + B
+   * - 1
+     - ``SUB``
+     - A - B
+   * - 2
+     - ``AND``
+     - A and B
+   * - 3
+     - ``OR``
+     - A or B
+   * - 4
+     - ``XOR``
+     - A xor B
+   * - 5
+     - ``SLL``
+     - A shifted left by B[5:0]
+   * - 6
+     - ``SRL``
+     - A shifted right by B[5:0], zero fill
+   * - 7
+     - ``SRA``
+     - A shifted right by B[5:0], sign fill
+   * - 8
+     - ``SLT``
+     - 1 if A < B signed, else 0
+   * - 9
+     - ``SLTU``
+     - 1 if A < B unsigned, else 0
+   * - 10
+     - ``ADDO``
+     - A + B, with code ``OVERFLOW`` on signed overflow
+   * - 11
+     - ``SUBO``
+     - A - B, with code ``OVERFLOW`` on signed overflow
+   * - 12
+     - ``BEQ``
+     - Taken if A = B
+   * - 13
+     - ``BNE``
+     - Taken if A differs from B
+   * - 14
+     - ``BLT``
+     - Taken if A < B signed
+   * - 15
+     - ``BGE``
+     - Taken if A >= B signed
+   * - 16
+     - ``BLTU``
+     - Taken if A < B unsigned
+   * - 17
+     - ``BGEU``
+     - Taken if A >= B unsigned
+   * - 18 to 31
+     - illegal
+     - 0, with code ``ILLEGAL``
+
+Results are 64 bits and wrap. A branch gives ``{63'b0, taken}``. An operation
+that overflows still writes its wrapped result. The result is written, sent to
+the network and later reported only when ``dst_valid`` is 1.
+
+
+Completions
+-----------
+
+Every operation that is not killed by a flush completes once on ``cmp_``, in
+the slot of its cluster, whether or not it has a destination. The completions
+of one cluster leave in the order in which that cluster selected the
+operations, and the order between clusters is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Code
+     - Name
+     - Raised by
+   * - 0x0
+     - ``EXC_NONE``
+     - all other operations
+   * - 0x5
+     - ``EXC_OVERFLOW``
+     - ``ADDO`` and ``SUBO`` on signed overflow
+   * - 0xA
+     - ``EXC_ILLEGAL``
+     - codes 18 to 31 (``cmp_taken`` and ``cmp_mispredict`` are 0)
+   * - 0xF
+     - ``EXC_MACHINE_CHECK``
+     - only the second stepping, for an operand that its cluster lacks
+
+The other codes are not driven.
+
+
+Reports
+-------
+
+A global report (``rpt_glb_``) says that a tag is now present in all clusters.
+It leaves in the cycle after all clusters have written the value, and slot b
+belongs to bus b. A local report (``rpt_loc_``) says that a tag was evicted
+from its home cluster's queue and is present only there, and slot k belongs to
+home cluster k. The specification, section Result distribution, gives the
+timing of both.
+
+Every result with a destination that is not killed gets one first report. A
+first report that is local can be followed by one global report when the result
+is revived, and not the other way round. The two global slots do not carry the
+same tag in one cycle, and no tag appears in a global and a local slot in one
+cycle. The reset state needs no report, because all tags start present
+everywhere.
+
+
+Dispatch
+--------
+
+Slice k crosses when ``disp_valid[k]`` and ``disp_ready[k]`` are both 1. The
+four ``disp_ready`` bits come from one register and are always equal, so the
+group offered in a cycle crosses whole or not at all. The register's next value
+is 1 when the core is out of reset, all clusters have finished their reset
+sweeps and have room. A cluster leaves room for all micro-ops that can still
+cross after its room signal falls, and no issue queue overflows.
+
+A micro-op that crosses in cycle D takes effect in D+2 (allocation, demand and
+insertion). A flush is taken in any cycle in which the core is out of reset,
+whatever ``disp_ready`` is. During the reset sweep it kills nothing.
+
+
+Rename's obligations
+--------------------
+
+The complex works correctly only when rename keeps these rules.
+
+1. **Program order.** Within a cycle slice k is older than the slices above it,
+   and all slices of a cycle are older than those of later cycles. Identifiers
+   rise by one in that order, modulo 256, and at most 128 micro-ops are in
+   flight between dispatch and retirement. The testbench asserts the order on
+   all runs.
+2. **Ready bits move together.** Rename may rely on the four ``disp_ready``
+   bits being equal, so it need not make ``disp_valid`` depend on
+   ``disp_ready`` in the same cycle, which the port budgets would not allow.
+   While ``disp_ready`` is low, rename may change or withdraw what it offers.
+3. **Re-steering.** The steering and ready bits of a micro-op that crosses in
+   cycle P+2 or later reflect all reports that left ``rpt_`` in cycle P or
+   earlier. This holds also for a micro-op held back by ``disp_ready``, which
+   rename re-steers against each report that arrives while it waits.
+4. **Ready sources.** Rename marks a source ready only when the value is in the
+   target cluster: after a global report, after a local report when the target
+   is the home, or in the reset state.
+5. **Steering.** A consumer of a tag whose first report was local, and that has
+   had no global report since, goes to the tag's home cluster.
+6. **Copies.** When an operation has two sources that are local to two
+   different clusters, rename inserts a copy ahead of it. The copy is an
+   ``ADD`` with ``use_imm`` = 1 and ``imm`` = 0 that reads the source whose
+   home has the lower cluster number and writes a new destination tag, and it
+   goes to that home. The consumer goes to the other source's home with the
+   new tag in place of the copied source, marked not ready. Both cross in one
+   group, the copy on the lower slice, so the copy is the older and the
+   consumer's demand is on record before the new tag is produced. A consumer
+   that crosses later than its copy obeys rules 3 and 5 for the new tag like
+   any other.
+7. **Destinations.** The destination tags of a group are distinct, and no
+   micro-op names its destination as a source. A tag is reallocated only
+   after both its retirement and its first report, or after the flush wait of
+   rule 8.
+8. **Flush wait.** After a flush that crosses in cycle F, a micro-op that
+   reuses a killed identifier or a killed tag crosses in F+3 or later. Rename
+   ignores items on ``cmp_`` and ``rpt_`` that name killed identifiers or tags
+   up to and including F+2. No report comes for a killed tag, and rename frees
+   it itself.
+9. **Reset.** Rename shares the core reset and offers nothing while ``rst_n``
+   is low. After reset it treats all tags as present everywhere with the value
+   zero.
+
+
+Flush
+-----
+
+A flush that crosses in cycle F kills the micro-ops that crossed before F and
+are younger than ``disp_flush_rob``. Micro-ops that cross in F or later are not
+affected. The top registers the flush at the end of F, and the partitions and
+the top's later stages act on it from F+2. Because the next identifier after
+the survivor is a killed one, rename sends nothing in F, F+1 and F+2 when a
+flush kills anything. A flush that kills nothing has no effect. Flushes in
+consecutive cycles each act on what crossed before their cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Where the killed operation is
+     - Outcome
+   * - Crossed before F, not yet in effect
+     - Its allocation and demand still take effect, which does no harm, and it
+       is removed from its issue queue in F+2.
+   * - Issue queue
+     - Removed in F+2, not selected from F+2 on.
+   * - Cluster pipeline, select to result register
+     - No local macro write, no result to the network and no completion from
+       F+2 on. A result in the result register in F+1 writes its macro.
+   * - Top completion register
+     - Captures no killed completion from F+2 on. ``cmp_`` can show killed
+       completions up to and including F+2, and none after.
+   * - Network input register, live queue and victim store
+     - Dropped in F+2, without a report. Aged entries are not killed.
+   * - Network head registers and grant
+     - No killed head is granted from F+2 on.
+   * - Top broadcast register and cluster bus input registers
+     - Passed on unfiltered. A killed broadcast granted in F or F+1 is still
+       written at the clusters in F+2 or F+3. This does no harm, because no
+       survivor reads the tag, and a reallocation that crosses in F+3 takes
+       effect in F+5.
+   * - Network and top report registers
+     - The network drops the reports of killed operations that are not aged
+       from F+2 on, so none reaches ``rpt_`` after F+2.
+   * - Tag table and live-value tables
+     - The flush changes neither. A killed tag keeps whatever state it reached
+       until rename reallocates it.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Allocation of a tag and insertion of a consumer of it, in one cycle and
+       cluster
+     - The allocation comes first. The source is absent and ignores that
+       cycle's global wakeup for the tag.
+   * - Allocation of a tag and a demand for it, in one cycle
+     - The allocation comes first, then the demand is recorded.
+   * - Demand for a tag not yet produced, or in the cycle its result arrives
+     - The demand is recorded first, and the result enters its queue demanded.
+   * - Demand for an entry waiting in its live queue
+     - The entry becomes demanded and ranks ahead of undemanded entries.
+   * - Demand and eviction of one entry, one cycle
+     - The entry is evicted and revived. Its local report leaves, and a global
+       report follows its broadcast.
+   * - Demand for an evicted entry within its revival window
+     - The entry is revived, broadcast with priority and reported global.
+   * - Demand for an evicted entry after its revival window
+     - Steering error. ``STATUS.STEER_ERROR`` is set, the counter counts it,
+       ``ERROR_INFO`` may capture it, and the consumer waits.
+   * - Demand and grant of one entry, one cycle
+     - The grant goes ahead, and the demand has no further effect.
+   * - Demand for a tag already granted or present everywhere
+     - No effect. The consumer finds the value in its table or in the bus
+       wakeup.
+   * - Consumer in the home cluster of its source
+     - No demand is recorded. The consumer is woken by the local select or
+       finds the value in its table.
+   * - Eviction and grant of one entry
+     - Cannot happen, because heads are not evicted.
+   * - Two heads of equal rank
+     - Only aged heads tie, and the lower cluster wins. Bus 0 takes the first
+       choice.
+   * - Two aged entries in one queue
+     - The order between them is free.
+   * - Two buses and one tag
+     - Cannot happen, because the two heads come from different queues.
+   * - Bus write of a tag at its home cluster
+     - Ignored. The home keeps its local entry.
+   * - Holdback and an operation without a destination
+     - The operation may issue.
+   * - Completions from several clusters in one cycle
+     - Each uses the slot of its cluster. The order between clusters is free.
+   * - Flush and dispatch in one cycle
+     - The crossing micro-ops are not affected.
+
+
+AHB-Lite slave
+--------------
+
+The slave takes word transfers (HSIZE 3'b010) at word-aligned addresses.
+It holds the address and data of a transfer and passes them to the core domain
+through a four-phase request and acknowledge handshake with two-flop
+synchronizers. HREADYOUT stays low until the acknowledge returns, which is
+within 12 ``ahb_hclk`` cycles of the address phase while the core is out of
+reset. IDLE and BUSY transfers get a zero-wait OKAY.
+
+The slave answers with a two-cycle ERROR (HREADYOUT low with HRESP high, then
+both high) without reaching the core when the core is in reset, when the
+address is not in the map or not word-aligned, and when the size is not a word.
+A write to a read-only register or field is ignored and gets OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 10 14 42
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``IEX_ID``
+     - RO
+     - 0x4945_5801
+     - Identification constant.
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x0000_0001
+     - Counter enable and clear.
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - 0x0000_0000
+     - Steering error and sweep state.
+   * - 0x00C
+     - ``ERROR_INFO``
+     - RO
+     - 0x0000_0000
+     - First steering error since the last clear.
+   * - 0x010
+     - ``COUNT_RESULTS``
+     - RO
+     - 0
+     - Results written to a local macro (the reset sweep excluded).
+   * - 0x014
+     - ``COUNT_GLOBAL``
+     - RO
+     - 0
+     - Broadcasts written at the clusters.
+   * - 0x018
+     - ``COUNT_LOCAL_REPORTS``
+     - RO
+     - 0
+     - Local reports (evictions).
+   * - 0x01C
+     - ``COUNT_STEER_ERRORS``
+     - RO
+     - 0
+     - Steering errors.
+   * - 0x020
+     - ``COUNT_DISPATCHES``
+     - RO
+     - 0
+     - Micro-ops that crossed the ports.
+   * - 0x024
+     - ``COUNT_HOLD_CYCLES``
+     - RO
+     - 0
+     - Cycles with holdback in any cluster.
+   * - 0x028
+     - ``COUNT_FLUSHES``
+     - RO
+     - 0
+     - Flushes taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 48
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - ``CONTROL.ENABLE``
+     - 0
+     - RW
+     - 1
+     - Counters count while 1.
+   * - ``CONTROL.CLEAR``
+     - 1
+     - W
+     - 0
+     - Writing 1 clears all counters. Reads 0.
+   * - ``STATUS.STEER_ERROR``
+     - 0
+     - W1C
+     - 0
+     - Sticky, set by any steering error.
+   * - ``STATUS.SWEEP_DONE``
+     - 1
+     - RO
+     - 0
+     - All clusters have finished their reset sweeps.
+   * - ``ERROR_INFO.TAG``
+     - 6:0
+     - RO
+     - 0
+     - Tag of the captured steering error.
+   * - ``ERROR_INFO.SLICE``
+     - 9:8
+     - RO
+     - 0
+     - Slice (consumer's cluster) of the captured steering error.
+
+Unlisted bits read 0. The registers belong to the core domain and are reset by
+the core reset only. Counters are 32 bits, wrap, and add up to four events in
+a cycle. With flushes, ``COUNT_RESULTS`` and ``COUNT_GLOBAL`` also count killed
+operations that reached the result register or were granted before the flush
+acted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests in one core cycle
+     - Outcome
+   * - Counter clear and increment
+     - The clear wins and the counter reads 0.
+   * - ``STATUS.STEER_ERROR`` cleared and a new steering error
+     - The bit stays set and ``ERROR_INFO`` takes the new error.
+   * - Steering errors on several slices
+     - ``ERROR_INFO`` takes the lowest slice, and the counter adds all of them.
+   * - A steering error while ``STATUS.STEER_ERROR`` is set
+     - ``ERROR_INFO`` keeps the first error.
+   * - Counter read and increment
+     - The read returns a value sampled in one cycle of the handshake. Which
+       cycle is free.
+
+
+Resets
+------
+
+The two resets are independent, and each may come alone. Both clocks run
+during either reset, which lasts at least the minimum lengths in the
+specification, section Reset. No port takes a transfer while the logic behind
+it is in reset.
+
+**Core reset alone.** ``disp_ready``, ``cmp_valid``, ``rpt_glb_valid`` and
+``rpt_loc_valid`` go low within seven ``clk`` cycles after ``rst_n`` falls, and
+all operations in flight are lost. Rename shares the core reset, so it offers
+nothing meanwhile. The core-domain registers return to their reset values. The
+AHB side keeps running. A transfer in flight when the reset begins ends with
+OKAY or ERROR, and which of the two is free. A write in flight may or may not
+take effect, and the reset clears it anyway. A transfer that starts while the
+AHB side sees the core in reset gets ERROR.
+
+**AHB reset alone.** From the third ``ahb_hclk`` edge after ``ahb_hresetn``
+falls until it rises, HREADYOUT is high and HRESP low, and the transfer in
+flight is abandoned. A write whose request had already reached the core may or
+may not take effect, and which of the two happens is free. The core goes on
+dispatching and executing, and its registers keep their values.
+
+**Both together.** Both sides come out idle. A transfer that starts while the
+core is still in reset gets ERROR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access in the first cycle after a reset
+     - Outcome
+   * - Dispatch after ``rst_n`` rises
+     - Not taken, because ``disp_ready`` is low. It rises once all clusters
+       have finished their sweeps, at least 128 cycles after the core leaves
+       reset, and the first micro-op then crosses normally and reads zero from
+       any tag.
+   * - Flush after ``rst_n`` rises
+     - Ignored while the core is in reset, and taken with no effect during the
+       sweep.
+   * - AHB-Lite transfer after ``rst_n`` rises
+     - ERROR when its address phase is on one of the first two ``ahb_hclk``
+       edges after ``rst_n`` rises. Served from the eighth edge on. Either
+       outcome is correct in between. Registers are served during the sweep,
+       and ``STATUS.SWEEP_DONE`` shows its end.
+   * - AHB-Lite transfer after ``ahb_hresetn`` rises
+     - Taken in that first cycle. HREADYOUT stays low until the slave has left
+       its synchronized reset and the handshake is idle, and the transfer is
+       then served normally.
+   * - Dispatch after ``ahb_hresetn`` rises
+     - Not affected.
