@@ -1,0 +1,25 @@
+# Team tools and their command lines
+
+# pin threads, since results repeat exactly only at a fixed count
+THREADS ?= 4
+
+# synthesis: the script reads its settings from the environment (SYNTH_*)
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_VERSION = gatesyn --version
+
+# equivalence: reference writer, netlist preparation and checker
+EQUIV_REFERENCE = gatesyn ref --threads $(THREADS) --ignore-assertions
+EQUIV_PORTS = tclsh tools/equiv_ports.tcl
+EQUIV_JOB = tools/equiv_$(1).yaml
+EQUIV = eqcheck --config
+EQUIV_VERSION = eqcheck --version
+
+# placement and routing, with OpenROAD's command line
+PNR = laypnr -threads $(THREADS) -no_splash -no_init -exit
+PNR_EXE = /usr/local/bin/laypnr
+PNR_VERSION = laypnr --version
+
+# simulation
+SIM = poppy sim --threads $(THREADS)
+SIM_VERILATE = poppy verilate
+SIM_VERSION = poppy --version
