@@ -8,4 +8,4 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "make test | synth | place | signoff | model"
+	@echo "make test | synth [LEVEL=iex_cluster] | equiv-LEVEL [NETLIST=file] | place | signoff | model"
