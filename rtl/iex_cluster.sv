@@ -284,14 +284,15 @@ module iex_cluster
   assign result_kill = flush_valid & rob_younger(result_rob, flush_rob);
   assign result_write = result_valid & result_dst_valid & ~result_kill;
 
-  // send the result to the network
-  assign res_valid = result_write;
+  // Send the result to the network without the flush compare, which would run from the flush
+  // input straight to an output. The network drops a killed result as it registers it.
+  assign res_valid = result_valid & result_dst_valid;
   assign res_tag = result_dst_tag;
   assign res_rob = result_rob;
   assign res_data = result_data;
 
-  // complete every surviving operation
-  assign cmp_valid = result_valid & ~result_kill;
+  // Complete every operation; the top's completion register drops those that the flush kills.
+  assign cmp_valid = result_valid;
   assign cmp_rob = result_rob;
   assign cmp_taken = result_taken;
   assign cmp_mispredict = result_mispredict;
