@@ -93,14 +93,11 @@ module iex
   logic [BUSES-1:0] grant_valid;
   logic [BUSES*TAG_BITS-1:0] grant_tag;
   logic [BUSES*2-1:0] grant_home;
-  logic [BUSES*ROB_BITS-1:0] grant_rob;
   logic [BUSES*DATA_BITS-1:0] grant_data;
   logic [BUSES-1:0] glb_valid;
   logic [BUSES*TAG_BITS-1:0] glb_tag;
-  logic [BUSES*ROB_BITS-1:0] glb_rob;
   logic [CLUSTERS-1:0] loc_valid;
   logic [CLUSTERS*TAG_BITS-1:0] loc_tag;
-  logic [CLUSTERS*ROB_BITS-1:0] loc_rob;
   logic [CLUSTERS-1:0] steer_error;
   logic [CLUSTERS*TAG_BITS-1:0] steer_error_tag;
 
@@ -108,7 +105,6 @@ module iex
   logic [BUSES-1:0] bus_valid;
   logic [BUSES*TAG_BITS-1:0] bus_tag;
   logic [BUSES*2-1:0] bus_home;
-  logic [BUSES*ROB_BITS-1:0] bus_rob;
   logic [BUSES*DATA_BITS-1:0] bus_data;
 
   // configuration crossing
@@ -189,7 +185,6 @@ module iex
     .bus_valid(bus_valid),
     .bus_tag(bus_tag),
     .bus_home(bus_home),
-    .bus_rob(bus_rob),
     .bus_data(bus_data),
     .hold(hold[0]),
     .res_valid(res_valid[0]),
@@ -222,7 +217,6 @@ module iex
     .bus_valid(bus_valid),
     .bus_tag(bus_tag),
     .bus_home(bus_home),
-    .bus_rob(bus_rob),
     .bus_data(bus_data),
     .hold(hold[1]),
     .res_valid(res_valid[1]),
@@ -255,7 +249,6 @@ module iex
     .bus_valid(bus_valid),
     .bus_tag(bus_tag),
     .bus_home(bus_home),
-    .bus_rob(bus_rob),
     .bus_data(bus_data),
     .hold(hold[2]),
     .res_valid(res_valid[2]),
@@ -288,7 +281,6 @@ module iex
     .bus_valid(bus_valid),
     .bus_tag(bus_tag),
     .bus_home(bus_home),
-    .bus_rob(bus_rob),
     .bus_data(bus_data),
     .hold(hold[3]),
     .res_valid(res_valid[3]),
@@ -323,19 +315,16 @@ module iex
     .bus_valid(grant_valid),
     .bus_tag(grant_tag),
     .bus_home(grant_home),
-    .bus_rob(grant_rob),
     .bus_data(grant_data),
     .rpt_glb_valid(glb_valid),
     .rpt_glb_tag(glb_tag),
-    .rpt_glb_rob(glb_rob),
     .rpt_loc_valid(loc_valid),
     .rpt_loc_tag(loc_tag),
-    .rpt_loc_rob(loc_rob),
     .steer_error(steer_error),
     .steer_error_tag(steer_error_tag),
     .scan_en(scan_en),
-    .scan_in(scan_in[21:16]),
-    .scan_out(scan_out[21:16])
+    .scan_in(scan_in[24:16]),
+    .scan_out(scan_out[24:16])
   );
 
   // broadcast to the clusters
@@ -345,12 +334,10 @@ module iex
     .grant_valid(grant_valid),
     .grant_tag(grant_tag),
     .grant_home(grant_home),
-    .grant_rob(grant_rob),
     .grant_data(grant_data),
     .bus_valid(bus_valid),
     .bus_tag(bus_tag),
     .bus_home(bus_home),
-    .bus_rob(bus_rob),
     .bus_data(bus_data)
   );
 
@@ -449,6 +436,6 @@ module iex
   );
 
   // The top's own chains are stitched in the layout flow.
-  assign scan_out[SCAN_CHAINS-1:22] = '0;
+  assign scan_out[SCAN_CHAINS-1:25] = '0;
 
 endmodule

@@ -10,14 +10,12 @@ module iex_broadcast
   input  logic [BUSES-1:0] grant_valid,
   input  logic [BUSES*TAG_BITS-1:0] grant_tag,
   input  logic [BUSES*2-1:0] grant_home,
-  input  logic [BUSES*ROB_BITS-1:0] grant_rob,
   input  logic [BUSES*DATA_BITS-1:0] grant_data,
 
   // buses to every cluster
   output logic [BUSES-1:0] bus_valid,
   output logic [BUSES*TAG_BITS-1:0] bus_tag,
   output logic [BUSES*2-1:0] bus_home,
-  output logic [BUSES*ROB_BITS-1:0] bus_rob,
   output logic [BUSES*DATA_BITS-1:0] bus_data
 );
 
@@ -33,7 +31,6 @@ module iex_broadcast
   always_ff @(posedge clk) begin
     bus_tag <= grant_tag;
     bus_home <= grant_home;
-    bus_rob <= grant_rob;
     bus_data <= grant_data;
   end
 

@@ -23,7 +23,6 @@ module iex_cluster
   input  logic [BUSES-1:0] bus_valid,
   input  logic [BUSES*TAG_BITS-1:0] bus_tag,
   input  logic [BUSES*2-1:0] bus_home,
-  input  logic [BUSES*ROB_BITS-1:0] bus_rob,
   input  logic [BUSES*DATA_BITS-1:0] bus_data,
 
   // issue holdback from the network

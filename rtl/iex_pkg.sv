@@ -18,7 +18,7 @@ package iex_pkg;
 
   // scan chains per level
   localparam int CLUSTER_CHAINS = 4;
-  localparam int NETWORK_CHAINS = 6;
+  localparam int NETWORK_CHAINS = 9;
   localparam int TOP_CORE_CHAINS = 2;
   localparam int TOP_AHB_CHAINS = 1;
   localparam int SCAN_CHAINS = CLUSTERS * CLUSTER_CHAINS + NETWORK_CHAINS + TOP_CORE_CHAINS + TOP_AHB_CHAINS;

@@ -25,7 +25,7 @@ TARGETS = {
         "utilization": (50.0, 2.0),
         "layers": "M2-M6",
         "supply_pin_layer": "M6",
-        "chains": {"clk": 6},
+        "chains": {"clk": 9},
         "macros": {"count": 0},
         "pins": [
             (r"(res_\w+|hold)\[", "cluster", None),
