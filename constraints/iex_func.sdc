@@ -44,10 +44,10 @@ set_input_delay {*}$ahb -min 0 $ahb_in
 set_output_delay {*}$ahb -max 1100 [get_ports ahb_* -filter "direction == output"]
 set_output_delay {*}$ahb -min 0 [get_ports ahb_* -filter "direction == output"]
 
-# scan chains 0 to 23 on clk and 24 on ahb_hclk, with 30% of their clock
+# scan chains 0 to 26 on clk and 27 on ahb_hclk, with 30% of their clock
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 24} {incr bit} {
+for {set bit 0} {$bit < 27} {incr bit} {
     lappend core_scan_in "scan_in\[$bit\]"
     lappend core_scan_out "scan_out\[$bit\]"
 }
@@ -55,10 +55,10 @@ set_input_delay {*}$core -max [expr {0.3 * $core_period}] [get_ports $core_scan_
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max [expr {0.3 * $core_period}] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ahb -max [expr {0.3 * $ahb_period}] [get_ports {scan_in[24]}]
-set_input_delay {*}$ahb -min 0 [get_ports {scan_in[24]}]
-set_output_delay {*}$ahb -max [expr {0.3 * $ahb_period}] [get_ports {scan_out[24]}]
-set_output_delay {*}$ahb -min 0 [get_ports {scan_out[24]}]
+set_input_delay {*}$ahb -max [expr {0.3 * $ahb_period}] [get_ports {scan_in[27]}]
+set_input_delay {*}$ahb -min 0 [get_ports {scan_in[27]}]
+set_output_delay {*}$ahb -max [expr {0.3 * $ahb_period}] [get_ports {scan_out[27]}]
+set_output_delay {*}$ahb -min 0 [get_ports {scan_out[27]}]
 
 # Bound rst_n to one core period. It is asynchronous and enters only the first stage of its synchronizer.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]

@@ -24,9 +24,9 @@ set port_budget [expr {0.3 * $shift_period}]
 
 # AHB-Lite ports and the AHB chain
 set ahb_in [delete_from_list [get_ports ahb_* -filter "direction == input"] [get_ports {ahb_hclk ahb_hresetn}]]
-lappend ahb_in {*}[get_ports {scan_in[24]}]
+lappend ahb_in {*}[get_ports {scan_in[27]}]
 set ahb_out [get_ports ahb_* -filter "direction == output"]
-lappend ahb_out {*}[get_ports {scan_out[24]}]
+lappend ahb_out {*}[get_ports {scan_out[27]}]
 set_input_delay {*}$ahb -max $port_budget $ahb_in
 set_input_delay {*}$ahb -min 0 $ahb_in
 set_output_delay {*}$ahb -max $port_budget $ahb_out
