@@ -1,7 +1,7 @@
 # Team tools and their command lines
 
 # pin threads, since results repeat exactly only at a fixed count
-THREADS ?= 4
+THREADS ?= 8
 
 # synthesis: the script reads its settings from the environment (SYNTH_*)
 SYNTH = gatesyn tools/synth.tcl
@@ -23,3 +23,6 @@ PNR_VERSION = laypnr --version
 SIM = poppy sim --threads $(THREADS)
 SIM_VERILATE = poppy verilate
 SIM_VERSION = poppy --version
+
+# the tree builder's own bounds on skew and slew, which OpenROAD's does not take
+PNR_CTS_OPTIONS ?= -max_skew 30 -max_slew 50
