@@ -1,63 +1,90 @@
-# Floorplan and placement of each level
+# Layout of each level: floorplan, placement, clock tree, routing, GDS and partition views
 
 LAYOUT_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+LAYOUT_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
 LAYOUT_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(REGFILE_LEF)
 LAYOUT_LIBS_SS := $(KIT_LIBS_SS) $(REGFILE_LIB)
+LAYOUT_LIBS_TT := $(KIT_LIBS_TT) $(REGFILE_LIB)
 LAYOUT_LIBS_FF := $(KIT_LIBS_FF) $(REGFILE_LIB)
-LAYOUT_KIT_FILES := $(LAYOUT_LEFS) $(LAYOUT_LIBS_SS) $(LAYOUT_LIBS_FF) $(KIT_RC_TCL) $(LAYOUT_TRACKS)
-LAYOUT_MAKE_FILES := make/layout.mk
+LAYOUT_KIT_FILES := $(LAYOUT_LEFS) $(LAYOUT_LIBS_SS) $(LAYOUT_LIBS_FF) $(KIT_RC_TCL) $(KIT_RCX_RULES) $(LAYOUT_TRACKS)
+LAYOUT_STAGES := floorplan place clock route
 PICTURE_DIR := doc/images
 
 # what differs between levels
 layout_netlist = $(BUILD)/$(1)/synth.v
 layout_sdc = constraints/$(1)_func.sdc constraints/iex_common.sdc $(SDC_HELPER_DIR)/sdc.tcl
-layout_scripts = $(sort $(wildcard flow/$(1)/*.tcl flow/common/*.tcl))
 layout_partitions = $(if $(filter iex,$(1)),$(foreach level,iex_cluster iex_network,\
-                      $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_ss.lib $(BUILD)/$(level)/$(level)_ff.lib))
+                      $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_slow.lib \
+                      $(BUILD)/$(level)/$(level)_fast.lib))
+layout_partition_gds = $(if $(filter iex,$(1)),$(BUILD)/iex_cluster/final.gds $(BUILD)/iex_network/final.gds)
 layout_partition_dirs = $(if $(filter iex,$(1)),$(BUILD)/iex_cluster $(BUILD)/iex_network)
-layout_stage_inputs = $(if $(filter floorplan,$(2)),$(call layout_netlist,$(1)) $(call layout_partitions,$(1)),\
-                        $(BUILD)/$(1)/floorplan.odb)
 
-.PHONY: place $(addprefix place-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) layout-always
-.PHONY: layout-pictures $(addprefix check-floorplan-,$(LEVELS)) test-check-floorplan
-.PRECIOUS: $(BUILD)/%/floorplan.inputs $(BUILD)/%/place.inputs $(BUILD)/%/floorplan.odb $(BUILD)/%/placed.odb
-.PRECIOUS: $(BUILD)/%/abstract_sdc/timestamp
+# Each stage reads the database of the one before it, and its own scripts with those they source.
+layout_previous_place := floorplan
+layout_previous_clock := placed
+layout_previous_route := clock
+layout_stage_input_db = $(if $(filter floorplan,$(2)),$(call layout_netlist,$(1)) $(call layout_partitions,$(1)),\
+                          $(BUILD)/$(1)/$(layout_previous_$(2)).odb)
+layout_stage_scripts = $(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(call layout_sources_$(2),$(1)))
+layout_sources_floorplan = flow/$(1)/pdn.tcl flow/$(1)/scan.tcl flow/common/outline.tcl flow/common/scan.tcl
+layout_sources_place = flow/$(1)/scan.tcl flow/common/scan.tcl
+layout_sources_clock = flow/common/clock.tcl
+layout_sources_route = flow/common/route.tcl flow/common/clock.tcl
+
+# Stage environment; it goes into the record of inputs too, so that a new setting reruns the stage. The
+# clock tree's bounds are options of the router's own (PNR_CTS_OPTIONS of the tool layer), so they go
+# into the clock stage's record alone.
+layout_settings_clock = $(PNR_CTS_OPTIONS)
+layout_env = LAYOUT_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" $(call layout_files,$(1))
+layout_files = LAYOUT_RESULTS=$(BUILD)/$(1) LAYOUT_NETLIST=$(call layout_netlist,$(1)) \
+  LAYOUT_SDC=$(firstword $(call layout_sdc,$(1))) LAYOUT_LEFS="$(LAYOUT_LEFS)" \
+  LAYOUT_LIBS_SS="$(LAYOUT_LIBS_SS)" LAYOUT_LIBS_FF="$(LAYOUT_LIBS_FF)" LAYOUT_RC=$(KIT_RC_TCL) \
+  LAYOUT_RCX=$(KIT_RCX_RULES) LAYOUT_TRACKS=$(LAYOUT_TRACKS) LAYOUT_PARTITIONS="$(call layout_partition_dirs,$(1))"
+
+.PHONY: place route $(foreach stage,floorplan place clock route,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: layout-always layout-pictures $(addprefix check-floorplan-,$(LEVELS)) test-check-floorplan
+.PRECIOUS: $(BUILD)/%/floorplan.inputs $(BUILD)/%/place.inputs $(BUILD)/%/clock.inputs $(BUILD)/%/route.inputs
+.PRECIOUS: $(BUILD)/%/floorplan.odb $(BUILD)/%/placed.odb $(BUILD)/%/clock.odb $(BUILD)/%/final.odb
+.PRECIOUS: $(BUILD)/%/final.gds $(BUILD)/%/abstract_sdc/timestamp
 
 place: $(if $(LEVEL),place-$(LEVEL),$(addprefix place-,$(LEVELS)))
+route: $(if $(LEVEL),route-$(LEVEL),$(addprefix route-,$(LEVELS)))
 
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/floorplan.odb
-
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/placed.odb
+$(addprefix clock-,$(LEVELS)): clock-%: $(BUILD)/%/clock.odb
+
+# Routing ends in the GDS, and a partition also in the views that the top reads.
+layout_views = $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib \
+  $(BUILD)/$(1)/$(1)_fast.lib
+route-iex: $(BUILD)/iex/final.gds
+route-iex_cluster: $(BUILD)/iex_cluster/final.gds $(call layout_views,iex_cluster)
+route-iex_network: $(BUILD)/iex_network/final.gds $(call layout_views,iex_network)
 
 layout-always: ;
 
-# The top reads the partitions' placed views.
+# The top reads the partitions' views.
 $(BUILD)/iex/floorplan.inputs: $(call layout_partitions,iex)
 
-# Record the content of every input of a stage; the file changes only when that content does.
-$(BUILD)/%/floorplan.inputs: $(BUILD)/%/synth.v layout-always
-	@mkdir -p $(@D)
-	@{ $(PNR_VERSION); echo "threads $(THREADS)"; echo "pnr $(PNR)"; \
-	   sha256sum $(call layout_stage_inputs,$*,floorplan) $(call layout_sdc,$*) $(call layout_scripts,$*) \
-	     $(LAYOUT_KIT_FILES) $(LAYOUT_MAKE_FILES); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: floorplan inputs of $* changed"; fi
-
-$(BUILD)/%/place.inputs: $(BUILD)/%/floorplan.odb layout-always
-	@{ $(PNR_VERSION); echo "threads $(THREADS)"; echo "pnr $(PNR)"; \
-	   sha256sum $(call layout_stage_inputs,$*,place) $(call layout_sdc,$*) $(call layout_scripts,$*) \
-	     $(LAYOUT_KIT_FILES) $(LAYOUT_MAKE_FILES); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: place inputs of $* changed"; fi
+# Record the content of every input of a stage; the record changes only when that content does, so a
+# stage reruns on new content and never on a date alone.
+define layout_stage_rules
+$(BUILD)/%/$(1).inputs: $(if $(filter floorplan,$(1)),$(BUILD)/%/synth.v,$(BUILD)/%/$(2).odb) layout-always
+	@mkdir -p $$(@D)
+	@{ $$(PNR_VERSION); echo "pnr $$(PNR)"; echo "env $$(call layout_files,$$*)"; \
+	   echo "settings $$(layout_settings_$(1))"; \
+	   sha256sum $$(call layout_stage_input_db,$$*,$(1)) $$(call layout_sdc,$$*) \
+	     $$(call layout_stage_scripts,$$*,$(1)) $$(LAYOUT_KIT_FILES); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "layout: $(1) inputs of $$* changed"; fi
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage_rules,$(stage),$(layout_previous_$(stage)))))
 
 # Run one stage of one level; the stage writes its database and DEF into the level's build folder.
 layout_run = \
 	echo "layout: $(2) of $(1) with $(THREADS) threads, log in $(BUILD)/$(1)/$(2).log"; \
-	( LAYOUT_RESULTS=$(BUILD)/$(1) LAYOUT_NETLIST=$(call layout_netlist,$(1)) \
-	  LAYOUT_SDC=$(firstword $(call layout_sdc,$(1))) LAYOUT_LEFS="$(LAYOUT_LEFS)" \
-	  LAYOUT_LIBS_SS="$(LAYOUT_LIBS_SS)" LAYOUT_LIBS_FF="$(LAYOUT_LIBS_FF)" LAYOUT_RC=$(KIT_RC_TCL) \
-	  LAYOUT_TRACKS=$(LAYOUT_TRACKS) LAYOUT_PARTITIONS="$(call layout_partition_dirs,$(1))" \
-	  $(PNR) flow/$(1)/$(2).tcl 2>&1; echo $$? > $(BUILD)/$(1)/$(2).status ) \
+	( $(call layout_env,$(1)) $(PNR) flow/$(1)/$(2).tcl 2>&1; echo $$? > $(BUILD)/$(1)/$(2).status ) \
 	  > $(BUILD)/$(1)/$(2).log; \
-	grep -E '^(floorplan|placed|scan|Design area)|ERROR|^Error' $(BUILD)/$(1)/$(2).log || true; \
+	grep -E '^(floorplan|placed|scan|clock|route|Design area|worst|tns|Total  )|ERROR|^Error' $(BUILD)/$(1)/$(2).log || true; \
 	test "$$(cat $(BUILD)/$(1)/$(2).status)" = 0 || { echo "layout: $(2) of $(1) failed"; exit 1; }
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.inputs
@@ -68,32 +95,57 @@ $(BUILD)/%/placed.odb: $(BUILD)/%/place.inputs
 	@rm -f $@ $(@D)/global.odb $(@D)/global.def $(@D)/placed.def $(@D)/placed.v
 	@$(call layout_run,$*,place)
 
+$(BUILD)/%/clock.odb: $(BUILD)/%/clock.inputs
+	@rm -f $@ $(@D)/clock.def
+	@$(call layout_run,$*,clock)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/route.inputs
+	@rm -f $@ $(@D)/final.def $(@D)/final.v $(@D)/groute.odb $(@D)/groute.def
+	@$(call layout_run,$*,route)
+
+# GDS: the routed DEF merged with the cells' layouts (and the partitions' at the top) by KLayout. The
+# register file has no layout and stays a black box. KLayout finds the LEFs of its technology file
+# from the DEF's folder, so the file is written there with paths relative to it.
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/common/merge_gds.py $(LAYOUT_LYT) $(KIT_GDS)
+	@echo "layout: GDS of $*, log in $(@D)/gds.log"
+	@$(PYTHON_EXE) flow/common/merge_gds.py --lyt $(LAYOUT_LYT) --def $(@D)/final.def --top $* \
+	  $(addprefix --lef ,$(LAYOUT_LEFS) $(filter %.lef,$(call layout_partitions,$*))) \
+	  $(addprefix --gds ,$(KIT_GDS) $(call layout_partition_gds,$*)) --allow-empty '$(REGFILE_MACRO)' \
+	  -o $@ > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }
+	@grep -E '^gds:' $(@D)/gds.log || true
+
+$(BUILD)/iex/final.gds: $(call layout_partition_gds,iex)
+
 # Partition views for the top, one corner per session, from a copy of the constraints without the
 # driving cells, which would otherwise count into every arc of the view.
-$(BUILD)/%/abstract_sdc/timestamp: $(BUILD)/%/placed.odb constraints/%_func.sdc constraints/iex_common.sdc
+$(BUILD)/%/abstract_sdc/timestamp: $(BUILD)/%/final.odb constraints/%_func.sdc constraints/iex_common.sdc
 	@mkdir -p $(@D)
 	@for file in constraints/$*_func.sdc constraints/iex_common.sdc; do \
 	  sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 	@touch $@
 
-define layout_abstract_rules
-$(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1).lef &: $(BUILD)/$(1)/abstract_sdc/timestamp flow/common/abstract.tcl
-	@$$(call layout_abstract,$(1),ss)
-
-$(BUILD)/$(1)/$(1)_ff.lib: $(BUILD)/$(1)/abstract_sdc/timestamp flow/common/abstract.tcl
-	@$$(call layout_abstract,$(1),ff)
-endef
-$(foreach level,iex_cluster iex_network,$(eval $(call layout_abstract_rules,$(level))))
-
 layout_abstract = \
 	echo "layout: $(2) view of $(1), log in $(BUILD)/$(1)/abstract_$(2).log"; \
 	( LAYOUT_RESULTS=$(BUILD)/$(1) LAYOUT_CORNER=$(2) LAYOUT_SDC=$(BUILD)/$(1)/abstract_sdc/$(1)_func.sdc \
-	  LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_LIBS_SS="$(LAYOUT_LIBS_SS)" LAYOUT_LIBS_FF="$(LAYOUT_LIBS_FF)" \
-	  LAYOUT_RC=$(KIT_RC_TCL) $(PNR) flow/common/abstract.tcl 2>&1; echo $$? > $(BUILD)/$(1)/abstract_$(2).status ) \
+	  LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_LIBS="$(3)" LAYOUT_RC=$(KIT_RC_TCL) LAYOUT_RCX=$(KIT_RCX_RULES) \
+	  $(PNR) flow/common/abstract.tcl 2>&1; echo $$? > $(BUILD)/$(1)/abstract_$(2).status ) \
 	  > $(BUILD)/$(1)/abstract_$(2).log; \
+	grep -E '^abstract' $(BUILD)/$(1)/abstract_$(2).log || true; \
 	test "$$(cat $(BUILD)/$(1)/abstract_$(2).status)" = 0 || { echo "layout: $(2) view of $(1) failed"; exit 1; }
 
-# Pictures of the placed levels for the documents
+define layout_abstract_rules
+$(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1).lef &: $(BUILD)/$(1)/abstract_sdc/timestamp flow/common/abstract.tcl
+	@$$(call layout_abstract,$(1),slow,$(LAYOUT_LIBS_SS))
+
+$(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/abstract_sdc/timestamp flow/common/abstract.tcl
+	@$$(call layout_abstract,$(1),typical,$(LAYOUT_LIBS_TT))
+
+$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/abstract_sdc/timestamp flow/common/abstract.tcl
+	@$$(call layout_abstract,$(1),fast,$(LAYOUT_LIBS_FF))
+endef
+$(foreach level,iex_cluster iex_network,$(eval $(call layout_abstract_rules,$(level))))
+
+# Pictures of the placed and routed levels for the documents
 layout-pictures: $(foreach level,$(LEVELS),$(PICTURE_DIR)/$(level)_placed.png)
 
 $(PICTURE_DIR)/%_placed.png: $(BUILD)/%/placed.odb scripts/layout_picture.py scripts/def_reader.py

@@ -14,6 +14,13 @@ sdc = ["constraints/iex_network_func.sdc"]
 name = "shift"
 sdc = ["constraints/iex_network_shift.sdc"]
 
+# the clusters' register files, simulated where the bench runs the whole complex
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

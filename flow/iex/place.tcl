@@ -30,7 +30,6 @@ puts "placed: setup at ss"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_design_area
-check_routability -report_file $results/placed_congestion.rpt
 write_def $results/placed.def
 write_verilog $results/placed.v
 write_db $results/placed.odb

@@ -21,8 +21,8 @@ foreach lib $::env(LAYOUT_LIBS_FF) {
   read_liberty -corner ff $lib
 }
 foreach partition $::env(LAYOUT_PARTITIONS) {
-  read_liberty -corner ss $partition/[file tail $partition]_ss.lib
-  read_liberty -corner ff $partition/[file tail $partition]_ff.lib
+  read_liberty -corner ss $partition/[file tail $partition]_slow.lib
+  read_liberty -corner ff $partition/[file tail $partition]_fast.lib
 }
 
 # design, fresh from synthesis or from an earlier stage

@@ -104,22 +104,33 @@ for {set i 1} {$i < 6} {incr i} {
 }
 
 # Place the macros against the north edge of the core, with their pin edges facing the middle
-# and a channel in front of each. Their bottom edge sits on a multiple of the row height and of
-# the M4 pitch, so that every macro pin lies on an M4 track.
-set macro_width [expr {double([[[lindex $macros 0] getMaster] getWidth]) / $dbu}]
-set macro_height [expr {double([[[lindex $macros 0] getMaster] getHeight]) / $dbu}]
-set y_grid [expr {double([lcm [$site getHeight] [[[[ord::get_db] getTech] findLayer M4] getPitchY]]) / $dbu}]
-set macro_y [expr {floor(($margin + $core_height - $macro_height) / $y_grid + 1e-9) * $y_grid}]
+# and a channel in front of each. They stand upside down (S and FS), so that the clock, enable
+# and address pins at the top of the pin edge come next to the rows below, where the clock buffer
+# of each macro stands. The clock pins load 25 fF each, and upright they would hang on 32 um of
+# wire up the channel, with about 130 ps of slew.
+set tech [[ord::get_db] getTech]
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+set y_grid [expr {double([lcm [$site getHeight] [[$tech findLayer M4] getPitchY]]) / $dbu}]
+
+# Shift the macros off the row grid by what puts every pin on an M4 track once they are flipped.
+set track_ys [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set track_pitch [expr {[lindex $track_ys 1] - [lindex $track_ys 0]}]
+set pin_y [[[$macro_master findMTerm rclk] getBBox] yCenter]
+set flipped_pin_y [expr {[$macro_master getHeight] - $pin_y}]
+set shift [expr {double((([lindex $track_ys 0] - $flipped_pin_y) % $track_pitch + $track_pitch) % $track_pitch) / $dbu}]
+set macro_y [expr {floor(($margin + $core_height - $macro_height - $shift) / $y_grid + 1e-9) * $y_grid + $shift}]
 set column [expr {$macro_width + $channel}]
 set channels {}
 foreach index $west_group slot {0 1 2} {
   set x [expr {$margin + $slot * $column}]
-  place_macro -macro_name [[lindex $macros $index] getName] -location [list $x $macro_y] -orientation MY -exact
+  place_macro -macro_name [[lindex $macros $index] getName] -location [list $x $macro_y] -orientation R180 -exact
   lappend channels [list [expr {$x + $macro_width}] $macro_y [expr {$x + $column}] [expr {$macro_y + $macro_height}]]
 }
 foreach index $east_group slot {0 1 2} {
   set x [expr {floor(($margin + $core_width - $macro_width - $slot * $column) / $site_width + 1e-9) * $site_width}]
-  place_macro -macro_name [[lindex $macros $index] getName] -location [list $x $macro_y] -orientation R0 -exact
+  place_macro -macro_name [[lindex $macros $index] getName] -location [list $x $macro_y] -orientation MX -exact
   lappend channels [list [expr {$x - $channel}] $macro_y $x [expr {$macro_y + $macro_height}]]
 }
 foreach inst $macros {
@@ -141,6 +152,15 @@ foreach box $channels {
 
 # power grid
 source [file join [file dirname [info script]] pdn.tcl]
+
+# Keep signal wires off M5 over the macros once the grid stands, so that every pin is entered on M4
+# from its channel. A via dropped onto a pin from above puts M4 within the spacing of the macro's
+# own supply stripes, which start 48 nm behind the pin edge.
+set m5 [$tech findLayer M5]
+foreach inst $macros {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 
 # scan flops
 scan_swap scan_en

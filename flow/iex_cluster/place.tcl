@@ -14,8 +14,9 @@ repair_tie_fanout -separation 0.5
 write_db $results/global.odb
 write_def $results/global.def
 
-# repair and legalize
+# Repair and legalize, with a buffer on every port so that no port meets logic directly.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 improve_placement
@@ -29,7 +30,6 @@ puts "placed: setup at ss"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_design_area
-check_routability -report_file $results/placed_congestion.rpt
 write_def $results/placed.def
 write_verilog $results/placed.v
 write_db $results/placed.odb
