@@ -128,10 +128,14 @@ module iex_ahb_slave (
     end
   end
 
-  // take the read data with the acknowledge
+  // drive the read data in the last cycle of a read only, and zero otherwise
   always_ff @(posedge ahb_hclk) begin
-    if ((state == WAIT) & acknowledge_sync & ~request_write) begin
+    if (rst) begin
+      ahb_hrdata <= '0;
+    end else if ((state == WAIT) & acknowledge_sync & ~request_write) begin
       ahb_hrdata <= answer_rdata;
+    end else begin
+      ahb_hrdata <= '0;
     end
   end
 
