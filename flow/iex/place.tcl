@@ -15,8 +15,9 @@ repair_tie_fanout -separation 0.5
 write_db $results/global.odb
 write_def $results/global.def
 
-# repair and legalize
+# Repair and legalize, with a buffer on every port so that no port meets logic directly.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 improve_placement
