@@ -560,7 +560,11 @@ The complex works correctly only when rename keeps these rules.
 7. **Destinations.** The destination tags of a group are distinct, and no
    micro-op names its destination as a source. A tag is reallocated only
    after both its retirement and its first report, or after the flush wait of
-   rule 8.
+   rule 8. A tag retires when the next micro-op that writes the same
+   architectural register retires, so every consumer of the tag has retired
+   before it. The retirement of the tag's own producer is not enough, because a
+   consumer still in flight can revive an evicted entry and cause a second,
+   global report.
 8. **Flush wait.** After a flush that crosses in cycle F, a micro-op that
    reuses a killed identifier or a killed tag crosses in F+3 or later. Rename
    ignores items on ``cmp_`` and ``rpt_`` that name killed identifiers or tags

@@ -71,6 +71,8 @@ module iex
   logic [CLUSTERS-1:0] alloc_valid;
   logic [CLUSTERS*TAG_BITS-1:0] alloc_tag;
   logic [CLUSTERS*NET_UOP_BITS-1:0] net_uop;
+  logic flush_early_valid;
+  logic [ROB_BITS-1:0] flush_early_rob;
   logic flush_valid;
   logic [ROB_BITS-1:0] flush_rob;
   logic flush_taken;
@@ -168,6 +170,8 @@ module iex
     .net_uop(net_uop),
     .flush_valid(flush_valid),
     .flush_rob(flush_rob),
+    .flush_early_valid(flush_early_valid),
+    .flush_early_rob(flush_early_rob),
     .flush_taken(flush_taken)
   );
 
@@ -305,8 +309,8 @@ module iex
     .rst(rst_network),
     .disp_valid(uop_valid),
     .disp_uop(net_uop),
-    .flush_valid(flush_valid),
-    .flush_rob(flush_rob),
+    .flush_valid(flush_early_valid),
+    .flush_rob(flush_early_rob),
     .res_valid(res_valid),
     .res_tag(res_tag),
     .res_rob(res_rob),

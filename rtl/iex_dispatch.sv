@@ -39,6 +39,10 @@ module iex_dispatch
   output logic flush_valid,
   output logic [ROB_BITS-1:0] flush_rob,
 
+  // flush one cycle ahead, for the network, which registers it once more
+  output logic flush_early_valid,
+  output logic [ROB_BITS-1:0] flush_early_rob,
+
   // registered flush crossing, for the counters
   output logic flush_taken
 );
@@ -107,6 +111,8 @@ module iex_dispatch
     flush_rob <= flush_first_rob;
   end
 
+  assign flush_early_valid = flush_first_valid;
+  assign flush_early_rob = flush_first_rob;
   assign flush_taken = flush_first_valid;
 
   // split out allocations and the network fields

@@ -10,7 +10,7 @@ module iex_network
   input  logic [CLUSTERS-1:0] disp_valid,
   input  logic [CLUSTERS*NET_UOP_BITS-1:0] disp_uop,
 
-  // flush, from the top's flush register
+  // flush from the top's first flush register, one cycle ahead; registered here to act with the clusters
   input  logic flush_valid,
   input  logic [ROB_BITS-1:0] flush_rob,
 
