@@ -1,0 +1,14 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+S1,00203ad,iex_cluster,synthesis,-29,,,,,4379,19089,first synthesis at IQ_DEPTH 32; flush input to result outputs
+S1,00203ad,iex_network,synthesis,3,,,,,7328,53473,first synthesis; victim store makes it 2.8 times the estimate
+S1,00203ad,iex,synthesis,80,,,,,417,2699,top's own logic; partitions as black boxes
+P1,e488d1d,iex_cluster,placement,-16.3,-16.3,,,,4888,,scan flops in; ideal clock
+P1,e488d1d,iex_network,placement,-149.7,-7517,,,,7918,,before timing repair; disp_uop read before its register
+P1,e488d1d,iex,placement,12.5,0,,,,,,on placed partition views; estimate
+C1,e488d1d,iex_cluster,clock tree,-32,,-74,,,,,macro clock pins on the nearest leaf net: 103 ps of skew; rejected
+C2,e488d1d,iex_cluster,clock tree,41,0,8,,,5120,,buffer ahead of each macro: 2450 hold buffers; rejected
+C3,e488d1d,iex_cluster,clock tree,76,0,8,,,5048,,one leaf buffer per macro; macro clock pins far from rows
+C4,e488d1d,iex_cluster,detailed route,57,0,8,0,545,5022,,macros flipped; vias from M5 onto macro pins break spacing
+C5,e488d1d,iex_cluster,detailed route,97.5,0,5.4,0,0,4997,,M5 blocked over macros; 27 unbuffered ports fail electrical
+C6,d7ea239,iex_cluster,detailed route,94.5,0,8.1,0,0,5012,22214,buffer_ports; sign-off setup +102 hold +8.0
+N1,d7ea239,iex_network,detailed route,19.4,0,8.7,0,0,8435,,tree and repair take placement's -145 ps to +24
