@@ -4,8 +4,9 @@ Meionite-IEX design review
 The plan was reviewed by readers who had only the requirements and the plan
 and who worked concrete cases through it. Each row below holds a fault they
 showed, its failing case and what was done about it. Rows R1 to R11 come from
-the first review and S1 to S6 from the second. The fixes are part of the
-specification and the interface specification.
+the first review and S1 to S6 from the second. Rows D1 to D5 record the changes
+to the architecture that the implementation made after the plan. The fixes are
+part of the specification and the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +168,52 @@ specification and the interface specification.
        flushes.
      - Directed test holding an undemanded head past 128 identifiers and then
        flushing. Stress run.
+   * - D1
+     - A flush filtered by identifier outside the network drops the broadcast
+       or report of an aged entry, whose identifier can look younger than the
+       survivor after the wrap. Its consumers then wait for ever.
+     - serious
+     - Only the network filters grants and reports, with the aged bits, from
+       F+2 on. The top's broadcast and report registers and the clusters' bus
+       inputs pass everything, so a killed broadcast granted up to F+1 is
+       still written at the clusters up to F+3, which no survivor reads.
+     - Directed test holding an undemanded head past 128 identifiers and then
+       flushing. Directed test reusing killed identifiers and tags in F+3.
+       Random runs with flushes.
+   * - D2
+     - The network registered the flush that the clusters already act on, so
+       it acted in F+3. A killed result granted in F+2 was reported after
+       rename had reused its tag. The testbench's stress and random runs found
+       it.
+     - serious
+     - The network takes the top's first flush register and registers it
+       itself, so it acts in F+2 with the clusters. Its input and report
+       registers also compare with the flush of F+1.
+     - Stress run. Random runs with flushes. Directed test reusing a killed
+       tag in F+3.
+   * - D3
+     - A separate victim store copied each evicted entry's word out of the
+       live queue. With it the network synthesized at 2.8 times its estimate
+       (run S1).
+     - minor
+     - One pool of 19 slots for each home cluster, at most 12 of them live and
+       7 evicted. An eviction only marks its slot, and the holdback counts the
+       live entries alone.
+     - Workload run at four results and two broadcasts a cycle. Stress run.
+       Assertion that every arriving result finds a free slot. Network layout
+       (run N1).
+   * - D4
+     - The plan's 297 by 198 um die with a 42 um band cannot hold the network
+       of the first synthesis (run S1).
+     - serious
+     - Each level derives its outline from its own netlist. The die and the
+       band grew, and the die stays 3:2 with channels within 12 um.
+     - Floorplan check of utilization, channels and pin sides. Routing of the
+       network (run N1) and of the top (run T5) without violations.
+   * - D5
+     - Six network chains hold about 1,450 flops each, above the limit of about
+       1,000 a chain, and the longest chain sets the tester's load time.
+     - minor
+     - Nine network chains, 28 chains at the top.
+     - Scan shift check through every chain of each level and of the top.
+       Chain lengths of the layout (runs N1 and T5).

@@ -326,19 +326,48 @@ Clocks, resets and scan
      - in
      - east
      - 30% of 10 ns
-     - Test mode, which gives the tester ``rst_n`` directly. 0 in ``func``.
+     - Test mode, which gives the tester ``rst_n`` and ``ahb_hresetn``
+       directly. 0 in ``func``.
    * - ``scan_in``
-     - 25
+     - 28
      - in
      - east
      - 30% of 10 ns
-     - Chain inputs. The specification, section Scan, maps the bits.
+     - Chain inputs.
    * - ``scan_out``
-     - 25
+     - 28
      - out
      - east
      - 30% of 10 ns
      - Chain outputs.
+
+Each bit of ``scan_in`` and ``scan_out`` carries one chain, which runs from
+``scan_in[i]`` to ``scan_out[i]`` within one level and one clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 32
+
+   * - Bits
+     - Level
+     - Clock
+     - Chains
+   * - ``[4k+3:4k]``
+     - cluster k (k = 0 to 3)
+     - ``clk``
+     - 4 for each cluster
+   * - ``[24:16]``
+     - network
+     - ``clk``
+     - 9
+   * - ``[26:25]``
+     - top
+     - ``clk``
+     - 2
+   * - ``[27]``
+     - top
+     - ``ahb_hclk``
+     - 1
 
 
 Micro-operations
@@ -486,7 +515,8 @@ operations, and the order between clusters is free.
      - codes 18 to 31 (``cmp_taken`` and ``cmp_mispredict`` are 0)
    * - 0xF
      - ``EXC_MACHINE_CHECK``
-     - only the second stepping, for an operand that its cluster lacks
+     - only the second stepping, for an operand that its cluster lacks (see
+       Second stepping)
 
 The other codes are not driven.
 
@@ -497,16 +527,16 @@ Reports
 A global report (``rpt_glb_``) says that a tag is now present in all clusters.
 It leaves in the cycle after all clusters have written the value, and slot b
 belongs to bus b. A local report (``rpt_loc_``) says that a tag was evicted
-from its home cluster's queue and is present only there, and slot k belongs to
+from its home cluster's pool and is present only there, and slot k belongs to
 home cluster k. The specification, section Result distribution, gives the
 timing of both.
 
-Every result with a destination that is not killed gets one first report. A
-first report that is local can be followed by one global report when the result
-is revived, and not the other way round. The two global slots do not carry the
-same tag in one cycle, and no tag appears in a global and a local slot in one
-cycle. The reset state needs no report, because all tags start present
-everywhere.
+Every result with a destination that is not killed gets one first report,
+except one that raises a machine check in the second stepping. A first report
+that is local can be followed by one global report when the result is revived,
+and not the other way round. The two global slots do not carry the same tag in
+one cycle, and no tag appears in a global and a local slot in one cycle. The
+reset state needs no report, because all tags start present everywhere.
 
 
 Dispatch
@@ -580,11 +610,13 @@ Flush
 
 A flush that crosses in cycle F kills the micro-ops that crossed before F and
 are younger than ``disp_flush_rob``. Micro-ops that cross in F or later are not
-affected. The top registers the flush at the end of F, and the partitions and
-the top's later stages act on it from F+2. Because the next identifier after
-the survivor is a killed one, rename sends nothing in F, F+1 and F+2 when a
-flush kills anything. A flush that kills nothing has no effect. Flushes in
-consecutive cycles each act on what crossed before their cycle.
+affected. The top registers the flush at the end of F and again at the end of
+F+1. The network takes the first register and registers it once more, so the
+clusters, the network and the top's later stages all act on the flush from
+F+2. Because the next identifier after the survivor is a killed one, rename
+sends nothing in F, F+1 and F+2 when a flush kills anything. A flush that kills
+nothing has no effect. Flushes in consecutive cycles each act on what crossed
+before their cycle.
 
 .. list-table::
    :header-rows: 1
@@ -598,13 +630,19 @@ consecutive cycles each act on what crossed before their cycle.
    * - Issue queue
      - Removed in F+2, not selected from F+2 on.
    * - Cluster pipeline, select to result register
-     - No local macro write, no result to the network and no completion from
-       F+2 on. A result in the result register in F+1 writes its macro.
+     - Dropped from every stage in F+2, so no killed operation executes after
+       F+2. A killed result in the result register in F+2 does not write its
+       macro, but still appears at the cluster's result and completion
+       outputs, and the network's input register and the top's completion
+       register drop it. A result in the result register in F+1 writes its
+       macro.
    * - Top completion register
      - Captures no killed completion from F+2 on. ``cmp_`` can show killed
        completions up to and including F+2, and none after.
-   * - Network input register, live queue and victim store
-     - Dropped in F+2, without a report. Aged entries are not killed.
+   * - Network input register and pools
+     - The input register drops killed results that the clusters present in
+       F+1 and F+2. Killed pool entries are dropped in F+2 without a report,
+       and no entry is evicted in F+2 and F+3. Aged entries are not killed.
    * - Network head registers and grant
      - No killed head is granted from F+2 on.
    * - Top broadcast register and cluster bus input registers
@@ -613,8 +651,10 @@ consecutive cycles each act on what crossed before their cycle.
        survivor reads the tag, and a reallocation that crosses in F+3 takes
        effect in F+5.
    * - Network and top report registers
-     - The network drops the reports of killed operations that are not aged
-       from F+2 on, so none reaches ``rpt_`` after F+2.
+     - The network's report register drops the reports of killed operations
+       that are not aged as it captures them in F+1 and F+2, so its outputs
+       carry none from F+2 on. The top passes them on unfiltered, and none
+       reaches ``rpt_`` after F+2.
    * - Tag table and live-value tables
      - The flush changes neither. A killed tag keeps whatever state it reached
        until rename reallocates it.
@@ -636,8 +676,8 @@ Where requests meet
    * - Allocation of a tag and a demand for it, in one cycle
      - The allocation comes first, then the demand is recorded.
    * - Demand for a tag not yet produced, or in the cycle its result arrives
-     - The demand is recorded first, and the result enters its queue demanded.
-   * - Demand for an entry waiting in its live queue
+     - The demand is recorded first, and the result enters its pool demanded.
+   * - Demand for a live entry waiting in its pool
      - The entry becomes demanded and ranks ahead of undemanded entries.
    * - Demand and eviction of one entry, one cycle
      - The entry is evicted and revived. Its local report leaves, and a global
@@ -660,10 +700,10 @@ Where requests meet
    * - Two heads of equal rank
      - Only aged heads tie, and the lower cluster wins. Bus 0 takes the first
        choice.
-   * - Two aged entries in one queue
+   * - Two aged entries in one pool
      - The order between them is free.
    * - Two buses and one tag
-     - Cannot happen, because the two heads come from different queues.
+     - Cannot happen, because the two heads come from different pools.
    * - Bus write of a tag at its home cluster
      - Ignored. The home keeps its local entry.
    * - Holdback and an operation without a destination
@@ -672,6 +712,40 @@ Where requests meet
      - Each uses the slot of its cluster. The order between clusters is free.
    * - Flush and dispatch in one cycle
      - The crossing micro-ops are not affected.
+
+
+Second stepping
+---------------
+
+The second stepping behaves as the base design, except for an operation that
+reads an operand whose live-value entry in its cluster says absent. Operand A
+always counts, and operand B only when ``use_imm`` is 0. Rename that keeps its
+obligations never causes such a read, which needs a ready bit for a value
+that the target cluster lacks, or a tag reused while an older reader of it is
+still in flight. In the base design the operand then has an undefined value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Operation that read an absent entry
+   * - Completion
+     - Once on ``cmp_``, in the slot of its cluster, with ``cmp_exc`` = 0xF.
+       ``cmp_taken`` and ``cmp_mispredict`` are undefined.
+   * - Local macros
+     - Not written. The destination keeps its old word in the cluster.
+   * - Network
+     - Receives no result, so the destination is never requested on a bus,
+       broadcast or reported.
+   * - Younger operations
+     - Not stopped. A dependent in the same cluster can take an undefined value
+       in place of the result, and consumers in other clusters wait for it.
+
+The reorder buffer lets the exception win over the branch outcome and flushes
+every operation younger than the failing one. Rename frees the destination tag
+itself after that flush, as it frees a killed tag, because no report comes for
+it.
 
 
 AHB-Lite slave

@@ -27,30 +27,38 @@ Levels and names
      - Module
      - Instances
      - Trial estimate
-     - First synthesis
+     - First synthesis (run S1)
+     - Netlist laid out
      - Macros
    * - Top
      - ``iex``
      - one
      - 12,000 cells of its own
      - 2,699 cells, 957 flops
+     - 2,645 cells, 941 flops
      - none
    * - Cluster partition
      - ``iex_cluster``
      - ``u_cluster0`` to ``u_cluster3``
      - 22,000 cells each
-     - 19,083 cells, 3,839 flops
+     - 19,089 cells, 3,839 flops
+     - 19,068 cells, 3,839 flops
      - six ``fakeregfile_128x64`` each
    * - Network partition
      - ``iex_network``
      - ``u_network``
      - 19,000 cells
-     - 51,085 cells, 8,739 flops
+     - 53,473 cells, 8,623 flops
+     - 50,370 cells, 8,680 flops
      - none
 
+The netlists laid out are those of runs C6, N1 and T5. The network came out
+smaller than in its first synthesis once its live entries and evicted entries
+shared one pool for each home cluster (see Result pools and holdback).
+
 The sign-off configurations carry the level names ``iex``, ``iex_cluster`` and
-``iex_network``. The ECO revision is the variant ``eco`` of the cluster and of
-the top.
+``iex_network``. The second stepping changes the cluster only (see Second
+stepping).
 
 The core clock ``clk`` has a period of 1.0718 ns. The AHB-Lite clock
 ``ahb_hclk`` has a period of 2.5 ns and is asynchronous to ``clk``. In the mode
@@ -155,11 +163,12 @@ from cycle 4 on, or a remote one from cycle 8 on, reads the value from the
 macro. The home cluster ignores its own broadcast and keeps its table entry
 local.
 
-The path from select to the six macro read addresses is the tightest in the
-cluster, about 1,050 of 1,072 ps at LVT (estimate). It uses SLVT cells. If it
-still cannot close, one payload stage goes between the select and the
-addresses. Every later step then moves by one cycle, and the remote consumer
-issues after eight cycles, which the limit allows.
+The path from select to the six macro read addresses was planned as the
+tightest in the cluster, about 1,050 of 1,072 ps at LVT (estimate), and it may
+use SLVT cells. The cluster closes with it (see Results), so no payload stage
+stands between the select and the addresses. Such a stage would move every
+later step by one cycle, and the remote consumer would still issue within the
+limit of eight cycles.
 
 
 Result distribution
@@ -184,43 +193,46 @@ cycle's global wakeup. A consumer in the same dispatch group as its producer
 thus waits for the new value, and its demand is on record before the result
 can arrive.
 
-Queues and holdback
-~~~~~~~~~~~~~~~~~~~
+Result pools and holdback
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each home cluster owns a live queue of 12 entries and a victim store of 7
-entries in the network. Results enter the live queue in cycle 4. An entry
-leaves it when it is granted, when it is evicted to the victim store, or when a
-flush kills it.
+Each home cluster owns one pool of 19 slots in the network. A slot holds either
+a live entry, which waits for a bus, or an evicted entry, which waits out its
+revival window. At most 12 slots are live and 7 evicted at a time. An eviction
+only changes the state of its slot, so no data moves. Results enter the pool in
+cycle 4, and a live entry leaves it when it is granted, when it is evicted, or
+when a flush kills it.
 
-The live queue keeps at most four undemanded entries that have not been
-reported. Above that, the oldest undemanded entry that is not the head moves to
-the victim store and is reported as local, at most one entry a cycle. At full
-rate a queue then holds four undemanded entries and the result that arrives in
-the cycle, five in all.
+The pool keeps at most four undemanded live entries that have not been
+reported. Above that, the oldest undemanded live entry that is not the head is
+evicted and reported as local, at most one entry a cycle. At full rate a pool
+then holds four undemanded entries and the result that arrives in the cycle,
+five in all.
 
 Issue in the home cluster is held back while six or more live entries are
-occupied, which the full-rate occupancy of five does not reach. The network
-registers ``hold`` from the occupancy at the start of a cycle t, and the
-cluster stops selecting operations with a destination no later than cycle t+2.
-Operations without a destination may still issue. The results selected in
-cycles t-4 to t+1 are past select and not yet counted, six in all, so 6 + 6 =
-12 live entries hold all results that can arrive, demanded or not.
+occupied, the arriving result included, which the full-rate occupancy of five
+does not reach. The network registers ``hold``, and the cluster then selects no
+operation with a destination. Operations without a destination may still
+issue. The results already past select still arrive, and the live entries stay
+at ten or fewer.
 
-An evicted entry enters the victim store at the end of its eviction cycle E
-and stays until the end of E+6 unless it is revived. At one eviction a cycle
-that takes six entries. The seventh lets a revived entry wait for its grant
-without stopping evictions. A revived entry keeps its place until it is
-granted. While the store is full the queue evicts nothing, and the holdback
-still bounds the live queue.
+An evicted entry keeps its slot from the end of its eviction cycle E until the
+end of E+6 unless it is revived. At one eviction a cycle that takes six slots,
+and the seventh lets a revived entry wait for its grant without stopping
+evictions. A revived entry counts as evicted until it is granted. While seven
+slots hold evicted entries the pool evicts nothing, and the holdback still
+bounds the live entries, so an arriving result always finds a free slot. No
+entry is evicted in the cycle in which a flush acts or in the one after it,
+because the registered counts do not yet leave out the killed entries.
 
 Eviction and revival
 ~~~~~~~~~~~~~~~~~~~~
 
-The eviction of cycle E is chosen from the live queue as it stands at the start
-of that cycle. Its local report leaves ``rpt_loc_`` in E+2, after one register
+The eviction of cycle E is chosen from the pool's live entries as they stand at
+the start of that cycle. Its local report leaves ``rpt_loc_`` in E+2, after one register
 in the network and one in the top. Call that cycle P. The entry can be revived
 until P+4, which is E+6. A demand that takes effect in that time, the eviction
-cycle included, revives it. A revived entry competes for its queue's head as a
+cycle included, revives it. A revived entry competes for its pool's head as a
 demanded entry, is broadcast like any other, and is reported again as global.
 
 The window covers rename's turnaround. Rename registers each report and needs
@@ -232,17 +244,16 @@ window.
 Grant
 ~~~~~
 
-Each queue offers one head, chosen in cycle 4 from its live entries and its
-revived victim entries. Demanded entries rank first, then the oldest by
-identifier. The grant in cycle 5 takes two of the four heads by the same
-ranking, bus 0 taking the first choice. Because the heads come from different
-queues, the two buses carry different home clusters. The loop of heads, grant,
+Each pool offers one head, chosen in cycle 4 from its live and revived
+entries. Demanded entries rank first, then the oldest by identifier. The grant
+in cycle 5 takes two of the four heads by the same ranking, bus 0 taking the first choice. Because the heads come from different
+pools, the two buses carry different home clusters. The loop of heads, grant,
 removal and next heads closes in one cycle.
 
 Identifiers are 8 bits with at most 128 in flight, and age is compared modulo
 256. An undemanded result can outlive its operation's retirement by more than
 128 identifiers while demanded results hold both buses, and it would then look
-younger than current work. Each queue entry therefore carries a sticky aged
+younger than current work. Each pool entry therefore carries a sticky aged
 bit, set once 128 or more newer identifiers have been dispatched after it. An
 aged entry ranks as the oldest and is exempt from flushes, since its operation
 has retired. Ties between aged heads go to the lower cluster number.
@@ -250,14 +261,14 @@ has retired. Ties between aged heads go to the lower cluster number.
 Reports
 ~~~~~~~
 
-A result is reported when it leaves its queue. A global report leaves in cycle
-8, three cycles after the grant and one cycle after all clusters have written
-the value. A local report leaves two cycles after the eviction. A revived
+A result is reported when it is granted or evicted. A global report leaves in
+cycle 8, three cycles after the grant and one cycle after all clusters have
+written the value. A local report leaves two cycles after the eviction. A revived
 result therefore shows its local report before its global one, and rename
 keeps the wider location. Operations without a destination get no report.
 
-A demand for a tag that is produced, not present everywhere, and neither in
-its live queue nor within its revival window is a steering error. The network
+A demand for a tag that is produced, not present everywhere, and neither live
+in its pool nor within its revival window is a steering error. The network
 pulses ``steer_error`` with the tag for that slice, the top sets a sticky
 status bit and counts the event, and the consumer waits. The interface
 specification, section Rename's obligations, says how rename avoids this,
@@ -269,35 +280,41 @@ Flush
 -----
 
 A flush names the youngest surviving identifier and kills the micro-ops that
-crossed before it and are younger than the survivor. The top registers the
-flush and the partitions register it again, so all stages act on it two cycles
-after it crosses. From then on no killed operation is selected, completed,
+crossed before it and are younger than the survivor. Call the cycle in which it
+crosses F. The top registers the flush twice. The clusters and the top's
+completion register take the second register, which is valid in F+2. The
+network takes the first, valid in F+1, and registers it once more, so it acts in
+F+2 together with the clusters. From F+2 on no killed operation is selected,
 enqueued, granted or reported, and no killed result writes its local macro.
-Killed entries in the network's queues and victim stores are dropped without a
-report, and rename frees their tags itself. Aged entries are not killed.
+Killed entries in the network's pools are dropped without a report, and rename
+frees their tags itself. Aged entries are not killed.
 
-Items that passed a stage before it acted go on. ``cmp_`` and ``rpt_`` can thus
-carry killed operations until two cycles after the flush crosses, and a killed
-result can still write its local macro in the cycle before the stages act.
+Items that passed a stage before it acted go on. A cluster's result and
+completion outputs leave the result register without a flush compare, which
+would otherwise run from the flush input straight to an output, and the
+receivers drop killed items instead. The network's input register compares each
+result with the flush of F+1 and with that of F+2, and the top's completion
+register drops killed completions from F+2 on. ``cmp_`` and ``rpt_`` can thus
+carry killed operations up to and including F+2, and a killed result that
+stands in the result register in F+1 still writes its local macro.
 
-The top's broadcast register and the clusters' bus input registers pass on what
-the network granted before it saw the flush. They cannot filter it, because an
-aged item can carry an identifier that looks younger than the survivor and only
-the network holds the aged bits. A killed broadcast granted up to the cycle
-before the stages act is therefore still written at the clusters, in the cycle
-in which the stages act or in the one after. The network drops the global
-report of every killed broadcast that is not aged, so the top's report register
-needs no filter either. Completions belong to operations in flight, which
-cannot be aged, and the top drops killed completions by identifier alone.
+Only the network filters broadcasts and reports. The top's broadcast register
+and the clusters' bus input registers pass on whatever the network granted,
+because an aged entry can carry an identifier that looks younger than the
+survivor, and only the network holds the aged bits. A killed broadcast granted
+in F or F+1 is therefore still written at the clusters in F+2 or F+3. The
+network's report register drops the reports of killed entries that are not
+aged, comparing with the flush of F+1 and with that of F+2, so its report
+outputs carry none from F+2 on and the top's report register needs no filter.
+Completions belong to operations in flight, which cannot be aged, and the top
+drops killed completions by identifier alone.
 
 These late writes of killed results are harmless. No survivor reads a killed
-tag, and rename reallocates it only after the wait below, which puts the
-allocation after the last late write.
+tag, and a reallocation that crosses in F+3 takes effect in F+5, after the last
+late write.
 
-Because killed items can still appear at the ports until two cycles after the
-flush crosses, rename reuses a killed identifier or tag only from the third
-cycle on. The interface specification, section Flush, gives the outcome at
-each stage.
+Rename reuses a killed identifier or tag from F+3 on. The interface
+specification, section Flush, gives the outcome at each stage.
 
 
 Reset
@@ -352,14 +369,23 @@ Second stepping
 ---------------
 
 The second stepping adds one functional ECO in the cluster partition, beside
-its macros. An operand read whose live-value entry says absent does not
-execute. The operation completes with the machine-check code, and its macro
-writes and its result to the network are suppressed. The base design does not
-raise that code, and in it such an operand has an undefined value. The ECO
-needs no new port and no new macro pin. Macros, pins and the clock tree stay
-fixed, new flops join existing clock leaves and scan chains, and at most 200
-cells of the partition are added or moved. Both revisions ship and are signed
-off against the same targets.
+its macros. An operation that reads an operand whose live-value entry says
+absent does not execute. It completes with the machine-check code, and its
+macro writes and its result to the network are suppressed. Operand B counts
+only when the operation has no immediate, since ``src2_tag`` is then not a
+source. The base design does not raise that code, and in it such an operand has
+an undefined value.
+
+The operand stage registers one flag at the end of cycle 1 from the table reads
+that already select the banks. In cycle 2 the flag clears the destination's
+valid bit on its way into the result register and sets the exception code. On
+the frozen netlist this takes four new cells, one of them a flop, and two
+replaced gates. The ECO needs no new port and no new macro pin. Macros, pins
+and the clock tree stay fixed, the new flop joins an existing clock leaf and
+scan chain, and at most 200 cells of the partition may be added or moved. Both
+revisions ship and are signed off against the same targets. The interface
+specification, section Second stepping, gives what rename and the reorder
+buffer see.
 
 Because the table marks a result local at its select (see Pipeline), correct
 code does not meet an absent entry, and bypassed dependents do not raise a
@@ -369,42 +395,38 @@ machine check.
 Floorplan
 ---------
 
-Widths and x positions are multiples of 1.728 um, the least common multiple of
-the 0.054 um site and the 0.036, 0.048 and 0.064 um pitches of M1, M3, M5 and
-M7. Heights and y positions are multiples of 2.16 um, which is eight rows of
-0.27 um and a whole number of M2 and M4 tracks. Mirrored copies then keep their
-pins on the top's tracks and their rows in the same rail order. M6 runs only
-inside the partitions, and its pitch does not constrain the outlines. A
-partition's core is its outline less 1.08 um (four rows) on each side, and
-utilization is the area of standard cells, taps and macros over the core.
+Widths and x positions of the partitions are multiples of 1.728 um, the least
+common multiple of the 0.054 um site and the pitches of the vertical layers
+M1, M3, M5 and M7. Heights and y positions are multiples of 8.64 um, the least
+common multiple of the 0.27 um row and the pitches of the horizontal layers M2,
+M4 and M6. Mirrored copies then keep their pins on the top's tracks and their
+rows in the same rail order. A partition's core is its outline less a margin of
+about 1 um, and utilization is the area of standard cells, taps and macros over
+the core.
 
-The plan's first estimate of a 297 by 198 um die with a 42 um band does not
-hold the network that the first synthesis produced. The outlines below are
-derived from that synthesis instead. They are derived again at RTL freeze, when
-they join the targets.
+The plan's first estimate of a 297 by 198 um die with a 42 um band could not
+hold the network of the first synthesis (run S1). Each level's floorplan now
+derives its outline from its own netlist.
 
-* Cluster. The cells take 2,728 um2 with plain flops. Scan flops
-  (``SDFHx1``, 0.3645 um2) in place of the plain ones (0.2916 um2) add
-  3,839 x 0.0729 = 280 um2, and placement adds about 4% in buffers and tie
-  cells, 3,128 um2 in all. With about 24 um2 of taps and the six macros
-  (6 x 8.36 x 33.6 = 1,685 um2) that is 4,837 um2, which needs 9,302 um2 of
-  core at 52%.
-* Network. The cells take 7,803 um2 with scan flops and 8,115 um2 after
-  placement, and about 8,147 um2 with taps, which needs 16,294 um2 of core at
-  50%. A core 66.96 um tall (outline 69.12 um) makes it 243.3 um wide, and the
-  outline of 245.376 x 69.12 um gives 50.0%. At that height it takes about
-  three quarters of the die's width and leaves 36 um at each end of the band
-  for the top's dispatch, report and scan logic. The band is as tall as the
-  network.
-* Channels. The channel between the band and each row of clusters carries the
-  dispatch of two clusters, up to 226 wires side by side near the west end.
-  At 8.64 um it has 180 M4 and 135 M6 tracks, 315 in all, used to 72%. The
-  channel between the two columns of clusters carries only the completion and
-  AHB-Lite wires and is 10.368 um wide. Both stay within the 12 um limit.
-* Die. With clusters of height h and width w, the die is 2w + 10.368 um wide
-  and 2h + 2 x 8.64 + 69.12 um tall. A 3:2 ratio and the 9,302 um2 core give
-  h = 62.64 and w = 153.792 um on the grid, so the die is 317.952 by 211.68 um
-  (ratio 1.502) and a cluster core of 151.632 x 60.48 um is used to 52.7%.
+* Cluster. The cells take 2,999 um2 with scan flops. With 4% more for the
+  buffers and tie cells of placement, the taps and the six macros
+  (6 x 8.36 x 33.6 = 1,685 um2), a utilization of 52% needs about 9,330 um2 of
+  core. The height is chosen so that two rows of clusters and the band make a
+  die near 3:2. The outline is 160.704 x 60.48 um with a core of
+  158.544 x 58.86 um, used to 52.4% after placement (run P1) and to 54% after
+  routing (run C6).
+* Network. The cells take 7,693 um2 with scan flops. With 4% more and the taps
+  at 50%, the outline takes the least height at which the network is at most
+  248 um wide, so that both ends of the band keep room for the top's logic. The
+  outline is 241.92 x 69.12 um with a core of 239.76 x 66.96 um, used to 53%
+  after routing (run N1).
+* Die. The die is as wide as two clusters, a channel of about 8.66 um between
+  the cluster columns and margins of about 4.3 um on the west and east edges,
+  338.688 um in all. The margins carry the clock trunk and the turn of the
+  rename pins. At 3:2 the die is 225.72 um tall. The band holds the network
+  with a channel of 11.34 um above and below it, 91.80 um in all, and the
+  6.48 um left along the north and south edges hold the completion and
+  AHB-Lite pins. Every channel stays within the 12 um limit.
 
 .. list-table::
    :header-rows: 1
@@ -416,38 +438,39 @@ they join the targets.
      - Orientation
    * - ``u_cluster0``
      - northwest
-     - 0, 149.04
-     - 153.792 x 62.64
+     - 4.32, 158.76
+     - 160.704 x 60.48
      - R0
    * - ``u_cluster1``
      - northeast
-     - 164.16, 149.04
-     - 153.792 x 62.64
+     - 173.688, 158.76
+     - 160.704 x 60.48
      - MY
    * - ``u_cluster2``
      - southwest
-     - 0, 0
-     - 153.792 x 62.64
+     - 4.32, 6.48
+     - 160.704 x 60.48
      - MX
    * - ``u_cluster3``
      - southeast
-     - 164.16, 0
-     - 153.792 x 62.64
+     - 173.688, 6.48
+     - 160.704 x 60.48
      - R180
    * - ``u_network``
      - middle of the band
-     - 36.288, 71.28
-     - 245.376 x 69.12
+     - 48.384, 78.30
+     - 241.92 x 69.12
      - R0
 
-The band runs across the full width from y = 71.28 to 140.4 um and holds the
-network, the top flop stage and the top's logic. The dispatch, ready and
-report registers sit in the 36.288 um at its west end and the scan logic in
-the same width at its east end. The broadcast register sits in the north
-channel directly above the network's bus pins, and the completion registers
-beside it. The AHB-Lite slave, the synchronizers, the configuration registers
-and the counters sit in the south channel near the middle. The broadcast
-register reaches clusters 2 and 3 over the network on M7.
+The band runs across the full width from y = 66.96 to 158.76 um, and the
+network in its middle leaves 48.384 um at each end. Rows cover the whole die
+and the partitions cut them, so the top's own cells are placed by timing in the
+ends of the band, in the channels and in the margins. The router finished the
+top with no violations (run T5).
+
+.. image:: images/iex_placed.png
+   :width: 600
+   :alt: Placed top level with the four clusters in the corners and the network in the band
 
 Pins
 ~~~~
@@ -458,27 +481,27 @@ Pins
    * - Level
      - Edge
      - Pins
-     - Layers and spacing
+     - Layers
    * - Top
-     - west, across the band and its channels (86.4 um)
+     - west, across the band
      - ``disp_*``, ``rpt_*``
-     - M4 and M6, 0.192 um on each layer
+     - M4 and M6
    * - Top
-     - west, at the north corner
+     - west, within 8 um of the north corner
      - ``clk``, ``rst_n``
-     - M4
+     - M4 and M6
    * - Top
-     - north, centred on the channel between clusters 0 and 1
+     - north, in the middle three fifths
      - ``cmp_*``
-     - M7, 0.128 um
+     - M7
    * - Top
-     - south, centred on the channel between clusters 2 and 3
+     - south, in the middle three fifths
      - ``ahb_*``, ``ahb_hclk``, ``ahb_hresetn``
-     - M7, 0.128 um
+     - M7
    * - Top
-     - east, on the band
+     - east, across the band
      - ``scan_*``
-     - M4 and M6, 0.192 um
+     - M4 and M6
    * - Cluster
      - inner long edge (south in the cluster's frame)
      - all signal pins and the clock pin
@@ -488,99 +511,153 @@ Pins
      - north for clusters 0 and 1, south for clusters 2 and 3
      - M5
 
-The band's west edge carries 349 pins, against 900 places on the two layers.
-The 60 completion pins and 88 AHB-Lite pins span 7.7 and 11.3 um, and those
-beyond the channel reach it over the clusters on M7.
+The band's west edge carries the 349 rename pins. The completion and AHB-Lite
+pins beyond the channel between the cluster columns reach the top's logic over
+the clusters on M7.
 
-The cluster's 388 pins lie in the half of its inner edge nearest the middle of
-the die. In the cluster's frame that is the east half, and mirroring keeps it
-towards the middle in all four orientations. The clock pin sits at the middle
-of the edge, the dispatch, completion and control pins next to it, and the bus
-inputs, the result outputs and ``hold`` at the end nearest the network's
-middle.
+The cluster's 372 signal pins lie in the half of its inner edge nearest the
+middle of the die. In the cluster's frame that is the east half, and mirroring
+keeps it towards the middle in all four orientations. The clock pin sits at the
+middle of the edge, the dispatch, completion and control pins next to it, and
+the bus inputs, the result outputs and ``hold`` at the end nearest the middle
+of the die.
 
-The network's 776 pins are split by the cluster they serve, each group under
-that cluster's pins. The north edge carries the dispatch, flush and reset pins
-at its west end, then the results and hold of cluster 0, the bus outputs and
-the clock pin at the middle, and the results and hold of cluster 1. The south
-edge carries the reports at its west end, then cluster 2, the steering errors
-at the middle, cluster 3 and the scan pins towards the east end.
+The network's 718 signal pins are grouped by the cluster they serve, each group
+under that cluster's pins. From west to east, the north edge carries the
+dispatch, flush and reset pins, then the results and hold of cluster 0, the bus
+outputs and the clock pin, and the results and hold of cluster 1. The south
+edge carries the reports, then cluster 2, the steering errors, cluster 3 and
+the scan pins.
 
 Macros
 ~~~~~~
 
-The macros stand upright in two groups of three against the north edge of the
-cluster's core, which is its outer long edge. Their lower edges lie on the
-2.16 um grid, as high as the core allows, so that every macro pin lies on an
-M4 track. The group at the west end holds read port A and the group at the
-east end read port B, each group built from its end towards the middle with
-its pin edges facing the middle. Group A is therefore MY and group B R0 in the
-cluster's frame, and the order within a group is free. Each macro is followed
-by an 8.64 um channel in front of its pin edge, a column pitch of 17.0 um.
+The macros stand in two groups of three against the north edge of the
+cluster's core, which is its outer long edge. The group at the west end holds
+read port A and the group at the east end read port B, each built from its end
+towards the middle with its pin edges facing the middle. The order within a
+group is free. The macros are flipped (S for port A and FS for port B), so that
+the clock, enable and address pins at the top of the pin edge come next to the
+rows below, where each macro has its own clock buffer. Upright, the 25 fF clock
+pins would hang on 32 um of wire up the channel. The lower edges lie at
+y = 25.944 um, where every macro pin falls on an M4 track. Each macro is
+followed by an 8.64 um channel in front of its pin edge, a column pitch of
+17.0 um, and 56.5 um are left between the two groups.
 
-The channels are placement blockages, the rows are cut a full channel wide
-beside each macro, and the macros keep a 1.08 um halo above and below. A macro
-has 144 live signal pins (64 read data, 64 write data, two 7-bit addresses and
-two enables). Its 64 mask pins are tied, with the tie cells outside the
-channel. The pins turn south in their own channel, which at 8.64 um holds 180
-M5 and 240 M3 tracks. Even 8 um of M5 alone would carry them. The operand
-multiplexers and the ALU lie in the rows below the macros, and the issue queue
-and the live-value table beside them and in the 50 um between the two groups.
+The channels are hard placement blockages, the rows are cut a full channel wide
+beside each macro, and the macros keep a 1.08 um halo above and below. M5 is
+blocked over the macros, so that every pin is entered on M4 from its channel.
+A via dropped onto a pin from M5 would put M4 within spacing of the macro's own
+supply stripes, which start 48 nm behind the pin edge. A macro has 144 live
+signal pins (64 read data, 64 write data, two 7-bit addresses and two enables).
+Its 64 mask pins are tied, with the tie cells outside the channel. The pins
+turn south in their own channel, which at 8.64 um holds 180 M5 and 240 M3
+tracks. The operand multiplexers and the ALU lie in the rows below the macros,
+and the issue queue and the live-value table beside them and between the two
+groups.
 
 
 Clocking
 --------
 
-``clk`` enters at the northwest corner from the core's divider. A trunk takes
-it south along the west end of cluster 0 on M7 to the band, then east along the
-band to its middle. From there a tree feeds the five partition clock pins and
-the top's registers. Clock nets route on M5 to M7 at the top and on M4 to M6 in
-the partitions. Flops and clock buffers are LVT.
+``clk`` enters on the west edge at the north corner, from the core's divider. A
+trunk of three ``BUFx16f`` buffers takes it down the west margin to the band's
+north channel and along that channel to the middle of the die. There it splits
+into two branches. One branch buffer drives the tree of the five partition
+clock pins, and the other, behind three delay buffers, the tree of the top's
+own registers. The trunk, the branch buffers and the delays are kept out of
+repair. Clock nets route on M4 to M7 at the top and on M4 to M6 in the
+partitions. Flops and clock buffers are LVT.
 
 The tree is balanced on the arrival at the flops, not at the partition pins.
-Each partition states its insertion from pin to flop. The top drives that pin
-earlier by the same amount and delays its registers to the same total. The
-limits share out as follows.
+Each partition states its insertion from pin to flops in its timing view, and
+the tree drives each partition pin earlier by that amount, so the network,
+whose flops lie deepest, gets its pin first. The delay buffers bring the top's
+registers to the mean arrival of the partitions' flops. Inside a cluster each
+register file has its own leaf buffer beside its pins, which clocks it about
+10 ps after the mean of the cluster's registers.
 
-* Insertion is at most 595 ps. A partition has 280 ps from its pin to its
-  flops, for four or five buffer levels over the 3,839 flops and 12 macro clock
-  pins of a cluster or the 8,739 flops of the network. The top has 280 ps from
-  the port to the partition pins and the top's flops. The 35 ps left is margin.
+The limits share out as follows.
+
+* Insertion is at most 595 ps from the port to any flop, and a partition has
+  280 ps of it from its pin to its flops.
 * Skew is at most 100 ps. It is split into 40 ps inside a partition, 40 ps
   among the top's registers and the partitions' flops as the top sees them,
   and 20 ps for the differences between partitions across corners.
 
-The project's flat timing measures insertion and skew from flop to flop at both
-corners. ``ahb_hclk`` enters on the south edge and drives only the AHB-side
-logic in the south channel, within the same limits.
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Skew (ps)
+     - Run
+   * - Cluster, pin to flops
+     - 133.6
+     - 97.7
+     - 77.5
+     - 9.4
+     - C6, estimate
+   * - Network, pin to flops
+     - 149.4
+     - 112.2
+     - 91.8
+     - 11.9
+     - N1
+   * - Top, port to partition pins
+     - 194.5 to 223.5
+     -
+     -
+     -
+     - T5
+   * - Flat, port to any flop
+     - 358.6
+     -
+     - 221.8
+     - 20.0 at SS, 18.1 at FF, flop to flop
+     - T5, estimate
+
+At SS the mean arrival at the top's registers lies 0.5 ps before the mean at
+the partitions' flops (run T5). The flat row comes from the project's own
+timing of the whole complex through every level. ``ahb_hclk`` enters on the
+south edge and has its own tree, which drives only the AHB-side logic.
 
 
 Power grid
 ----------
 
-The static drop is at most 3% on each rail, 21 mV at the typical 0.7 V. It is
-split into 2% (14 mV) for the top and 1% (7 mV) for each partition, since the
-drops of the levels add. Each macro counts as 2 mW (estimate), 12 mW for a
-cluster and 48 mW for the complex.
+The static drop is at most 3% on each rail, 21 mV at the typical 0.7 V. Each
+partition may take 1% (7 mV) of it and the top the rest, since the drops of the
+levels add. Each macro counts as 2 mW (estimate), 12 mW for a cluster and
+48 mW for the complex.
 
 A partition has follow-pin rails on M1 and M2 on all rows, and pairs of stripes
 on M5 (vertical) and M6 (horizontal) at a pitch of 5.4 um (20 rows), with its
-power pins on M6. Over each macro, M5 stripes at a 2.16 um pitch land by vias
-on the macro's M4 power rails, so that each macro has several connections
-within its 8.36 um width. The top lands on the partitions' M6 pins with M7
-stripes, carries its grid on M8 and M9 and is fed from bump points on M9, whose
-pitch the integration notes state. In the band and the channels the top's cells
-get the partition arrangement of rails and stripes under the M7 landings.
-Stripe widths are set to meet the drop and confirmed by the static IR run at
-each level.
+power pins on M6. Over each macro, M5 stripes at a pitch of 2.16 um land by
+vias on the macro's M4 power rails, so that each macro has several connections
+within its 8.36 um width.
+
+The top gives its own cells the same rails and M5 and M6 stripes. M7 stripes at
+a pitch of 10.8 um land on the partitions' M6 pins and on the top's M6 stripes.
+M8 and M9 carry stripes 1.6 um wide at a pitch of 21.6 um over the whole die,
+with the two nets 1.0 um apart, and the power pins are the M9 stripes. The vias
+from M6 to M7 and from M8 to M9 are cut at pitches of 0.078 and 0.114 um to keep
+to the kit's spacing rules. The top is fed from bumps on M9, whose pitch the
+integration notes state. Stripe widths are set to meet the drop, and the
+static IR run at each level checks them.
 
 
 Scan
 ----
 
-Chains stay within one partition and one clock domain, and each runs to a bit
-of ``scan_in`` and ``scan_out`` at the top. In RTL the partitions' ``scan_out``
-ports are tied low, and the chains are stitched in the layout flow.
+Chains stay within one partition and one clock domain and hold at most about
+1,000 flops each. The layout flow swaps every flop for its scan twin and
+stitches the chains by location, and in RTL every ``scan_out`` bit is tied low.
+The interface specification, section Clocks, resets and scan, maps the 28
+chains to the bits of ``scan_in`` and ``scan_out``. The table gives the chains
+as stitched in runs C6, N1 and T5.
 
 .. list-table::
    :header-rows: 1
@@ -588,30 +665,28 @@ ports are tied low, and the chains are stitched in the layout flow.
    * - Level
      - Domain
      - Chains
-     - Top bits
      - Flops per chain
-   * - Cluster k
+   * - Cluster, each
      - ``clk``
      - 4
-     - 4k to 4k+3
-     - about 960
+     - 959 to 960
    * - Network
      - ``clk``
-     - 6
-     - 16 to 21
-     - about 1,460
+     - 9
+     - 964 to 965
    * - Top
      - ``clk``
      - 2
-     - 22 and 23
-     - about 430
+     - 445 to 446
    * - Top
      - ``ahb_hclk``
      - 1
-     - 24
-     - about 100
+     - 50
 
-The longest chain takes about 14.6 us to load at the shift clock of 10 ns.
+The scan flop (``SDFHx1``) has only an inverting output, so a chain inverts
+its data at every flop. The longest chain takes about 9.7 us to load at the
+shift clock of 10 ns. In the second stepping the cluster chain that takes the
+ECO flop grows by one.
 
 
 Threshold voltages
@@ -699,12 +774,12 @@ that share and the 32 ps of uncertainty.
      - cluster
      - 50%, 536 ps
      - 504 ps
-     - result register through the kill compare
+     - from the result register
    * - ``disp_*``, ``res_*`` in
      - network
      - 60%, 643 ps
      - 397 ps
-     - to registers only
+     - to registers, results through the kill compare
    * - ``flush_*`` in
      - network
      - 30%, 322 ps
@@ -728,7 +803,7 @@ that share and the 32 ps of uncertainty.
 
 Between two partitions this leaves 139 ps of wire from a cluster's result
 outputs to the network (1,040 - 504 - 397) and 86 ps from the network's
-``hold`` to a cluster (1,040 - 182 - 772). The top's flush register and
+``hold`` to a cluster (1,040 - 182 - 772). The top's flush registers and
 broadcast register stand where their 322 ps reach every partition, and the
 broadcast register takes the network's grant within 161 ps, setup included.
 
@@ -743,13 +818,48 @@ way. In ``func`` the constants ``scan_en`` = 0 and ``scan_mode`` = 0 are
 applied by case analysis.
 
 
+Results
+-------
+
+The table gives the worst slack of each level, at SS for setup and at FF for
+hold. Figures that rest on the register file's typical-only model are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Setup
+     - Hold
+   * - Cluster, routed
+     - C6
+     - +102 ps (estimate)
+     - +8.0 ps (estimate)
+   * - Network, routed
+     - N1
+     - +23.8 ps
+     - +9.4 ps
+   * - Top, on the partitions' timing views
+     - T5
+     - +126.7 ps
+     - +8.8 ps
+   * - Complex, flat through every level
+     - T5
+     - +45.7 ps, inside the network (estimate)
+     - +8.1 ps (estimate)
+
+The testbench's workload run sustains 4.000 results and 2.000 broadcasts a
+cycle over 3,000 cycles, which is the full rate.
+
+
 Model checking
 --------------
 
 The result distribution rules are model-checked before the network and
 live-value table RTL is written. A message model covers two clusters and two
 tags. A pipeline model follows the path from select to the queue and back
-cycle by cycle, with the holdback, the victim store, the revival window and the
+cycle by cycle, with the holdback, the evicted entries, the revival window and the
 forwarding. Both check data (a consumer reads its own producer's value), order
 (no stale broadcast after a reallocation), the reports of each result and
 deadlock.
