@@ -37,10 +37,10 @@ set to_dispatch [get_ports {iq_room sweep_done}]
 set_output_delay {*}$core -max $outside_register $to_dispatch
 set_output_delay {*}$core -min 0 $to_dispatch
 
-# Results and completions leave the result register through the flush's kill compare, and end in the
-# network's input register or the top's completion register, both in the band next to the cluster. The
-# cluster keeps half the period (flush arrival at 30%, then the compare), and the network's 40% on its result
-# inputs leaves 107 ps for the wire between them.
+# Results and completions leave the result register with little logic and end in the network's input
+# register or the top's completion register, both in the band next to the cluster, which drop killed items
+# there. The cluster keeps half the period, and the network's 40% on its result inputs leaves 107 ps for the
+# wire between them.
 set to_band [get_ports {res_* cmp_*}]
 set_output_delay {*}$core -max [expr {0.5 * $core_period}] $to_band
 set_output_delay {*}$core -min 0 $to_band

@@ -22,8 +22,9 @@ set from_register [get_ports {disp_valid disp_uop res_*}]
 set_input_delay {*}$core -max $outside_register $from_register
 set_input_delay {*}$core -min 0 $from_register
 
-# The flush feeds kill compares before any register. The top's flush register drives all five partitions from
-# the west end (60 ps and up to 250 ps of wire), so 30% lies outside, as at the clusters.
+# The flush comes from the top's first flush register, a cycle ahead of the clusters', and feeds the kill
+# compare of the input register before any register. It is driven from the west end (60 ps and up to 250 ps of
+# wire), so 30% lies outside, as at the clusters.
 set_input_delay {*}$core -max [expr {0.3 * $core_period}] [get_ports flush_*]
 set_input_delay {*}$core -min 0 [get_ports flush_*]
 
