@@ -1,0 +1,73 @@
+# Meionite-IEX
+
+Meionite-IEX is the integer execution complex of an out-of-order core: four clusters, each with a
+32-entry issue queue, a 64-bit ALU and branch pipe and its own copy of the 128-entry physical register
+file in six 128x64 register-file macros, joined by a network partition that grants two global result
+buses a cycle. It is built in ASAP7 at 933 MHz as the top `iex` with the hardened partitions
+`iex_cluster` (placed four times) and `iex_network`.
+
+![Routed top level](doc/images/iex_placed.png)
+
+The specification, the interface, the integration notes and the review table are in `doc/`. The run
+table and the records of the runs that decided something are in `runs/`.
+
+## Targets and results
+
+Figures come from commit d7ea239 (partitions) and the top's run T5 on commit d7ea239 plus its clock and
+routing scripts, except where a run is named. Register-file timing rests on a typical-only model, so
+timing figures are estimates.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS with OCV | 1.0718 ns | cluster +102 ps, network +23.8 ps, top +126.7 ps | C6, N1, T5 (sign-off timing) |
+| Hold at SS and FF | 0 ps | cluster +8.0 ps, network +9.4 ps, top +8.8 ps | C6, N1, T5 |
+| Flat setup and hold, all levels | 0 ps | setup +45.7 ps at SS, hold +8.1 ps at FF | T5 (own flat timing) |
+| Clock insertion, flop to flop across levels | 595 ps | 358.6 ps at SS | T5 (own flat timing) |
+| Clock skew across levels | 100 ps | 20.0 ps at SS | T5 (own flat timing) |
+| Partition insertion, pin to flop | 280 ps | cluster 133.6 ps, network 149.4 ps at SS | C6, N1 |
+| Results per cycle, global per cycle | 4, 2 | 4.000, 2.000 | workload run of the testbench |
+| Die aspect | 1.49 to 1.51 | 338.688 x 225.720 um, 1.500 | T5 |
+| Cluster utilization | 52% | 52.4% placed, 54% routed | P1, C6 |
+| Network utilization | 50% | 50% placed, 53% routed | N1 |
+| Top channels | 12 um | 11.34 um and 8.66 um | T5 |
+| SLVT share | 32% | cluster 1.0%, network 2.5%, top 5.8% | C6, P1, T5 |
+| Router violations | 0 | 0 at every level | C6, N1, T5 |
+| Static IR drop, top and partitions | 2% and 1% | not measured yet | |
+
+## What is closed and what is open
+
+Closed: every level is routed to GDS with no router violations. The cluster passes the sign-off
+command's timing, layout, logic and deck checks, and the network passes its timing, layout, logic and
+deck checks (run N1). Flat timing across the hierarchy passes at SS and FF.
+
+Open:
+
+- The testbench does not pass every run yet (stress, directed and resets fail), so the bench, gate-level
+  simulation, coverage, mutants, power and IR drop checks are not signed off at any level. These stand
+  in `tb/pending` and `signoff/pending`.
+- The top's routed layout T5 predates the last RTL change (the network is now fed the flush one cycle
+  ahead); the top is being laid out again.
+- The second stepping exists as an RTL patch (`eco/`) but not yet as a scripted layout ECO on the
+  routed cluster, so it has no sign-off run.
+- No level has had a whole `signoff run` that ends in SIGNOFF PASS. The design is not signed off.
+
+## Building
+
+You need the installed sign-off command `signoff`, the open tools of the machine (OpenROAD, Yosys,
+KLayout, Verilator) and the team's synthesis, layout, simulation and equivalence tools; `tools/README.rst`
+names them, their versions and which one runs each step. The ASAP7 kit is read from
+`$FLOW_HOME/platforms/asap7`.
+
+| Command | What it does |
+|---|---|
+| `make test` | the CI steps: lock, design and bench checks, the cluster through placement with its checks, equivalence, early sign-off of every level |
+| `make synth` | synthesis of every level |
+| `make route` | every level from synthesis to GDS, with the partitions' views |
+| `make handoff` | the views for chip integration: GDS, LEF, Liberty per corner, netlists, SPEF, SDC |
+| `make signoff` | every level to GDS, the sign-off command on each level, and the project's own checks |
+| `make own-checks` | scan shift, reset from X, flat timing, floorplan targets and Vt mix |
+| `make eco-rtl` | applies the second stepping's patch to a copy of the RTL |
+| `make model` | the Murphi models of the result-distribution rules (outside CI) |
+
+`build/` is a link to a folder outside the checkout; make it by hand (`ln -s /var/cache/NAME build`)
+or let make create a plain folder.
