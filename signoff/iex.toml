@@ -47,3 +47,37 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
+
+# AHB-Lite inputs that no register needs
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata"]
+reason = "only CONTROL[1:0] and STATUS[0] are writable, so write data bits 31 to 2 reach no register; HTRANS bit 0 tells BUSY from IDLE and SEQ from NONSEQ, which the slave treats alike"
+
+# clock-domain crossings of the AHB-Lite slave and the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset input is synchronized by two flops in the core domain before it reaches any other register"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+modes = ["func"]
+reason = "the AHB reset input is synchronized by two flops in the AHB domain before it reaches any other register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_config.acknowledge", "u_config.draining"]
+reason = "the four-phase request and acknowledge of the AHB-Lite slave, and the core-in-reset flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_write", "u_ahb_slave.request_wdata", "u_ahb_slave.request_index"]
+reason = "held from before the request rises until the acknowledge returns; the core side takes them when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.answer_rdata"]
+reason = "held from before the acknowledge rises until the request falls; the AHB side takes it when its synchronized acknowledge rises"
