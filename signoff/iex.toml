@@ -33,9 +33,6 @@ lef = "build/iex_network/iex_network.lef"
 gds = "build/iex_network/final.gds"
 lib = { slow = "build/iex_network/iex_network_slow.lib", typical = "build/iex_network/iex_network_typical.lib", fast = "build/iex_network/iex_network_fast.lib" }
 
-[power]
-macro_mw.fakeregfile_128x64 = 2.0
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
