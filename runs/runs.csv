@@ -12,3 +12,10 @@ C4,e488d1d,iex_cluster,detailed route,57,0,8,0,545,5022,,macros flipped; vias fr
 C5,e488d1d,iex_cluster,detailed route,97.5,0,5.4,0,0,4997,,M5 blocked over macros; 27 unbuffered ports fail electrical
 C6,d7ea239,iex_cluster,detailed route,94.5,0,8.1,0,0,5012,22214,buffer_ports; sign-off setup +102 hold +8.0
 N1,d7ea239,iex_network,detailed route,19.4,0,8.7,0,0,8435,,tree and repair take placement's -145 ps to +24
+N1s,d7ea239,iex_network,sign-off,23.8,,9.4,,0,8435,,sign-off timing/layout/logic/decks pass; power and ir wait for the bench
+T1,d7ea239,iex,detailed route,109.6,0,9.0,0,27,,,first tree; M8/M9 straps 0.4 um apart break spacing
+T2,d7ea239,iex,detailed route,119.3,0,7.0,0,0,,,straps 1 um apart
+T3,d7ea239,iex,detailed route,105.1,0,6.2,0,0,,,branch delays predicted from counts; 10.7 ps imbalance
+T4,d7ea239,iex,detailed route,129.7,0,6.1,0,0,,,branch delays by measured steps; ports unbuffered fail electrical
+T5,5fff1df,iex,detailed route,126.9,0,7.4,0,0,56729,8508,port buffers; flat timing passes; predates the network flush fix
+T6,176fd79,iex,sign-off,79.4,0,9.9,0,0,56800,9412,network fed the flush a cycle ahead; sign-off drc lvs timing layout pass
