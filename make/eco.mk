@@ -81,3 +81,103 @@ $(BUILD)/eco/iex_cluster/synth.v: $(BUILD)/eco/iex_cluster/synth.inputs
 	   SDC_HELPER_DIR=$(SDC_HELPER_DIR) SYNTH_BLACKBOXES="" \
 	   $(SYNTH) 2>&1; echo $$? > $(@D)/synth.status ) | tee $(@D)/synth.log
 	@test "$$(cat $(@D)/synth.status)" = 0 && test -s $@ || { echo "eco: synthesis of the patched cluster failed"; rm -f $@; exit 1; }
+
+# Layout ECO of the cluster on its frozen routed database, and the top assembled with the result
+ECO_LAYOUT = $(ECO_BUILD)/iex_cluster
+ECO_TOP = $(ECO_BUILD)/iex
+ECO_LAYOUT_SCRIPTS := flow/iex_cluster/eco.tcl flow/iex_cluster/setup.tcl flow/common/route.tcl \
+                      flow/common/clock.tcl flow/common/scan.tcl
+ECO_TOP_SCRIPTS := flow/iex/eco.tcl flow/iex/setup.tcl flow/iex/balance.tcl flow/common/route.tcl \
+                   flow/common/clock.tcl
+eco_layout_env = LAYOUT_BASE=$(BUILD)/iex_cluster LAYOUT_RESULTS=$(ECO_LAYOUT) \
+  LAYOUT_SDC=$(firstword $(call layout_sdc,iex_cluster)) LAYOUT_LEFS="$(LAYOUT_LEFS)" \
+  LAYOUT_LIBS_SS="$(LAYOUT_LIBS_SS)" LAYOUT_LIBS_FF="$(LAYOUT_LIBS_FF)" LAYOUT_RC=$(KIT_RC_TCL) \
+  LAYOUT_RCX=$(KIT_RCX_RULES)
+eco_top_env = LAYOUT_BASE=$(BUILD)/iex LAYOUT_RESULTS=$(ECO_TOP) LAYOUT_SDC=$(firstword $(call layout_sdc,iex)) \
+  LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_LIBS_SS="$(LAYOUT_LIBS_SS)" LAYOUT_LIBS_FF="$(LAYOUT_LIBS_FF)" \
+  LAYOUT_RC=$(KIT_RC_TCL) LAYOUT_RCX=$(KIT_RCX_RULES) LAYOUT_PARTITIONS="$(ECO_LAYOUT) $(BUILD)/iex_network"
+eco_views = $(ECO_LAYOUT)/iex_cluster.lef $(ECO_LAYOUT)/iex_cluster_slow.lib $(ECO_LAYOUT)/iex_cluster_typical.lib \
+  $(ECO_LAYOUT)/iex_cluster_fast.lib
+
+.PHONY: eco-route-iex_cluster eco-route-iex eco-equiv
+
+eco-route-iex_cluster: $(ECO_LAYOUT)/final.gds $(eco_views)
+
+eco-route-iex: $(ECO_TOP)/final.gds
+
+# Prove the ECO netlist equal to the patched RTL, with the hints of its synthesis.
+eco-equiv: $(ECO_LAYOUT)/final.odb $(ECO_BUILD)/iex_cluster/synth.v
+	@$(MAKE) --no-print-directory equiv-iex_cluster BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST) \
+	  NETLIST=$(ECO_LAYOUT)/final.v
+
+# Record the content of every input of the layout ECO, so that it reruns on new content alone. The patch
+# is recorded too, since the script implements it.
+$(ECO_LAYOUT)/eco.inputs: $(BUILD)/iex_cluster/final.odb $(BUILD)/eco/rtl/files.f layout-always
+	@mkdir -p $(@D)
+	@{ $(PNR_VERSION); echo "pnr $(PNR)"; echo "env $(eco_layout_env)"; \
+	   sha256sum $(BUILD)/iex_cluster/final.odb $(BUILD)/iex_cluster/final.spef $(ECO_RTL_PATCH) \
+	     $(call layout_sdc,iex_cluster) $(ECO_LAYOUT_SCRIPTS) $(LAYOUT_KIT_FILES); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: layout inputs changed"; fi
+
+# Run the ECO on the frozen routed cluster; a failed run leaves no database behind.
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/eco.inputs
+	@rm -f $@ $(@D)/final.def $(@D)/final.v $(@D)/final.spef
+	@echo "eco: layout ECO of iex_cluster with $(THREADS) threads, log in $(@D)/eco.log"
+	@( $(eco_layout_env) $(PNR) flow/iex_cluster/eco.tcl 2>&1; echo $$? > $(@D)/eco.status ) > $(@D)/eco.log
+	@grep -E '^(eco|route|clock):|ERROR|^Error' $(@D)/eco.log || true
+	@test "$$(cat $(@D)/eco.status)" = 0 || { echo "eco: layout ECO of iex_cluster failed"; rm -f $@; exit 1; }
+
+# GDS of the ECO cluster, merged as for the frozen levels
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb flow/common/merge_gds.py
+	@echo "eco: GDS of iex_cluster, log in $(@D)/gds.log"
+	@$(PYTHON_EXE) flow/common/merge_gds.py --lyt $(LAYOUT_LYT) --def $(@D)/final.def --top iex_cluster \
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --allow-empty '$(REGFILE_MACRO)' \
+	  -o $@ > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }
+	@grep -E '^gds:' $(@D)/gds.log || true
+
+# Views of the ECO cluster for the top, one corner per session, from the constraints without driving cells
+$(ECO_LAYOUT)/abstract_sdc/timestamp: $(ECO_LAYOUT)/final.odb constraints/iex_cluster_func.sdc constraints/iex_common.sdc
+	@mkdir -p $(@D)
+	@for file in constraints/iex_cluster_func.sdc constraints/iex_common.sdc; do \
+	  sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	@touch $@
+
+eco_abstract = \
+	echo "eco: $(1) view of iex_cluster, log in $(ECO_LAYOUT)/abstract_$(1).log"; \
+	( LAYOUT_RESULTS=$(ECO_LAYOUT) LAYOUT_CORNER=$(1) LAYOUT_SDC=$(ECO_LAYOUT)/abstract_sdc/iex_cluster_func.sdc \
+	  LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_LIBS="$(2)" LAYOUT_RC=$(KIT_RC_TCL) LAYOUT_RCX=$(KIT_RCX_RULES) \
+	  $(PNR) flow/common/abstract.tcl 2>&1; echo $$? > $(ECO_LAYOUT)/abstract_$(1).status ) \
+	  > $(ECO_LAYOUT)/abstract_$(1).log; \
+	grep -E '^abstract' $(ECO_LAYOUT)/abstract_$(1).log || true; \
+	test "$$(cat $(ECO_LAYOUT)/abstract_$(1).status)" = 0 || { echo "eco: $(1) view of iex_cluster failed"; exit 1; }
+
+$(ECO_LAYOUT)/iex_cluster_slow.lib $(ECO_LAYOUT)/iex_cluster.lef &: $(ECO_LAYOUT)/abstract_sdc/timestamp flow/common/abstract.tcl
+	@$(call eco_abstract,slow,$(LAYOUT_LIBS_SS))
+
+$(ECO_LAYOUT)/iex_cluster_typical.lib: $(ECO_LAYOUT)/abstract_sdc/timestamp flow/common/abstract.tcl
+	@$(call eco_abstract,typical,$(LAYOUT_LIBS_TT))
+
+$(ECO_LAYOUT)/iex_cluster_fast.lib: $(ECO_LAYOUT)/abstract_sdc/timestamp flow/common/abstract.tcl
+	@$(call eco_abstract,fast,$(LAYOUT_LIBS_FF))
+
+# The top keeps its routed layout, so the ECO cluster must show it the same abstract as the frozen one.
+# The top is timed again with the ECO cluster's views and merged with its GDS.
+$(ECO_TOP)/final.odb: $(BUILD)/iex/final.odb $(eco_views) $(BUILD)/iex_network/iex_network_slow.lib \
+                      $(BUILD)/iex_network/iex_network_fast.lib $(ECO_TOP_SCRIPTS)
+	@mkdir -p $(@D)
+	@cmp -s $(ECO_LAYOUT)/iex_cluster.lef $(BUILD)/iex_cluster/iex_cluster.lef || \
+	  { echo "eco: the ECO cluster's abstract differs from the one that the top was routed with"; exit 1; }
+	@rm -f $@
+	@echo "eco: timing the top with the ECO cluster, log in $(@D)/eco.log"
+	@( $(eco_top_env) $(PNR) flow/iex/eco.tcl 2>&1; echo $$? > $(@D)/eco.status ) > $(@D)/eco.log
+	@grep -E '^(eco|clock):|ERROR|^Error' $(@D)/eco.log || true
+	@test "$$(cat $(@D)/eco.status)" = 0 || { echo "eco: timing the top with the ECO cluster failed"; rm -f $@; exit 1; }
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_LAYOUT)/final.gds $(BUILD)/iex_network/final.gds \
+                      flow/common/merge_gds.py
+	@echo "eco: GDS of iex with the ECO cluster, log in $(@D)/gds.log"
+	@$(PYTHON_EXE) flow/common/merge_gds.py --lyt $(LAYOUT_LYT) --def $(@D)/final.def --top iex \
+	  $(addprefix --lef ,$(LAYOUT_LEFS) $(ECO_LAYOUT)/iex_cluster.lef $(BUILD)/iex_network/iex_network.lef) \
+	  $(addprefix --gds ,$(KIT_GDS) $(ECO_LAYOUT)/final.gds $(BUILD)/iex_network/final.gds) \
+	  --allow-empty '$(REGFILE_MACRO)' -o $@ > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }
+	@grep -E '^gds:' $(@D)/gds.log || true

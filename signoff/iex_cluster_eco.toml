@@ -1,0 +1,75 @@
+include = "signoff/iex_cluster.limits.toml"
+name = "iex_cluster-eco"
+design = "designs/iex_cluster_eco.json"
+
+[files]
+synth = "build/eco/iex_cluster/synth.v"
+def = "build/eco/iex_cluster/final.def"
+gds = "build/eco/iex_cluster/final.gds"
+
+[frozen]
+start = "build/iex_cluster/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_operand.exec_absent$_DFF_P_", "_29538_", "_34515_"]
+reason = "the machine-check flop joins an existing clock leaf, and two gates are rebuilt with one more input"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iex_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iex_cluster_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+[[timing.port]]
+name = ["disp_valid", "disp_uop", "alloc_*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["flush_*", "bus_*", "cluster_id", "rst", "scan_in"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["hold"]
+modes = ["func"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["iq_room", "sweep_done"]
+modes = ["func"]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["res_*", "cmp_*"]
+modes = ["func"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
