@@ -132,8 +132,10 @@ The layout ECO is a script on the routed database of the frozen cluster. It must
    inverter into ``result_dst_valid``        ``_34515_``   ``_19304_``
    ========================================= ============= ===========
 
-   Layout resizes some of them (``_25858_`` is an ``AO331x2`` in the routed netlist) but keeps their names
-   and nets.
+   These names come from the synthesized netlist. Layout repair removes or rebuffers some of them: in the
+   routed cluster ``_25861_`` and ``_10625_`` are gone and ``_06115_`` carries the opposite value, and the
+   two "not ``LV_BUS1``" taps are found on the repair buffers' nets. The layout ECO script therefore finds
+   every tap by its function over the nets near the named ones and stops if none computes it.
 #. Create the four cells, with the flop as the scan twin of ``DFFHQNx1`` under the name
    ``u_operand.exec_absent$_DFF_P_``, and replace the two gates by recreating them with their old
    connections plus the flag, since their pin sets differ.
