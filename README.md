@@ -13,43 +13,44 @@ table and the records of the runs that decided something are in `runs/`.
 
 ## Targets and results
 
-Figures come from commit d7ea239 (partitions) and the top's run T5 on commit d7ea239 plus its clock and
-routing scripts, except where a run is named. Register-file timing rests on a typical-only model, so
-timing figures are estimates.
+Figures come from the partitions' runs C6 and N1 (commit d7ea239) and the top's run T6 (commit 176fd79),
+as `runs/` records. Register-file timing rests on a typical-only model, so timing figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0718 ns | cluster +102 ps, network +23.8 ps, top +126.7 ps | C6, N1, T5 (sign-off timing) |
-| Hold at SS and FF | 0 ps | cluster +8.0 ps, network +9.4 ps, top +8.8 ps | C6, N1, T5 |
-| Flat setup and hold, all levels | 0 ps | setup +45.7 ps at SS, hold +8.1 ps at FF | T5 (own flat timing) |
-| Clock insertion, flop to flop across levels | 595 ps | 358.6 ps at SS | T5 (own flat timing) |
-| Clock skew across levels | 100 ps | 20.0 ps at SS | T5 (own flat timing) |
+| Core clock, setup at SS with OCV | 1.0718 ns | cluster +102 ps, network +23.8 ps, top +79.4 ps | C6, N1, T6 (sign-off) |
+| Hold at SS and FF | 0 ps | cluster +8.0 ps, network +9.4 ps, top +9.9 ps | C6, N1, T6 (sign-off) |
+| Flat setup and hold, all levels | 0 ps | setup +45.7 ps at SS, hold +15.7 ps at SS and +8.1 ps at FF | T6 (own flat timing) |
+| Clock insertion, across levels | 595 ps | 357.9 ps at SS, 218.8 ps at FF | T6 (own flat timing) |
+| Clock skew, flop to flop across levels | 100 ps | 17.2 ps at SS | T6 (own flat timing) |
 | Partition insertion, pin to flop | 280 ps | cluster 133.6 ps, network 149.4 ps at SS | C6, N1 |
 | Results per cycle, global per cycle | 4, 2 | 4.000, 2.000 | workload run of the testbench |
-| Die aspect | 1.49 to 1.51 | 338.688 x 225.720 um, 1.500 | T5 |
+| Die aspect (3:2) | 1.49 to 1.51 | 338.688 x 225.720 um, 1.500 | T6 |
 | Cluster utilization | 52% | 52.4% placed, 54% routed | P1, C6 |
-| Network utilization | 50% | 50% placed, 53% routed | N1 |
-| Top channels | 12 um | 11.34 um and 8.66 um | T5 |
+| Network utilization | 50% | 49.9% placed, 53% routed | N1 |
+| Top channels | 12 um | 11.34 um and 8.66 um | T6 |
 | SLVT share | 32% | cluster 1.0%, network 2.5%, top 5.8% | C6, P1, T5 |
-| Router violations | 0 | 0 at every level | C6, N1, T5 |
-| Static IR drop, top and partitions | 2% and 1% | not measured yet | |
+| Router violations, DRC, LVS | none | none at every level | C6, N1, T6 |
+| Second stepping, cells added or moved | 200 | 6 (4 added, 2 rebuilt), setup +100.1 ps, hold +8.0 ps | ECO run on C6 |
+| Static IR drop, top and partitions | 2% and 1% | not measured | |
 
 ## What is closed and what is open
 
-Closed: every level is routed to GDS with no router violations. The cluster passes the sign-off
-command's timing, layout, logic and deck checks, and the network passes its timing, layout, logic and
-deck checks (run N1). Flat timing across the hierarchy passes at SS and FF.
+Closed: every level is routed to GDS with no router violations. On the cluster (C6) and the network
+(N1) the sign-off command's timing, layout, logic and deck checks pass; on the top (T6) its timing,
+layout, logic, DRC and LVS checks pass. Flat timing across the hierarchy passes at SS and FF in both
+modes. The second stepping is applied by a scripted ECO on the routed cluster and its logic, timing,
+layout and frozen checks pass.
 
-Open:
+Open (each stands in `signoff/pending`):
 
-- The testbench does not pass every run yet (stress, directed and resets fail), so the bench, gate-level
-  simulation, coverage, mutants, power and IR drop checks are not signed off at any level. These stand
-  in `tb/pending` and `signoff/pending`.
-- The top's routed layout T5 predates the last RTL change (the network is now fed the flush one cycle
-  ahead); the top is being laid out again.
-- The second stepping exists as an RTL patch (`eco/`) but not yet as a scripted layout ECO on the
-  routed cluster, so it has no sign-off run.
-- No level has had a whole `signoff run` that ends in SIGNOFF PASS. The design is not signed off.
+- Three of the testbench's seven runs fail (stress, directed, resets). Until they pass, the sign-off
+  command does not judge gate-level simulation, coverage, mutants, power or IR drop at any level, and
+  CI leaves mutants out.
+- The second stepping's testbench patch no longer applies to the current bench, so its power and IR
+  are not judged.
+- No level has had a whole `signoff run` that ends in SIGNOFF PASS, and `runs/signoff.csv` is not
+  recorded yet. The design is not signed off.
 
 ## Building
 
