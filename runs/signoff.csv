@@ -1,0 +1,16 @@
+name,figure,value
+iex_cluster,bench_cycles,3000
+iex_cluster,bench_global_per_cycle,2
+iex_cluster,bench_results_per_cycle,4
+iex_cluster,cell_area_um2,3302.33
+iex_cluster,core_area_um2,9331.9
+iex_cluster,die_area_um2,9719.38
+iex_cluster,excepted_endpoints,0
+iex_cluster,exceptions,2
+iex_cluster,hold_slack_ns,0.008006
+iex_cluster,period_ns,1.0718
+iex_cluster,power_mw,53.0828
+iex_cluster,setup_slack_ns,0.102208
+iex_cluster,synth_cells,19062
+iex_cluster,timed_endpoints,16518
+iex_cluster,wire_length_um,199023
