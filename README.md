@@ -36,7 +36,8 @@ as `runs/` records. Register-file timing rests on a typical-only model, so timin
 
 ## What is closed and what is open
 
-Closed: every level is routed to GDS with no router violations. On the cluster (C6) and the network
+Closed: every level is routed to GDS with no router violations. A whole sign-off run on the cluster
+passes 23 checks and fails only those that the two bench runs below hold back. On the cluster (C6) and the network
 (N1) the sign-off command's timing, layout, logic and deck checks pass; on the top (T6) its timing,
 layout, logic, DRC and LVS checks pass. Flat timing across the hierarchy passes at SS and FF in both
 modes. The second stepping is applied by a scripted ECO on the routed cluster and its logic, timing,
@@ -44,9 +45,9 @@ layout and frozen checks pass.
 
 Open (each stands in `signoff/pending`):
 
-- Three of the testbench's seven runs fail (stress, directed, resets). Until they pass, the sign-off
-  command does not judge gate-level simulation, coverage, mutants, power or IR drop at any level, and
-  CI leaves mutants out.
+- Two of the testbench's seven runs fail (stress and resets). Until they pass, gate-level simulation,
+  coverage and mutants fail at every level, and CI leaves mutants out. Power and IR drop are judged on
+  the workload run, which passes: the cluster's whole run measured 53.1 mW and passed its IR limit.
 - The second stepping's testbench patch no longer applies to the current bench, so its power and IR
   are not judged.
 - No level has had a whole `signoff run` that ends in SIGNOFF PASS, and `runs/signoff.csv` is not
