@@ -20,3 +20,5 @@ T4,d7ea239,iex,detailed route,129.7,0,6.1,0,0,,,branch delays by measured steps;
 T5,5fff1df,iex,detailed route,126.9,0,7.4,0,0,56729,8508,port buffers; flat timing passes; predates the network flush fix
 T6,176fd79,iex,sign-off,79.4,0,9.9,0,0,56800,9412,network fed the flush a cycle ahead; sign-off drc lvs timing layout pass
 E1,759189e,iex_cluster-eco,sign-off,100.1,0,8.0,0,0,,,4 cells added and 2 rebuilt on C6; logic timing layout frozen pass
+N1w,328c00e,iex_network,sign-off (whole),23.8,0,9.4,0,0,8388,50370,whole run OPEN: 22 checks pass incl. power 22.4 mW and IR; bench gatesim coverage mutants open
+C6w,328c00e,iex_cluster,sign-off (whole),102.2,0,8.0,0,0,3302,19062,whole run: 23 checks pass incl. power 53.1 mW and IR; bench gatesim coverage mutants fail on two bench runs
