@@ -45,7 +45,10 @@ layout and frozen checks pass.
 
 Open (each stands in `signoff/pending`):
 
-- Two of the testbench's seven runs fail (stress and resets). Until they pass, gate-level simulation,
+- Two of the testbench's seven runs fail. In stress a global report arrives for a tag that the testbench
+  has already reallocated, and the cause (testbench or network) is not found. In resets the AHB-Lite
+  slave answers ERROR to a transfer in the first cycle after `ahb_hresetn` rises, where the interface
+  wants it held and served, and raises HREADYOUT one edge late in the reset. Until both pass, gate-level simulation,
   coverage and mutants fail at every level, and CI leaves mutants out. Power and IR drop are judged on
   the workload run, which passes: the cluster's whole run measured 53.1 mW and passed its IR limit.
 - The second stepping's testbench patch no longer applies to the current bench, so its power and IR
