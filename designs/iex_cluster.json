@@ -56,10 +56,12 @@
    "+test=workload",
    "+test=stress",
    "+test=directed",
-   "+test=resets",
+   "+test=resets +verilator+rand+reset+2",
    "+test=ahb",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=random +seed=3",
+   "+test=random +seed=4"
   ],
   "seconds": 40,
   "instance": "dut.u_cluster0"

@@ -57,10 +57,12 @@
    "+test=stress",
    "+test=directed",
    "+test=machine_check",
-   "+test=resets",
+   "+test=resets +verilator+rand+reset+2",
    "+test=ahb",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=random +seed=3",
+   "+test=random +seed=4"
   ],
   "seconds": 40,
   "instance": "dut.u_cluster0"
