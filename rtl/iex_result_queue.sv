@@ -95,7 +95,7 @@ module iex_result_queue
   logic [SLOTS-1:0][DATA_BITS-1:0] data_q;
   logic [PAIRS-1:0] order_q;
   logic [SLOTS-1:0] hit_q;
-  logic reallocated_q;
+  logic [SLOTS-1:0] realloc_q;
   logic [SLOTS-1:0] head_q;
   logic head_valid_q;
   logic head_demanded_q;
@@ -127,8 +127,8 @@ module iex_result_queue
   logic [SLOTS-1:0] best_all;
   logic [SLOTS-1:0] best_rest;
   logic [SLOTS-1:0] rest;
-  logic [SLOTS-1:0] last_victim;
-  logic reallocated_next;
+  logic [SLOTS-1:0] realloc_next;
+  logic [SLOTS-1:0] drop;
   logic [SLOTS-1:0] head_next;
   logic [SLOTS-1:0] valid_next;
   logic [SLOTS-1:0] victim_next;
@@ -184,25 +184,21 @@ module iex_result_queue
     end
   end
 
-  // A demand matched a cycle ahead does not see the allocations of its own dispatch. Only a victim in the
-  // last cycle of its window can meet a new allocation of its tag, so its revival is refused then. That
-  // victim is known a cycle ahead too, as the one victim whose window is about to end.
+  // A tag is reallocated only after its first report, so any slot that still holds it is an evicted entry
+  // in its revival window. An allocation of that tag drops an entry that no earlier demand has revived,
+  // and a demand that acts in the same cycle belongs to the new producer and revives nothing. The match
+  // is made a cycle ahead, like the demands.
   always_comb begin
-    logic [TAG_BITS-1:0] ending_tag;
-    ending_tag = '0;
     for (int a = 0; a < SLOTS; a++) begin
-      last_victim[a] = valid_q[a] & victim_q[a] & !demanded_q[a] & (window_q[a] == AGE_LAST);
-      if (valid_q[a] && victim_q[a] && !demanded_next[a] && window_q[a] == AGE_LAST - AGE_FIRST) begin
-        ending_tag = ending_tag | tag_q[a];
+      realloc_next[a] = 1'b0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        realloc_next[a] = realloc_next[a] | (alloc_valid[c] && alloc_tag[c] == tag_q[a]);
       end
-    end
-    reallocated_next = 1'b0;
-    for (int c = 0; c < CLUSTERS; c++) begin
-      reallocated_next = reallocated_next | (alloc_valid[c] && alloc_tag[c] == ending_tag);
     end
   end
 
-  assign hit = hit_q & valid_q & ~(last_victim & {SLOTS{reallocated_q}});
+  assign drop = realloc_q & valid_q & victim_q & ~demanded_q;
+  assign hit = hit_q & valid_q & ~drop;
   assign live = valid_q & ~victim_q;
   assign demanded_next = demanded_q | hit;
 
@@ -241,11 +237,11 @@ module iex_result_queue
     end
   end
 
-  // Drop a victim at the end of its window unless a demand has revived it. A revived victim keeps its
-  // demanded bit and waits for a bus like any demanded entry.
+  // Drop a victim at the end of its window unless a demand has revived it, and at once when its tag is
+  // reallocated. A revived victim keeps its demanded bit and waits for a bus like any demanded entry.
   always_comb begin
     for (int a = 0; a < SLOTS; a++) begin
-      expire[a] = valid_q[a] & victim_q[a] & !demanded_next[a] & (window_q[a] == AGE_LAST);
+      expire[a] = drop[a] | (valid_q[a] & victim_q[a] & !demanded_next[a] & (window_q[a] == AGE_LAST));
     end
   end
 
@@ -405,7 +401,7 @@ module iex_result_queue
       valid_q <= '0;
       hit_q <= '0;
       demand_held_q <= '0;
-      reallocated_q <= 1'b0;
+      realloc_q <= '0;
       head_q <= '0;
       head_valid_q <= 1'b0;
       over_limit_q <= 1'b0;
@@ -417,7 +413,7 @@ module iex_result_queue
       valid_q <= valid_next;
       hit_q <= hit_next;
       demand_held_q <= demand_held;
-      reallocated_q <= reallocated_next;
+      realloc_q <= realloc_next;
       head_q <= head_next;
       head_valid_q <= |(head_next & ~kill);
       over_limit_q <= over_limit_next;
