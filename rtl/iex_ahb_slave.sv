@@ -36,6 +36,7 @@ module iex_ahb_slave (
 
   typedef enum logic [2:0] {
     IDLE,
+    HELD,
     ISSUE,
     WAIT,
     ERROR_FIRST,
@@ -45,8 +46,11 @@ module iex_ahb_slave (
   state_e state;
   logic acknowledge_sync;
   logic core_down_sync;
+  logic ready;
   logic address_phase;
-  logic legal;
+  logic decoded;
+  logic held_decoded;
+  logic [1:0] settle;
 
   // synchronize the answer handshake
   iex_sync u_acknowledge_sync (
@@ -61,27 +65,28 @@ module iex_ahb_slave (
     .sync_out(core_down_sync)
   );
 
+  // The synchronized reset lags ahb_hresetn by up to three edges at both ends. While it is high the slave
+  // is ready and answers OKAY, except for a transfer taken after ahb_hresetn has risen, which is held
+  // with HREADYOUT low until the reset ends.
+  assign ready = rst ? (state != HELD) : ((state == IDLE) | (state == ERROR_SECOND));
+
   // decode the address phase
-  assign address_phase = ahb_hsel & ((ahb_htrans == TRANS_NONSEQ) | (ahb_htrans == TRANS_SEQ)) & ahb_hready & ((state == IDLE) | (state == ERROR_SECOND));
-  assign legal = (ahb_haddr[1:0] == 2'b00) & (ahb_haddr[11:2] <= LAST_WORD) & (ahb_hsize == SIZE_WORD) & ~core_down_sync;
+  assign address_phase = ahb_hsel & ((ahb_htrans == TRANS_NONSEQ) | (ahb_htrans == TRANS_SEQ)) & ahb_hready & ready;
+  assign decoded = (ahb_haddr[1:0] == 2'b00) & (ahb_haddr[11:2] <= LAST_WORD) & (ahb_hsize == SIZE_WORD);
 
   // transfer state
-  // While the reset is held, a transfer is answered with ERROR, so that one started in the cycles in
-  // which the synchronized reset still lags ahb_hresetn is never lost.
   always_ff @(posedge ahb_hclk) begin
     if (rst) begin
       request <= 1'b0;
-      if (address_phase) begin
-        state <= ERROR_FIRST;
-      end else if (state == ERROR_FIRST) begin
-        state <= ERROR_SECOND;
+      if (address_phase | (state == HELD)) begin
+        state <= HELD;
       end else begin
         state <= IDLE;
       end
     end else begin
       case (state)
         IDLE, ERROR_SECOND: begin
-          if (address_phase & legal) begin
+          if (address_phase & decoded & ~core_down_sync) begin
             state <= ISSUE;
           end else if (address_phase) begin
             state <= ERROR_FIRST;
@@ -89,10 +94,17 @@ module iex_ahb_slave (
             state <= IDLE;
           end
         end
+        HELD: begin
+          if (held_decoded & ~core_down_sync) begin
+            state <= ISSUE;
+          end else begin
+            state <= ERROR_FIRST;
+          end
+        end
         ISSUE: begin
           if (core_down_sync) begin
             state <= ERROR_FIRST;
-          end else if (~acknowledge_sync) begin
+          end else if (~acknowledge_sync & (~request_write | (settle == 2'd3))) begin
             state <= WAIT;
             request <= 1'b1;
           end
@@ -116,14 +128,28 @@ module iex_ahb_slave (
     end
   end
 
-  // Hold the address and data without reset, and keep them through a reset, so that a request still
-  // seen by the core side after an AHB reset is served with the values that it was raised with.
+  // A write waits three edges in ISSUE before it raises the request, which is as long as an ahb_hresetn
+  // that falls at the end of its address phase takes to reach the state. A master cut off there never
+  // drives the write data, so such a write must not reach the core.
   always_ff @(posedge ahb_hclk) begin
-    if (address_phase & legal & ~rst) begin
+    if (state != ISSUE) begin
+      settle <= 2'd0;
+    end else if (settle != 2'd3) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  // Hold the address and data without reset. The request is low whenever a new address phase is taken,
+  // and the core side copies them within three core cycles of the request, so a taken request is never
+  // served with the next transfer's values. Write data is sampled on the first edge in ISSUE, which lies
+  // in the data phase, so a master reset after that edge cannot change it.
+  always_ff @(posedge ahb_hclk) begin
+    if (address_phase) begin
       request_index <= ahb_haddr[5:2];
       request_write <= ahb_hwrite;
+      held_decoded <= decoded;
     end
-    if ((state == ISSUE) & request_write & ~rst) begin
+    if ((state == ISSUE) & (settle == 2'd0) & request_write) begin
       request_wdata <= ahb_hwdata[1:0];
     end
   end
@@ -139,7 +165,7 @@ module iex_ahb_slave (
     end
   end
 
-  assign ahb_hreadyout = (state == IDLE) | (state == ERROR_SECOND);
-  assign ahb_hresp = (state == ERROR_FIRST) | (state == ERROR_SECOND);
+  assign ahb_hreadyout = ready;
+  assign ahb_hresp = ~rst & ((state == ERROR_FIRST) | (state == ERROR_SECOND));
 
 endmodule
