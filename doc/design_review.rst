@@ -4,7 +4,7 @@ Meionite-IEX design review
 The plan was reviewed by readers who had only the requirements and the plan
 and who worked concrete cases through it. Each row below holds a fault they
 showed, its failing case and what was done about it. Rows R1 to R11 come from
-the first review and S1 to S6 from the second. Rows D1 to D5 record the changes
+the first review and S1 to S6 from the second. Rows D1 to D7 record the changes
 to the architecture that the implementation made after the plan. The fixes are
 part of the specification and the interface specification.
 
@@ -217,3 +217,30 @@ part of the specification and the interface specification.
      - Nine network chains, 28 chains at the top.
      - Scan shift check through every chain of each level and of the top.
        Chain lengths of the layout (runs N1 and T5).
+   * - D6
+     - Rename may reallocate a tag in the cycle after its local report, so the
+       new allocation takes effect in P+3 while the old evicted entry is still
+       in its revival window. A demand of the new producer's consumer then
+       revived the old entry, which was broadcast with the old value and
+       reported global (stress run, tag 60). The pool refused a revival only
+       in the window's last cycle.
+     - critical
+     - An allocation drops an evicted entry of its tag that no earlier demand
+       has revived, in any cycle of the window, and a demand that acts in the
+       same cycle revives nothing.
+     - Stress run and the random runs. Not covered: an entry revived by a
+       consumer that a flush then kills, whose tag rename could reallocate
+       before the revived entry is granted. That needs a long wait for a bus
+       after the flush and is reasoned about only, in the specification,
+       section Eviction and revival.
+   * - D7
+     - The AHB-Lite slave answered ERROR to a transfer in the first cycle after
+       ``ahb_hresetn`` rose, raised HREADYOUT one edge after the third edge of
+       an AHB reset, and let a write whose address phase the reset cut off
+       reach the core with data that the master never drove (resets run).
+     - serious
+     - A transfer taken while the synchronized reset still lags is held and
+       served once the reset ends. HREADYOUT is high while the synchronized
+       reset is. A write waits three edges before it raises its request, so a
+       reset at the end of its address phase stops it.
+     - Resets run, AHB run.

@@ -675,6 +675,10 @@ Where requests meet
        cycle's global wakeup for the tag.
    * - Allocation of a tag and a demand for it, in one cycle
      - The allocation comes first, then the demand is recorded.
+   * - Allocation of a tag whose evicted entry is still in its revival window
+     - The evicted entry is dropped without a report, unless an earlier demand
+       has revived it. A demand for the tag in the allocation's cycle or later
+       is for the new producer and revives nothing.
    * - Demand for a tag not yet produced, or in the cycle its result arrives
      - The demand is recorded first, and the result enters its pool demanded.
    * - Demand for a live entry waiting in its pool
@@ -912,8 +916,9 @@ AHB side sees the core in reset gets ERROR.
 
 **AHB reset alone.** From the third ``ahb_hclk`` edge after ``ahb_hresetn``
 falls until it rises, HREADYOUT is high and HRESP low, and the transfer in
-flight is abandoned. A write whose request had already reached the core may or
-may not take effect, and which of the two happens is free. The core goes on
+flight is abandoned. A write cut off in its address phase, or on the edge that
+ends it, never takes effect. A write cut off later in its data phase may or may
+not take effect with its data, and which of the two happens is free. The core goes on
 dispatching and executing, and its registers keep their values.
 
 **Both together.** Both sides come out idle. A transfer that starts while the

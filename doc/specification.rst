@@ -216,6 +216,13 @@ operation with a destination. Operations without a destination may still
 issue. The results already past select still arrive, and the live entries stay
 at ten or fewer.
 
+A demanded entry waits in its pool for at least the cycle after its arrival,
+beside the four undemanded ones, so demands do raise the holdback now and
+then. In the workload with 3% of operations demanding a value in flight, the
+holdback acted in 34 of 3,000 cycles and the complex gave 3.989 results a
+cycle. The goal of four results a cycle is met by the workload without such
+demands.
+
 An evicted entry keeps its slot from the end of its eviction cycle E until the
 end of E+6 unless it is revived. At one eviction a cycle that takes six slots,
 and the seventh lets a revived entry wait for its grant without stopping
@@ -240,6 +247,23 @@ one more cycle to re-steer, so a micro-op that crosses in P+2 or later
 reflects a report of cycle P. A micro-op that crosses in P+1 can still demand
 the evicted tag, and its demand takes effect in P+3, one cycle inside the
 window.
+
+Rename may reallocate the tag as soon as it holds the local report, so an
+allocation that crosses in P+1 takes effect in P+3, inside the window. The
+pool compares every allocation with the tags of its evicted entries a cycle
+ahead, like the demands. An allocation drops an evicted entry of its tag that
+no earlier demand has revived, and a demand that takes effect in the same cycle
+belongs to the new producer and revives nothing. No demand of an old consumer
+can come then, because rule 7 of rename's obligations lets the tag go only
+after every consumer has retired.
+
+One case is left open. A consumer that a flush later kills can revive the
+entry, and the tag's next writer can then retire and let rename reallocate the
+tag while the revived entry still waits for a bus. The pool does not drop a
+revived entry on allocation, so its late broadcast and global report would
+name the new producer's tag. The wait would have to outlast the flush wait, a
+new writer's dispatch and its retirement, about 12 cycles, while a revived
+entry ranks first in its pool. No test reaches this case.
 
 Grant
 ~~~~~
@@ -339,10 +363,15 @@ dispatch starts. The bus banks are not read before they are written, since no
 table entry points at them.
 
 The AHB domain is reset by ``ahb_hresetn`` through a two-flop
-synchronizer. The slave's address-phase register has no reset. It samples the
-bus whenever HREADY is high, and the master drives IDLE during reset, so it
-holds no transfer when the reset ends and can take one in the first cycle
-after. The core-domain reset register also drives a flag that says the core is
+synchronizer and a reset register, so the slave's state sees the reset three
+edges after ``ahb_hresetn`` changes, at both ends. The slave's address-phase
+register has no reset. While the synchronized reset is high, HREADYOUT is high
+and HRESP low, and a transfer taken in that time, which can only start after
+``ahb_hresetn`` has risen, is held with HREADYOUT low and served once the
+synchronized reset ends. A write waits three edges after its address phase
+before it raises its request, so that a reset at the end of its address phase,
+which the master's write data never follows, stops it before it reaches the
+core. The core-domain reset register also drives a flag that says the core is
 in reset, and the AHB side reads it through a two-flop synchronizer.
 
 Both clocks must run during either reset. The minimum lengths are as follows.
