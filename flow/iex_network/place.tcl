@@ -17,6 +17,14 @@ write_def $results/global.def
 # Repair and legalize, with a buffer on every port so that no port meets logic directly.
 estimate_parasitics -placement
 buffer_ports
+
+# Keep later repairs off the port nets. Timing repair after routing once split a port net and left the port
+# driving logic beside its buffer.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] == "SIGNAL" && [$bterm getName] != "clk"} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
 repair_design
 detailed_placement
 improve_placement
