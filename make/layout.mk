@@ -19,12 +19,13 @@ layout_partitions = $(if $(filter iex,$(1)),$(foreach level,iex_cluster iex_netw
 layout_partition_gds = $(if $(filter iex,$(1)),$(BUILD)/iex_cluster/final.gds $(BUILD)/iex_network/final.gds)
 layout_partition_dirs = $(if $(filter iex,$(1)),$(BUILD)/iex_cluster $(BUILD)/iex_network)
 
-# Each stage reads the database of the one before it, and its own scripts with those they source.
+# Each stage reads the database of the one before it, the partitions' views, and its own scripts with
+# those they source.
 layout_previous_place := floorplan
 layout_previous_clock := placed
 layout_previous_route := clock
-layout_stage_input_db = $(if $(filter floorplan,$(2)),$(call layout_netlist,$(1)) $(call layout_partitions,$(1)),\
-                          $(BUILD)/$(1)/$(layout_previous_$(2)).odb)
+layout_stage_input_db = $(if $(filter floorplan,$(2)),$(call layout_netlist,$(1)),\
+                          $(BUILD)/$(1)/$(layout_previous_$(2)).odb) $(call layout_partitions,$(1))
 layout_stage_scripts = $(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(call layout_sources_$(2),$(1)))
 layout_sources_floorplan = flow/$(1)/pdn.tcl flow/$(1)/scan.tcl flow/common/outline.tcl flow/common/scan.tcl
 layout_sources_place = flow/$(1)/scan.tcl flow/common/scan.tcl
