@@ -22,3 +22,6 @@ T6,176fd79,iex,sign-off,79.4,0,9.9,0,0,56800,9412,network fed the flush a cycle 
 E1,759189e,iex_cluster-eco,sign-off,100.1,0,8.0,0,0,,,4 cells added and 2 rebuilt on C6; logic timing layout frozen pass
 N1w,328c00e,iex_network,sign-off (whole),23.8,0,9.4,0,0,8388,50370,whole run OPEN: 22 checks pass incl. power 22.4 mW and IR; bench gatesim coverage mutants open
 C6w,328c00e,iex_cluster,sign-off (whole),102.2,0,8.0,0,0,3302,19062,whole run: 23 checks pass incl. power 53.1 mW and IR; bench gatesim coverage mutants fail on two bench runs
+B1,fdbe470,iex,testbench,,,,,,,,stress and resets runs pass after the network revival and AHB slave fixes
+N2,be997c0,iex_network,sign-off,27.3,0,2.7,0,0,8733,52131,allocation compare in every pool slot; port nets kept from repair
+T7,006a85d,iex,detailed route,152.7,0,10.6,0,0,57213,,on N2's views; flat timing setup +36.9 hold +8.1 insertion 367.8 skew 19.4
