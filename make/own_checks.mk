@@ -28,8 +28,8 @@ OWN_FLAT_LIBS := $(addprefix --lib ss:,$(LAYOUT_LIBS_SS)) $(addprefix --lib ff:,
 
 OWN_CHECKS := $(addprefix own-scan-,$(LEVELS)) own-reset-x-rtl own-reset-x-netlist own-flat-timing \
   $(addprefix own-floorplan-,$(LEVELS)) $(addprefix own-vt-,$(LEVELS)) \
-  $(addprefix own-partition-clock-,iex_cluster iex_network)
-OWN_TESTS := test-own-scan test-own-reset-x test-own-flat-timing test-own-vt
+  $(addprefix own-partition-clock-,iex_cluster iex_network) own-ir-feed
+OWN_TESTS := test-own-scan test-own-reset-x test-own-flat-timing test-own-vt test-own-ir-feed
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS) $(OWN_TESTS) own-scan own-reset-x own-floorplan own-vt own-partition-clock
 
@@ -157,3 +157,41 @@ test-own-vt:
 	grep -q "FAIL: SL is 40.0% of 10 cells" $(OWN_DIR)/test/vt.log \
 	  || { echo "test: vt_mix counted the wrong cells"; exit 1; }; \
 	echo "test: vt_mix failed the SLVT-heavy level, as it must"
+
+# Static IR drop of the top's grid, with each partition's power drawn evenly from the vias that land on its
+# pins. The powers come from the partitions' own sign-off runs.
+OWN_IR_POWERS ?= iex_cluster=53.1 iex_network=23.7
+own_ir_lefs = $(foreach level,$(call own_partitions,iex),$(call own_level_dir,$(level))/$(level).lef)
+own_ir_feed = $(OWN_RUN) scripts/ir_feed.py $(addprefix --lef ,$(own_ir_lefs)) --rc $(KIT_RC_TCL) \
+  --rcx $(KIT_RCX_RULES) $(addprefix --power ,$(OWN_IR_POWERS)) --max-drop-pct 2.0
+
+own-ir-feed:
+	@$(own_ir_feed) --odb $(call own_layout,iex,odb) --pnr "$(PNR)" --work $(OWN_DIR)/ir_feed \
+	  --timeout $(OWN_TIMEOUT)
+
+# The check must fail on the top's grid with seven of every eight M7-M8 vias taken out, and must refuse a
+# grid with none left, where the partitions hang from no strap.
+test-own-ir-feed:
+	@echo "test: ir_feed on the top's grid thinned of M7-M8 vias, which must fail"
+	@work=$(OWN_DIR)/test/ir_feed; mkdir -p $$work; \
+	IR_FEED_ODB=$(call own_layout,iex,odb) IR_FEED_DUMP=$$work/supply.dump \
+	  timeout $(OWN_TIMEOUT) $(PNR) scripts/ir_feed_dump.tcl > $$work/dump.log \
+	  || { cat $$work/dump.log; echo "test: the dump of the top's grid failed"; exit 1; }; \
+	for keep in 8 0; do \
+	  awk -v keep=$$keep '$$1 == "viadef" && $$4 == "V7" { cut[$$2] = 1 } \
+	    $$1 == "via" && ($$3 in cut) && (keep == 0 || ++count % keep) { next } { print }' \
+	    $$work/supply.dump > $$work/thinned_$$keep.dump; \
+	  $(own_ir_feed) --dump $$work/thinned_$$keep.dump --work $$work > $$work/thinned_$$keep.log; \
+	  echo $$? > $$work/thinned_$$keep.status; \
+	done; \
+	cat $$work/thinned_8.log; \
+	if [ "$$(cat $$work/thinned_8.status)" -ne 1 ]; then \
+	  echo "test: ir_feed ended with $$(cat $$work/thinned_8.status), not 1"; exit 1; fi; \
+	grep -q "^ir_feed: FAIL: VDD: worst drop" $$work/thinned_8.log \
+	  && grep -q "^ir_feed: FAIL: VSS: worst drop" $$work/thinned_8.log \
+	  || { echo "test: ir_feed passed a net of the thinned grid"; exit 1; }; \
+	tail -n 1 $$work/thinned_0.log; \
+	if [ "$$(cat $$work/thinned_0.status)" -ne 2 ] \
+	  || ! grep -q "FAIL: VDD: .* loaded nodes have no path to an M9 strap" $$work/thinned_0.log; then \
+	  echo "test: ir_feed did not refuse the grid without M7-M8 vias"; exit 1; fi; \
+	echo "test: ir_feed failed the thinned grid and refused the cut one, as it must"
