@@ -670,12 +670,20 @@ within its 8.36 um width.
 
 The top gives its own cells the same rails and M5 and M6 stripes. M7 stripes at
 a pitch of 10.8 um land on the partitions' M6 pins and on the top's M6 stripes.
-M8 and M9 carry stripes 1.6 um wide at a pitch of 21.6 um over the whole die,
-with the two nets 1.0 um apart, and the power pins are the M9 stripes. The vias
-from M6 to M7 and from M8 to M9 are cut at pitches of 0.078 and 0.114 um to keep
-to the kit's spacing rules. The top is fed from bumps on M9, whose pitch the
-integration notes state. Stripe widths are set to meet the drop, and the
-static IR run at each level checks them.
+M8 and M9 carry stripes 1.6 um wide over the whole die, M9 at a pitch of
+21.6 um and M8 at 10.8 um, with the two nets 1.0 um apart, and the power pins
+are the M9 stripes. The vias from M6 to M7 and from M8 to M9 are cut at pitches
+of 0.078 and 0.114 um to keep to the kit's spacing rules. The top is fed from
+bumps on M9, whose pitch the integration notes state. Stripe widths are set to
+meet the drop, and the static IR run at each level checks them.
+
+Most of the top's drop lies in the M7 landings over the partitions, where a
+partition's current runs along a landing to the nearest M8 stripe of its net.
+With M8 at the M9 pitch, a landing could run 15 um to its stripe and the VSS
+drop reached 1.95%. Halving the M8 pitch brings it to about 1%. The sign-off
+command loads each partition at a single node of the top's grid, which
+overstates the top's drop several times, so the project's own IR check spreads
+each partition's power over the vias that land on its pins.
 
 
 Scan
