@@ -615,7 +615,8 @@ F+1. The network takes the first register and registers it once more, so the
 clusters, the network and the top's later stages all act on the flush from
 F+2. Because the next identifier after the survivor is a killed one, rename
 sends nothing in F, F+1 and F+2 when a flush kills anything. A flush that kills
-nothing has no effect. Flushes in consecutive cycles each act on what crossed
+nothing has no effect, except that the network evicts nothing in F+2 and F+3.
+Flushes in consecutive cycles each act on what crossed
 before their cycle.
 
 .. list-table::

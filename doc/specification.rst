@@ -270,9 +270,16 @@ Grant
 
 Each pool offers one head, chosen in cycle 4 from its live and revived
 entries. Demanded entries rank first, then the oldest by identifier. The grant
-in cycle 5 takes two of the four heads by the same ranking, bus 0 taking the first choice. Because the heads come from different
-pools, the two buses carry different home clusters. The loop of heads, grant,
-removal and next heads closes in one cycle.
+in cycle 5 takes two of the four heads by the same ranking, bus 0 taking the
+first choice. Because the heads come from different pools, the two buses carry
+different home clusters. The loop of heads, grant, removal and next heads
+closes in one cycle.
+
+The grant ranks each head by its demanded bit as it stood when the head was
+chosen, so a demand that takes effect in the grant cycle raises the entry's
+rank from the next choice on. The head choice does not look at the flush,
+which keeps the flush compare off the loop. A head chosen in F+2 that the flush
+kills is dropped with its slot, and its pool offers no head in F+3.
 
 Identifiers are 8 bits with at most 128 in flight, and age is compared modulo
 256. An undemanded result can outlive its operation's retirement by more than
