@@ -14,6 +14,21 @@ iex_cluster,setup_slack_ns,0.102208
 iex_cluster,synth_cells,19062
 iex_cluster,timed_endpoints,16518
 iex_cluster,wire_length_um,199023
+iex_cluster-eco,bench_cycles,3000
+iex_cluster-eco,bench_global_per_cycle,2
+iex_cluster-eco,bench_results_per_cycle,4
+iex_cluster-eco,cell_area_um2,3303
+iex_cluster-eco,core_area_um2,9331.9
+iex_cluster-eco,die_area_um2,9719.38
+iex_cluster-eco,excepted_endpoints,0
+iex_cluster-eco,exceptions,2
+iex_cluster-eco,hold_slack_ns,0.008005
+iex_cluster-eco,period_ns,1.0718
+iex_cluster-eco,power_mw,53.0863
+iex_cluster-eco,setup_slack_ns,0.100119
+iex_cluster-eco,synth_cells,19428
+iex_cluster-eco,timed_endpoints,16522
+iex_cluster-eco,wire_length_um,199199
 iex_network,bench_cycles,3000
 iex_network,bench_global_per_cycle,2
 iex_network,bench_results_per_cycle,4

@@ -1,0 +1,52 @@
+Whole sign-off runs (run W1)
+============================
+
+Each level was run whole by the sign-off command from a clean checkout of commit 07dce08, with the
+layouts of runs C6 (cluster), N2 (network), T8 (top) and E1 (second stepping) in the build folder.
+
+Cluster
+-------
+
+The cluster's run ends in SIGNOFF PASS, 27 checks passed, with nothing left pending. Lines from its
+report::
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  bench        12 of 12 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  sdc          20 of 20 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS iex_cluster: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Second stepping
+---------------
+
+The cluster with the machine-check ECO ends in SIGNOFF PASS, 28 checks passed, including the frozen
+check against the routed cluster, power (53.1 mW) and IR drop. Its figures are recorded in
+``runs/signoff.csv`` under ``iex_cluster-eco``.
+
+Network and top
+---------------
+
+See the rows W1 of ``runs/runs.csv`` for their verdicts.
