@@ -1,8 +1,10 @@
 Whole sign-off runs (run W1)
 ============================
 
-Each level was run whole by the sign-off command from a clean checkout of commit 07dce08, with the
-layouts of runs C6 (cluster), N2 (network), T8 (top) and E1 (second stepping) in the build folder.
+Each level was run whole by the sign-off command from a clean checkout, the partitions and the second
+stepping at commit 07dce08 and the network and the top at commit 23bbdf8 (same RTL, layouts and
+constraints), with the layouts of runs C6 (cluster), N2 (network), T8 (top) and E1 (second stepping) in
+the build folder.
 
 Cluster
 -------
@@ -46,7 +48,19 @@ The cluster with the machine-check ECO ends in SIGNOFF PASS, 28 checks passed, i
 check against the routed cluster, power (53.1 mW) and IR drop. Its figures are recorded in
 ``runs/signoff.csv`` under ``iex_cluster-eco``.
 
-Network and top
----------------
+Network
+-------
 
-See the rows W1 of ``runs/runs.csv`` for their verdicts.
+The network's run ends in SIGNOFF OPEN: 25 checks pass, among them bench, gate-level simulation,
+coverage, timing (setup +27.3 ps, hold +2.7 ps), DRC, LVS, power (23.7 mW) and IR drop. Its mutant
+draws stay open::
+
+   OPEN  mutants      0 of 2 items passed
+           fail all: 53.333 % (at least 85), 16 of 30 caught
+           fail control: 50 % (at least 70), 10 of 20 caught
+   SIGNOFF OPEN iex_network (not signed off): 25 passed; open: mutants
+
+The survivors lie mostly in pool slots 10 to 18, which no run fills (the highest occupancy in any run
+is 10 slots), and in the order matrix rows of those slots. A directed case that fills a pool to 13
+slots was written but does not yet pass its own occupancy check in the round with a flush, and it is
+not part of the bench.

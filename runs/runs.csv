@@ -28,3 +28,4 @@ T7,006a85d,iex,detailed route,152.7,0,10.6,0,0,57213,,on N2's views; flat timing
 T8,07dce08,iex,detailed route,150.5,0,6.7,0,0,,,M8 straps at 10.8 um; own IR 0.32% VDD 0.46% VSS; flat setup +36.9 hold +6.8 insertion 370.0 skew 19.8
 W1,07dce08,iex_cluster,sign-off (whole),102.2,0,8.0,0,0,3302,19062,SIGNOFF PASS: 27 checks
 W1,07dce08,iex_cluster-eco,sign-off (whole),100.1,0,8.0,0,0,3303,19428,SIGNOFF PASS: 28 checks incl. frozen power ir
+W1,23bbdf8,iex_network,sign-off (whole),27.3,0,2.7,0,0,8694,52131,SIGNOFF OPEN: 25 checks pass; mutants 16 of 30 and 10 of 20 pending
