@@ -62,5 +62,29 @@ draws stay open::
 
 The survivors lie mostly in pool slots 10 to 18, which no run fills (the highest occupancy in any run
 is 10 slots), and in the order matrix rows of those slots. A directed case that fills a pool to 13
-slots was written but does not yet pass its own occupancy check in the round with a flush, and it is
+slots was tried but did not yet pass its own occupancy check in the round with a flush, and it is
 not part of the bench.
+
+Top
+---
+
+The top's run ends in SIGNOFF OPEN: 26 checks pass, among them setup +139.0 ps and hold +7.3 ps on the
+partitions' views, DRC and LVS of the merged GDS, gate-level simulation and power (241.0 mW for the
+whole complex on the workload). Three stay open::
+
+   PASS  slack        36 of 36 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  bench        13 of 13 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  gatesim      18 of 18 items passed
+   OPEN  ir           0 of 2 items passed
+   OPEN  mutants      1 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  levels       1 of 2 items passed
+   SIGNOFF OPEN iex (not signed off): 26 passed; open: mutants, ir, levels
+
+The IR check loads each cluster's 53.1 mW at one node near its centre and reads 4.6% on VDD and 4.7%
+on VSS. The project's own IR check, with each partition's current spread over the vias that land on its
+pins, reads 0.32% and 0.46% on run T8. The levels check is open because the network's run is OPEN.

@@ -29,3 +29,4 @@ T8,07dce08,iex,detailed route,150.5,0,6.7,0,0,,,M8 straps at 10.8 um; own IR 0.3
 W1,07dce08,iex_cluster,sign-off (whole),102.2,0,8.0,0,0,3302,19062,SIGNOFF PASS: 27 checks
 W1,07dce08,iex_cluster-eco,sign-off (whole),100.1,0,8.0,0,0,3303,19428,SIGNOFF PASS: 28 checks incl. frozen power ir
 W1,23bbdf8,iex_network,sign-off (whole),27.3,0,2.7,0,0,8694,52131,SIGNOFF OPEN: 25 checks pass; mutants 16 of 30 and 10 of 20 pending
+W1,23bbdf8,iex,sign-off (whole),139.0,0,7.3,0,0,1065,2670,SIGNOFF OPEN: 26 checks pass; mutants 23 of 30; IR 4.6% (tool loads partitions at one node; own check 0.46%); levels open on the network
