@@ -101,18 +101,18 @@ south edge. The two clocks are asynchronous to each other.
    :header-rows: 1
    :widths: 60 40
 
-   * - Figure (run T5)
+   * - Figure (run T8, sign-off run W1)
      - Value
    * - ``clk`` insertion, mean at the top's registers
-     - 347.0 ps at SS, 211.2 ps at FF
+     - 360.5 ps at SS, 220.6 ps at FF
    * - ``clk`` latency, from the sign-off
-     - 352 ps
+     - 367.6 ps
    * - ``clk`` skew, from the sign-off
-     - 11.5 ps
-   * - ``clk`` spread of the port registers about their mean
-     - at most 6.3 ps
+     - 17.7 ps
+   * - ``clk`` spread of the port registers, from the sign-off
+     - 9.0 ps
    * - ``ahb_hclk`` insertion, mean at its registers
-     - 50.8 ps at SS, 29.5 ps at FF
+     - 56.1 ps at SS, 32.1 ps at FF
 
 The port budgets in the interface specification count from the mean clock
 arrival at the block's registers, not from the clock pin. Balance your tree so

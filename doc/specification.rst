@@ -637,26 +637,26 @@ The limits share out as follows.
      - 9.4
      - C6, estimate
    * - Network, pin to flops
-     - 149.4
-     - 112.2
-     - 91.8
-     - 11.9
-     - N1
+     - 154.6
+     - 116.0
+     - 95.1
+     - 16.4
+     - N2
    * - Top, port to partition pins
-     - 194.5 to 223.5
+     - 199.6 to 234.9
      -
      -
      -
-     - T5
+     - T8
    * - Flat, port to any flop
-     - 358.6
+     - 370.0
      -
-     - 221.8
-     - 20.0 at SS, 18.1 at FF, flop to flop
-     - T5, estimate
+     - 231.2
+     - 18.5 at SS, 19.8 at FF, flop to flop
+     - T8, estimate
 
-At SS the mean arrival at the top's registers lies 0.5 ps before the mean at
-the partitions' flops (run T5). The flat row comes from the project's own
+At SS the mean arrival at the top's registers lies 0.2 ps after the mean at
+the partitions' flops (run T8). The flat row comes from the project's own
 timing of the whole complex through every level. ``ahb_hclk`` enters on the
 south edge and has its own tree, which drives only the AHB-side logic.
 
@@ -881,17 +881,17 @@ estimates.
      - +102 ps (estimate)
      - +8.0 ps (estimate)
    * - Network, routed
-     - N1
-     - +23.8 ps
-     - +9.4 ps
+     - N2, W1
+     - +27.3 ps
+     - +2.7 ps
    * - Top, on the partitions' timing views
-     - T5
-     - +126.7 ps
-     - +8.8 ps
+     - T8, W1
+     - +139.0 ps
+     - +7.3 ps
    * - Complex, flat through every level
-     - T5
-     - +45.7 ps, inside the network (estimate)
-     - +8.1 ps (estimate)
+     - T8
+     - +36.9 ps (estimate)
+     - +6.8 ps (estimate)
 
 The testbench's workload run sustains 4.000 results and 2.000 broadcasts a
 cycle over 3,000 cycles, which is the full rate.
