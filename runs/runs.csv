@@ -31,3 +31,4 @@ W1,07dce08,iex_cluster-eco,sign-off (whole),100.1,0,8.0,0,0,3303,19428,SIGNOFF P
 W1,23bbdf8,iex_network,sign-off (whole),27.3,0,2.7,0,0,8694,52131,SIGNOFF OPEN: 25 checks pass; mutants 16 of 30 and 10 of 20 pending
 W1,23bbdf8,iex,sign-off (whole),139.0,0,7.3,0,0,1065,2670,SIGNOFF OPEN: 26 checks pass; mutants 23 of 30; IR 4.6% (tool loads partitions at one node; own check 0.46%); levels open on the network
 I1,58fd05d,iex,sign-off (ir only),,,,,,,,IR check's own results: each partition's current enters over one node per M6 pin stripe at its centre; 82-87% through 22 of 165 landings; tool row stands
+B2,58fd05d,iex,testbench,,,,,,,,bench C++ compile 878 s -> 136 s with one process a test; top mutants 29 of 30 and 18 of 20 in 474 s
