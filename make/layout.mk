@@ -46,7 +46,7 @@ layout_files = LAYOUT_RESULTS=$(BUILD)/$(1) LAYOUT_NETLIST=$(call layout_netlist
 .PHONY: layout-always layout-pictures $(addprefix check-floorplan-,$(LEVELS)) test-check-floorplan
 .PRECIOUS: $(BUILD)/%/floorplan.inputs $(BUILD)/%/place.inputs $(BUILD)/%/clock.inputs $(BUILD)/%/route.inputs
 .PRECIOUS: $(BUILD)/%/floorplan.odb $(BUILD)/%/placed.odb $(BUILD)/%/clock.odb $(BUILD)/%/final.odb
-.PRECIOUS: $(BUILD)/%/final.gds $(BUILD)/%/abstract_sdc/timestamp
+.PRECIOUS: $(BUILD)/%/final.gds $(BUILD)/%/abstract_sdc/timestamp $(BUILD)/%/views.inputs
 
 place: $(if $(LEVEL),place-$(LEVEL),$(addprefix place-,$(LEVELS)))
 route: $(if $(LEVEL),route-$(LEVEL),$(addprefix route-,$(LEVELS)))
@@ -118,8 +118,15 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/common/merge_gds.py $(LAYOUT_LYT
 $(BUILD)/iex/final.gds: $(call layout_partition_gds,iex)
 
 # Partition views for the top, one corner per session, from a copy of the constraints without the
-# driving cells, which would otherwise count into every arc of the view.
-$(BUILD)/%/abstract_sdc/timestamp: $(BUILD)/%/final.odb constraints/%_func.sdc constraints/iex_common.sdc
+# driving cells, which would otherwise count into every arc of the view. The record of their inputs
+# changes only with their content, as a stage's does.
+$(BUILD)/%/views.inputs: $(BUILD)/%/final.odb layout-always
+	@{ $(PNR_VERSION); echo "pnr $(PNR)"; \
+	   sha256sum $(BUILD)/$*/final.odb constraints/$*_func.sdc constraints/iex_common.sdc flow/common/abstract.tcl \
+	     $(call layout_partitions,$*) $(LAYOUT_KIT_FILES) $(KIT_LIBS_TT); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: view inputs of $* changed"; fi
+
+$(BUILD)/%/abstract_sdc/timestamp: $(BUILD)/%/views.inputs
 	@mkdir -p $(@D)
 	@for file in constraints/$*_func.sdc constraints/iex_common.sdc; do \
 	  sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
@@ -135,13 +142,13 @@ layout_abstract = \
 	test "$$(cat $(BUILD)/$(1)/abstract_$(2).status)" = 0 || { echo "layout: $(2) view of $(1) failed"; exit 1; }
 
 define layout_abstract_rules
-$(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1).lef &: $(BUILD)/$(1)/abstract_sdc/timestamp flow/common/abstract.tcl
+$(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1).lef &: $(BUILD)/$(1)/abstract_sdc/timestamp
 	@$$(call layout_abstract,$(1),slow,$(LAYOUT_LIBS_SS))
 
-$(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/abstract_sdc/timestamp flow/common/abstract.tcl
+$(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/abstract_sdc/timestamp
 	@$$(call layout_abstract,$(1),typical,$(LAYOUT_LIBS_TT))
 
-$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/abstract_sdc/timestamp flow/common/abstract.tcl
+$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/abstract_sdc/timestamp
 	@$$(call layout_abstract,$(1),fast,$(LAYOUT_LIBS_FF))
 endef
 $(foreach level,iex_cluster iex_network,$(eval $(call layout_abstract_rules,$(level))))
