@@ -9,50 +9,49 @@ buffer takes its completions, and the SoC fabric reaches its configuration and
 counters over AHB-Lite. The interface specification gives every port, rule and
 register, and the specification gives the design behind them.
 
+The figures below name the run that made them. Runs C6, N2 and T8 are the
+layouts of the cluster, the network and the top, and run W1 is the whole
+sign-off of those layouts. Figures that rest on the register file's
+typical-only model are estimates.
+
 
 Views
 -----
 
-``make route`` builds every level in order, the two partitions first and then
-the top, which reads the partitions' views. Everything lands in the build
-folder of each level.
+``make handoff`` builds every level to GDS, writes the top's own views and
+collects what you take in ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 34 48
+   :widths: 30 70
 
-   * - View
-     - Level
-     - Where
-   * - GDS
-     - top, merged with both partitions
-     - ``build/iex/final.gds``
-   * - Netlist
-     - each level
-     - ``build/LEVEL/final.v``, where LEVEL is ``iex``, ``iex_cluster`` or
-       ``iex_network``
-   * - SPEF
-     - each level
-     - ``build/LEVEL/final.spef``
-   * - LEF
-     - each partition
-     - ``build/LEVEL/LEVEL.lef``
-   * - Liberty
-     - each partition, at the slow, typical and fast corners
-     - ``build/LEVEL/LEVEL_slow.lib``, ``LEVEL_typical.lib``,
-       ``LEVEL_fast.lib``
-   * - SDC
-     - top, functional and shift modes
-     - ``constraints/iex_func.sdc`` and ``constraints/iex_shift.sdc``
+   * - File
+     - Contents
+   * - ``iex.gds``
+     - the top, merged with both partitions
+   * - ``iex_cluster.gds``, ``iex_network.gds``
+     - each partition alone
+   * - ``iex.lef``
+     - outline, pins and blockages of the top
+   * - ``iex_slow.lib``, ``iex_typical.lib``, ``iex_fast.lib``
+     - the top at the slow, typical and fast corners
+   * - ``iex.v``, ``iex_cluster.v``, ``iex_network.v``
+     - the netlist of each level
+   * - ``iex.spef``, ``iex_cluster.spef``, ``iex_network.spef``
+     - the parasitics of each level
+   * - ``iex_func.sdc``, ``iex_shift.sdc``, ``iex_common.sdc``
+     - the top's constraints for both modes and their common environment
 
-make does not yet write a LEF or Liberty view of the top, so you read the top
-from its netlist, its SPEF and the partitions' views until it does.
+The top's Liberty views hold its pins and their capacitance, but no timing
+arcs (checked on the views of run T8). Time the block from its three netlists
+and SPEF files, or against the port budgets below, until the views carry
+timing.
 
 The register-file macro has no layout in the kit, so the GDS holds it as an
-empty cell that you fill with the memory's own layout. Its only Liberty model is
-typical, and every figure that rests on it is an estimate. Both SDC files read
-the common environment beside them and a helper of the sign-off installation
-that sets each port budget from the mean clock arrival at the registers.
+empty cell that you fill with the memory's own layout. The SDC files read a
+script of the sign-off installation that refers each port budget to the
+register whose clock arrival lies nearest the mean. Without that installation,
+count each budget from the mean arrival given under Clock.
 
 
 Outline and pins
@@ -71,13 +70,13 @@ M7, and M8 and M9 carry its power stripes.
    * - west, across the middle band
      - ``disp_*`` from rename, ``rpt_*`` to rename
      - M4 and M6
-   * - west, at the north corner
+   * - west, within 8 um of the north corner
      - ``clk``, ``rst_n``
      - M4 and M6
-   * - north
+   * - north, middle three fifths
      - ``cmp_*`` to the reorder buffer
      - M7
-   * - south
+   * - south, middle three fifths
      - ``ahb_*``, ``ahb_hclk``, ``ahb_hresetn``
      - M7
    * - east, across the middle band
@@ -95,100 +94,288 @@ Clock
 -----
 
 ``clk`` enters on the west edge at the north corner, and ``ahb_hclk`` on the
-south edge. The two clocks are asynchronous to each other.
+south edge. The two clocks are asynchronous to each other. A trunk takes
+``clk`` down the west margin to the band and along it to the middle of the die,
+where one branch feeds the five partition clock pins and the other the top's
+own registers. The tree is balanced on the arrival at the flops of every level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 38 16
 
-   * - Figure (run T8, sign-off run W1)
+   * - Figure
      - Value
-   * - ``clk`` insertion, mean at the top's registers
+     - Run
+   * - ``clk``, mean arrival at the top's registers
      - 360.5 ps at SS, 220.6 ps at FF
-   * - ``clk`` latency, from the sign-off
-     - 367.6 ps
-   * - ``clk`` skew, from the sign-off
-     - 17.7 ps
-   * - ``clk`` spread of the port registers, from the sign-off
-     - 9.0 ps
-   * - ``ahb_hclk`` insertion, mean at its registers
+     - T8
+   * - ``clk``, mean arrival at the 408 port registers
+     - 367.6 ps at SS, 277.8 ps at TT, 226.6 ps at FF
+     - W1
+   * - ``clk``, largest offset of a port register from that mean
+     - 9.0 ps at SS, 7.4 ps at TT, 6.2 ps at FF
+     - W1
+   * - ``clk``, arrival at every flop of every level
+     - 351.4 to 370.0 ps at SS, 211.3 to 231.2 ps at FF
+     - T8, estimate
+   * - ``clk``, skew from flop to flop across the levels
+     - 18.5 ps at SS, 19.8 ps at FF
+     - T8, estimate
+   * - ``ahb_hclk``, mean arrival at its registers
      - 56.1 ps at SS, 32.1 ps at FF
+     - T8
+   * - Slew at the top's clock pins
+     - at most 28.9 ps at TT
+     - W1
 
-The port budgets in the interface specification count from the mean clock
-arrival at the block's registers, not from the clock pin. Balance your tree so
-that your flops on the other end of each port see the clock at that mean
-arrival, which means that you drive the ``clk`` pin earlier than your own flops
-by the block's insertion. The specification, sections Clocking and Timing
-budgets, gives the limits and the drive and load that the block was timed
-with.
+The limits are 595 ps of insertion and 100 ps of skew. No run measured the
+typical corner at the top's own registers. The port budgets count from the
+mean clock arrival at the block's registers, not from the clock pin. Balance
+your tree so that your flops at the other end of each port see the clock at
+that mean arrival, which means that you drive the ``clk`` pin earlier than your
+own flops by the block's insertion.
+
+
+Port budgets
+------------
+
+Each budget is the time outside the block, counted from the mean clock arrival
+at its registers. The block was timed with every input driven by
+``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF, with 32 ps of setup
+and 8 ps of hold uncertainty. Minimum delays are 0. Your signals into the block
+must not change before the mean clock arrival, and the block's outputs do not
+change before it either, so your registers may need no more hold than that. The
+slacks are the block's own margin at sign-off (run W1), the worst of each
+group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 12 14 12 28
+
+   * - Ports
+     - Clock
+     - Outside
+     - Setup slack, SS
+     - Hold slack, FF
+     - Your side
+   * - ``disp_*`` inputs
+     - ``clk``
+     - 430 ps
+     - 290.7 ps
+     - 7.3 ps
+     - rename's register and wire
+   * - ``disp_ready``
+     - ``clk``
+     - 480 ps
+     - 401.2 ps
+     - 62.0 ps
+     - wire and setup of a register in rename
+   * - ``rpt_*``
+     - ``clk``
+     - 480 ps
+     - 360.3 ps
+     - 46.2 ps
+     - wire and setup of rename's report register
+   * - ``cmp_*``
+     - ``clk``
+     - 540 ps
+     - 377.0 ps
+     - 39.3 ps
+     - wire and setup of the reorder buffer's register
+   * - ``ahb_*`` inputs
+     - ``ahb_hclk``
+     - 1.1 ns
+     - 1,017.1 ps
+     - 14.4 ps
+     - the fabric's register, multiplexers and wire
+   * - ``ahb_*`` outputs
+     - ``ahb_hclk``
+     - 1.1 ns
+     - 1,083.8 ps
+     - 40.2 ps
+     - the fabric's multiplexers, wire and setup
+   * - ``scan_*`` in ``shift``
+     - both
+     - 3 ns of 10 ns
+     - 6,450.9 ps
+     - 32.5 ps
+     - the tester
+
+The budgets assume the following of the units around the block.
+
+* Rename launches every dispatch signal from a register and gives
+  ``disp_valid`` no logic path from ``disp_ready`` (rule 2 of the interface
+  specification, section Rename's obligations). The hold slack of 7.3 ps at the
+  dispatch inputs is all that covers an early clock at rename's registers, so
+  balance them to the block's mean arrival.
+* Rename and the reorder buffer take ``disp_ready``, ``rpt_*`` and ``cmp_*``
+  straight into registers. Rule 3 of rename's obligations counts one register
+  on the report path and one cycle to re-steer.
+* The fabric returns HREADYOUT to the slave's own ``ahb_hready`` within the
+  same cycle through its multiplexer, which neither budget covers as one path.
+  At sign-off the block's part of that loop took 284 ps out and 278 ps in at SS
+  (run W1, from the slacks of ``ahb_hreadyout`` and ``ahb_hready``), which
+  leaves about 1.9 ns of the 2.5 ns period for your multiplexer and wires.
+* The fabric waits for HREADYOUT. The data phase lasts up to 12 ``ahb_hclk``
+  cycles while the core is out of reset.
+
+``rst_n`` and ``ahb_hresetn`` are bounded to one period of their clock from the
+pin to the first synchronizer flop, with no hold check.
 
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``ahb_hresetn`` the AHB-Lite side. Both
-are active low and may rise and fall at any time, since each enters a two-flop
-synchronizer inside the block. The constraints bound each to one period of its
-clock from the pin to that first flop and check no hold on it.
+are active low and may fall and rise at any time, since each enters a two-flop
+synchronizer inside the block. Both clocks must run during either reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 30 50
 
    * - Reset
-     - Requirement
+     - Minimum low time
+     - What it must cover
    * - ``rst_n``
-     - Low for at least 16 ``clk`` cycles, with both clocks running. Rename
-       shares this reset.
+     - 16 ``clk`` cycles
+     - five edges to reach the flops, and the AHB side's request dropped
+       before the core leaves reset (about 12.3 cycles)
    * - ``ahb_hresetn``
-     - Low for at least 8 ``ahb_hclk`` cycles, with both clocks running.
+     - 8 ``ahb_hclk`` cycles
+     - three edges to reach the slave, and the request's fall and the
+       acknowledge's fall through the handshake (about 7.3 cycles)
 
-Either reset may come alone, and the interface specification, section Resets,
-gives what the ports do then. After ``rst_n`` rises the block clears its
-register files before it takes the first micro-op, and ``disp_ready`` shows
-when it is ready.
+The specification, section Reset, derives both lengths. A core reset goes as
+follows, counted in ``clk`` edges.
+
+#. ``rst_n`` falls. ``disp_ready`` is low after the fifth edge, and the valid
+   bits of ``cmp_`` and ``rpt_`` are low within seven. Rename shares this
+   reset and offers nothing meanwhile.
+#. ``rst_n`` rises. The core leaves reset after the fifth edge, and each
+   cluster then writes zero into all 128 words of its local register files,
+   one a cycle.
+#. ``disp_ready`` rises after the 134th edge, or the 135th when the
+   synchronizer resolves late, and every tag then reads zero.
+   ``STATUS.SWEEP_DONE`` shows the same over AHB-Lite.
+
+AHB-Lite transfers get ERROR while the core is in reset and for the first two
+``ahb_hclk`` edges after ``rst_n`` rises, and are served from the eighth edge
+on. The AHB reset alone leaves the core running and its registers as they were.
+The interface specification, section Resets, gives what every port does in
+both cases.
 
 
 Scan
 ----
 
-The block has 28 chains on ``scan_in[27:0]`` and ``scan_out[27:0]``. Chain 27
-shifts on ``ahb_hclk`` and all others on ``clk``. The interface specification,
-section Clocks, resets and scan, maps the chains to the levels, and the
-specification, section Scan, gives their lengths.
+The block has 28 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, all on
+the east edge. Each chain stays within one level and one clock domain. In
+``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks shift at
+10 ns (100 MHz). ``scan_mode`` also gives the tester ``rst_n`` and
+``ahb_hresetn`` past their synchronizers. In ``func`` both are 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 48
+   :widths: 16 26 14 14 30
 
-   * - Mode
-     - ``scan_en``
-     - ``scan_mode``
-     - Clocks
-   * - ``func``
-     - 0
-     - 0
-     - functional periods
-   * - ``shift``
-     - 1
-     - 1
-     - both at 10 ns (100 MHz)
+   * - Chains
+     - Level
+     - Clock
+     - Flops
+     - Layout
+   * - 0, 4, 8, 12
+     - cluster 0 to 3, first chain
+     - ``clk``
+     - 959
+     - C6
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+     - cluster 0 to 3, other chains
+     - ``clk``
+     - 960
+     - C6
+   * - 16, 17, 19, 21, 23
+     - network
+     - ``clk``
+     - 972
+     - N2
+   * - 18, 20, 22, 24
+     - network
+     - ``clk``
+     - 973
+     - N2
+   * - 25
+     - top
+     - ``clk``
+     - 445
+     - T8
+   * - 26
+     - top
+     - ``clk``
+     - 446
+     - T8
+   * - 27
+     - top
+     - ``ahb_hclk``
+     - 53
+     - T8
 
-In ``shift`` the tester drives both resets directly, since ``scan_mode`` takes
-them past their synchronizers. Every scan flop has only an inverting output, so
-a chain inverts its data at every flop, and your pattern tools must read the
-chains from the netlist.
+The longest chain takes 973 shift cycles, 9.73 us at 10 ns. Every scan flop
+(``SDFHx1``) has only an inverting output, so a chain of odd length returns
+its data inverted, and your pattern tools must read the chains from the
+netlist. In the second stepping the first chain of each cluster takes the ECO's
+flop and grows from 959 to 960 flops (run E1). Of the project's scan shift
+simulations, only that of the second stepping's cluster is recorded in a run
+(E1), so the shift through the base levels and the whole block is not yet
+recorded.
 
 
 Power
 -----
 
-``VDD`` and ``VSS`` are the M9 stripes that run over the whole die, and your
-grid feeds them with bumps on M9. The block's top level may drop 2% of the
-supply on each rail, and its static IR figure counts on a bump of each rail
-every 50 um on M9. If your bumps are sparser, that figure no longer holds. The
-specification, section Power grid, gives the stripes and the share of each
-partition.
+``VDD`` and ``VSS`` are M9 stripes 1.6 um wide that run the full height of the
+die, 16 of each net at a pitch of 21.6 um, with the two nets 1.0 um apart. They
+are the block's only supply pins, and your grid connects to each of them.
+
+The static drop is limited to 3% of the supply on each rail, counted from
+these stripes. The top takes 2% of it and each partition 1%, since the drops
+of the levels add. The drop of your own grid up to the stripes comes on top of
+the 3%, so the core's grid must leave the block that share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 14 14
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - Top, from the stripes to the partition pins
+     - 2%
+     - 0.32%
+     - 0.46%
+     - T8
+   * - Cluster
+     - 1%
+     - 0.33%
+     - 0.31%
+     - W1
+   * - Network
+     - 1%
+     - 0.37%
+     - 0.38%
+     - W1
+
+Both analyses hold every M9 stripe at the supply along its whole length. No
+bump pitch or feed from your grid was analysed, so the figures hold only where
+your grid keeps the stripes that close to the supply. The top's figure comes
+from the project's own IR check, which spreads each partition's current over
+the vias on its pins, because the sign-off command's check loads each partition
+at a single node and reads 4.6% on VDD and 4.7% on VSS (run W1). The block
+draws 241.0 mW on the testbench's workload at TT (run W1), of which each
+cluster takes 53.1 mW and the network 23.6 mW. Each register-file macro counts
+as 2 mW, which is an estimate.
 
 
 AHB-Lite
@@ -217,23 +404,70 @@ interface specification, section Completions.
 Steppings
 ---------
 
-Two revisions of the block ship. The base design and the second stepping
-differ only in the cluster partition, by one ECO that raises a machine check
-when an operation reads an operand that its cluster lacks. The ports, pins,
-macros, outline and clock tree are the same in both, and so is every register,
-including ``IEX_ID``. ``make eco-rtl`` and ``make eco-synth`` build the patched
-cluster RTL and its netlist, and the notes Second-stepping ECO: machine check
-on an absent operand, section Layout ECO, describe the change to the routed
-cluster.
+Two revisions of the block ship. They differ only in the cluster partition, by
+one ECO that raises a machine check when an operation reads an operand that
+its cluster lacks. Ports, pins, macros, outline and clock tree are the same in
+both, and so is every register, ``IEX_ID`` included, so software cannot tell
+them apart. Keep track of the stepping in your own records of the part.
 
-Nothing at the ports tells the two apart except that behaviour. Only the second
-stepping completes an operation with ``cmp_exc`` = 0xF, and only when rename
-has broken its obligations. The interface specification, section Second
-stepping, gives what rename and the reorder buffer must then do. Keep track of
-the stepping in your own records of the part.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cluster
+     - Base
+     - Second stepping
+     - Run
+   * - Cells added or rebuilt on the routed base
+     - none
+     - 4 added, 2 rebuilt
+     - E1
+   * - Flops in its first scan chain
+     - 959
+     - 960
+     - E1
+   * - Setup slack at SS, hold slack at FF
+     - +102.2 ps, +8.0 ps
+     - +100.1 ps, +8.0 ps
+     - W1
+   * - Power on the workload
+     - 53.08 mW
+     - 53.09 mW
+     - W1
+   * - Sign-off of the cluster
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - W1
+
+The top with the second stepping's cluster is built by ``make eco-route-iex``,
+but no run signs it off, so its timing, IR drop and merged GDS checks are not
+recorded. The behaviour differs only for an operation that reads an absent
+operand, which rename never causes while it keeps its obligations. Only the
+second stepping then completes that operation with ``cmp_exc`` = 0xF. The
+interface specification, section Second stepping, gives what rename and the
+reorder buffer must then do, and the notes Second-stepping ECO: machine check
+on an absent operand describe the change.
 
 
 Open items
 ----------
 
-What is still open on the block is listed in the README.
+The block is not signed off. The cluster and the second stepping's cluster end
+their sign-off runs in SIGNOFF PASS, and the network and the top in SIGNOFF
+OPEN (run W1), on these items.
+
+* The testbench catches 16 of 30 mutants in the network and 10 of 20 in its
+  control logic, where 26 and 14 are needed, and 23 of 30 over the whole
+  design. The network's survivors sit in pool slots that no run fills and in
+  the pools' age order, and the whole design's also in the steering-error
+  detection, the AHB slave's write-data capture and deep issue-queue slots.
+* The sign-off command's IR check at the top loads each partition at a single
+  node and reads 4.6% on VDD and 4.7% on VSS. The project's own check stands
+  in for it (see Power).
+* The top's check of its levels stays open while the network's run is open.
+* One case of tag reuse is reasoned about only and not tested: an entry
+  revived by a consumer that a flush then kills, whose tag rename could
+  reallocate before the entry is granted (interface specification, section
+  Where requests meet).
+
+The README lists the same items as the project tracks them.

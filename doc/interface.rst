@@ -528,15 +528,71 @@ A global report (``rpt_glb_``) says that a tag is now present in all clusters.
 It leaves in the cycle after all clusters have written the value, and slot b
 belongs to bus b. A local report (``rpt_loc_``) says that a tag was evicted
 from its home cluster's pool and is present only there, and slot k belongs to
-home cluster k. The specification, section Result distribution, gives the
-timing of both.
+home cluster k.
 
 Every result with a destination that is not killed gets one first report,
 except one that raises a machine check in the second stepping. A first report
 that is local can be followed by one global report when the result is revived,
-and not the other way round. The two global slots do not carry the same tag in
-one cycle, and no tag appears in a global and a local slot in one cycle. The
-reset state needs no report, because all tags start present everywhere.
+and not the other way round. While rename keeps its obligations, and outside
+the one open case in Where requests meet, the two global slots never carry the
+same tag in one cycle, and no tag appears in a global and a local slot in one
+cycle. The reset state needs no report, because all tags start present
+everywhere.
+
+Which waiting result is evicted, and which pool heads win the buses, follows
+the rules of the specification, sections Result pools and holdback, Eviction
+and revival, and Grant. A testbench that does not model those rules can still
+check the timing below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Cycle
+   * - Micro-op crosses the ports
+     - D
+   * - Its allocation, demands and insertion take effect
+     - D+2
+   * - It is selected
+     - S, at the earliest D+3
+   * - It completes on ``cmp_``
+     - S+4
+   * - A dependent in the same cluster is selected
+     - at the earliest S+1
+   * - Its result is reported global
+     - at the earliest S+8, four cycles after the completion
+   * - Its result is evicted and reported local
+     - eviction E at the earliest S+5, report P = E+2
+   * - A consumer in another cluster is selected
+     - at the earliest S+7
+
+A demand revives an evicted entry when it takes effect from E to E+6, which is
+P+4. Counted by the cycle in which the consumer crosses, that gives the
+following outcomes for a consumer of the evicted tag that is not ready and is
+steered to another cluster than the home.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Consumer crosses in
+     - Outcome
+   * - P-5 or earlier
+     - The demand takes effect before the eviction. A demanded entry is not
+       evicted, so no local report comes.
+   * - P-4
+     - The demand takes effect in the eviction cycle. The entry is evicted and
+       revived at once, so its local report leaves in P and a global report
+       follows.
+   * - P-3 to P+1
+     - The entry is revived, broadcast with priority and reported global.
+   * - P+2
+     - Rule 3 of rename's obligations forbids it. The entry is still revived.
+   * - P+3 or later
+     - Steering error, unless an earlier demand has revived the entry.
+       ``STATUS.STEER_ERROR`` is set, the counter counts it, ``ERROR_INFO``
+       may capture it, and the consumer waits until a flush removes it.
 
 
 Dispatch
@@ -546,8 +602,13 @@ Slice k crosses when ``disp_valid[k]`` and ``disp_ready[k]`` are both 1. The
 four ``disp_ready`` bits come from one register and are always equal, so the
 group offered in a cycle crosses whole or not at all. The register's next value
 is 1 when the core is out of reset, all clusters have finished their reset
-sweeps and have room. A cluster leaves room for all micro-ops that can still
-cross after its room signal falls, and no issue queue overflows.
+sweeps and every issue queue has room.
+
+An issue queue has room while it holds fewer than 28 of its 32 entries. If any
+queue holds 28 or more at the start of cycle Y, ``disp_ready`` is 0 in Y+2. Up
+to four more micro-ops can still reach that queue (those of the two cycles
+before Y+2 and the two registers on the way), so it fills at most to 32 and a
+micro-op never meets a full queue.
 
 A micro-op that crosses in cycle D takes effect in D+2 (allocation, demand and
 insertion). A flush is taken in any cycle in which the core is out of reset,
@@ -612,11 +673,11 @@ A flush that crosses in cycle F kills the micro-ops that crossed before F and
 are younger than ``disp_flush_rob``. Micro-ops that cross in F or later are not
 affected. The top registers the flush at the end of F and again at the end of
 F+1. The network takes the first register and registers it once more, so the
-clusters, the network and the top's later stages all act on the flush from
-F+2. Because the next identifier after the survivor is a killed one, rename
-sends nothing in F, F+1 and F+2 when a flush kills anything. A flush that kills
-nothing has no effect, except that the network evicts nothing in F+2 and F+3.
-Flushes in consecutive cycles each act on what crossed
+clusters, the network and the top's later stages all act on the flush in F+2,
+and only in that cycle. Because the next identifier after the survivor is a
+killed one, rename sends nothing in F, F+1 and F+2 when a flush kills anything.
+A flush that kills nothing has no effect, except that the network evicts
+nothing in F+2 and F+3. Flushes in consecutive cycles each act on what crossed
 before their cycle.
 
 .. list-table::
@@ -629,7 +690,11 @@ before their cycle.
      - Its allocation and demand still take effect, which does no harm, and it
        is removed from its issue queue in F+2.
    * - Issue queue
-     - Removed in F+2, not selected from F+2 on.
+     - Removed in F+2. A killed entry can still win the select of F+2, and
+       its cluster then issues nothing in that cycle. That select still marks
+       the destination local in the cluster's table and wakes the cluster's
+       entries that wait for it, which are younger and killed in the same
+       cycle. Nothing killed is selected from F+3 on.
    * - Cluster pipeline, select to result register
      - Dropped from every stage in F+2, so no killed operation executes after
        F+2. A killed result in the result register in F+2 does not write its
@@ -642,10 +707,13 @@ before their cycle.
        completions up to and including F+2, and none after.
    * - Network input register and pools
      - The input register drops killed results that the clusters present in
-       F+1 and F+2. Killed pool entries are dropped in F+2 without a report,
-       and no entry is evicted in F+2 and F+3. Aged entries are not killed.
+       F+1 and F+2. Killed pool entries, evicted ones included, are dropped in
+       F+2 without a report, and no entry is evicted in F+2 and F+3. Aged
+       entries are not killed.
    * - Network head registers and grant
-     - No killed head is granted from F+2 on.
+     - A killed head is passed over in F+2, and the next head by rank can take
+       its bus. A pool whose head chosen in F+2 is killed offers no head in
+       F+3. No killed head is granted from F+2 on.
    * - Top broadcast register and cluster bus input registers
      - Passed on unfiltered. A killed broadcast granted in F or F+1 is still
        written at the clusters in F+2 or F+3. This does no harm, because no
@@ -664,6 +732,9 @@ before their cycle.
 Where requests meet
 -------------------
 
+Tags and results
+~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -673,17 +744,38 @@ Where requests meet
    * - Allocation of a tag and insertion of a consumer of it, in one cycle and
        cluster
      - The allocation comes first. The source is absent and ignores that
-       cycle's global wakeup for the tag.
+       cycle's global wakeup and local select for the tag, so the consumer
+       waits for the new value unless rename marked it ready.
    * - Allocation of a tag and a demand for it, in one cycle
-     - The allocation comes first, then the demand is recorded.
+     - The allocation comes first, then the demand is recorded for the new
+       producer.
+   * - Two allocations of one tag in one group
+     - Undefined. Rule 7 of rename's obligations forbids it.
    * - Allocation of a tag whose evicted entry is still in its revival window
      - The evicted entry is dropped without a report, unless an earlier demand
        has revived it. A demand for the tag in the allocation's cycle or later
        is for the new producer and revives nothing.
+   * - Allocation of a tag whose revived entry still waits for a bus
+     - Not handled. It needs a reallocation after a flush has killed the
+       consumer that revived the entry, and after the tag's next writer has
+       retired. The late broadcast and its global report then name the new
+       producer's tag, and consumers of the new producer can take the old
+       value. This case is open (Meionite-IEX design review, row D6).
+   * - Two results for one tag
+     - Cannot meet while rename keeps rules 7 and 8. The late writes of a
+       killed result end in F+3, and a reallocation that crosses in F+3 takes
+       effect in F+5, so the new value always comes later. Two live results of
+       one tag, from a break of those rules or from the open case above, are
+       both broadcast and reported, possibly on both buses in one cycle, and
+       the outcome is undefined.
    * - Demand for a tag not yet produced, or in the cycle its result arrives
      - The demand is recorded first, and the result enters its pool demanded.
    * - Demand for a live entry waiting in its pool
-     - The entry becomes demanded and ranks ahead of undemanded entries.
+     - The entry becomes demanded and ranks ahead of undemanded entries from
+       the head choice of that cycle on.
+   * - Demands for one tag from several clusters, in one cycle or in several
+     - Recorded once. The one broadcast wakes every consumer. Steering errors
+       count once for each consumer.
    * - Demand and eviction of one entry, one cycle
      - The entry is evicted and revived. Its local report leaves, and a global
        report follows its broadcast.
@@ -708,15 +800,48 @@ Where requests meet
    * - Two aged entries in one pool
      - The order between them is free.
    * - Two buses and one tag
-     - Cannot happen, because the two heads come from different pools.
+     - Cannot happen outside the open case above, because the two heads come
+       from different pools and one tag lives in one pool.
    * - Bus write of a tag at its home cluster
      - Ignored. The home keeps its local entry.
+   * - Bus write and local select of one tag, one cycle and cluster
+     - Only in the open case above or when rename breaks its obligations. The
+       bus wins the table entry.
+   * - Allocation and bus write of one tag, one cycle and cluster
+     - Only in the open case above or when rename breaks its obligations. The
+       allocation wins and the entry is absent. The bus bank still takes the
+       old word.
    * - Holdback and an operation without a destination
      - The operation may issue.
+   * - Dispatch into a queue without room
+     - Cannot happen. ``disp_ready`` falls first (see Dispatch).
    * - Completions from several clusters in one cycle
      - Each uses the slot of its cluster. The order between clusters is free.
+
+Flush against other requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
    * - Flush and dispatch in one cycle
      - The crossing micro-ops are not affected.
+   * - Flush acting (F+2) in the cycle of an allocation
+     - An allocation that takes effect in F+2 belongs to a micro-op that
+       crossed in F and is not affected. Killed micro-ops that crossed in
+       F-2 or F-1 have allocated their tags in F or F+1, and those tags keep
+       that state.
+   * - Flush acting in the cycle of a grant
+     - The killed head is passed over (see Flush).
+   * - Flush acting in the cycle of an eviction
+     - Cannot happen. No entry is evicted in F+2 or F+3.
+   * - Flush and the demand of a killed consumer
+     - A killed consumer crossed before F, so its demand has taken effect by
+       F+1. It can have revived an evicted entry, whose global report then
+       follows.
 
 
 Second stepping
@@ -729,28 +854,7 @@ obligations never causes such a read, which needs a ready bit for a value
 that the target cluster lacks, or a tag reused while an older reader of it is
 still in flight. In the base design the operand then has an undefined value.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - Operation that read an absent entry
-   * - Completion
-     - Once on ``cmp_``, in the slot of its cluster, with ``cmp_exc`` = 0xF.
-       ``cmp_taken`` and ``cmp_mispredict`` are undefined.
-   * - Local macros
-     - Not written. The destination keeps its old word in the cluster.
-   * - Network
-     - Receives no result, so the destination is never requested on a bus,
-       broadcast or reported.
-   * - Younger operations
-     - Not stopped. A dependent in the same cluster can take an undefined value
-       in place of the result, and consumers in other clusters wait for it.
-
-The reorder buffer lets the exception win over the branch outcome and flushes
-every operation younger than the failing one. Rename frees the destination tag
-itself after that flush, as it frees a killed tag, because no report comes for
-it.
+.. machine-check completion fields: merged separately
 
 
 AHB-Lite slave
@@ -761,7 +865,10 @@ It holds the address and data of a transfer and passes them to the core domain
 through a four-phase request and acknowledge handshake with two-flop
 synchronizers. HREADYOUT stays low until the acknowledge returns, which is
 within 12 ``ahb_hclk`` cycles of the address phase while the core is out of
-reset. IDLE and BUSY transfers get a zero-wait OKAY.
+reset. A write takes three cycles longer than a read, because it waits three
+edges before it raises its request. A transfer that follows another at once
+waits until the previous acknowledge has fallen. IDLE and BUSY transfers get a
+zero-wait OKAY, and a transfer is taken only when HREADY is high.
 
 The slave answers with a two-cycle ERROR (HREADYOUT low with HRESP high, then
 both high) without reaching the core when the core is in reset, when the
@@ -816,7 +923,7 @@ A write to a read-only register or field is ignored and gets OKAY.
      - ``COUNT_STEER_ERRORS``
      - RO
      - 0
-     - Steering errors.
+     - Steering errors, one for each consumer.
    * - 0x020
      - ``COUNT_DISPATCHES``
      - RO
@@ -831,7 +938,8 @@ A write to a read-only register or field is ignored and gets OKAY.
      - ``COUNT_FLUSHES``
      - RO
      - 0
-     - Flushes taken.
+     - Flushes taken, including those in the reset sweep and those that kill
+       nothing.
 
 .. list-table::
    :header-rows: 1
@@ -877,7 +985,15 @@ Unlisted bits read 0. The registers belong to the core domain and are reset by
 the core reset only. Counters are 32 bits, wrap, and add up to four events in
 a cycle. With flushes, ``COUNT_RESULTS`` and ``COUNT_GLOBAL`` also count killed
 operations that reached the result register or were granted before the flush
-acted.
+acted. A micro-op with both sources in error is one steering error, and
+``ERROR_INFO`` then names source 1. ``ERROR_INFO`` keeps its value when
+``STATUS.STEER_ERROR`` is cleared, so it is meaningful only while that bit is 1.
+
+A write acts in the core domain in one cycle of its handshake, and a read
+samples its register in one cycle of its handshake. Which cycle is free, so an
+event that happens while a transfer is in its handshake may or may not be seen
+by it. A read sees every event that happened before its address phase, and a
+write acts before every event that happens after its OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -885,17 +1001,24 @@ acted.
 
    * - Requests in one core cycle
      - Outcome
-   * - Counter clear and increment
-     - The clear wins and the counter reads 0.
+   * - Counter clear and an event that the counter counts
+     - The clear wins and the counter restarts from 0. Events are registered
+       for a cycle before they count, so an event in the cycle before the
+       clear is lost and one in the clear's cycle is counted.
+   * - Write to a counter's address and an event that it counts
+     - The write is ignored and gets OKAY. The counter counts the event.
+   * - Write of ``CONTROL.ENABLE`` and an event
+     - The event is counted under the old value of ``ENABLE``.
    * - ``STATUS.STEER_ERROR`` cleared and a new steering error
      - The bit stays set and ``ERROR_INFO`` takes the new error.
+   * - ``STATUS.STEER_ERROR`` cleared and no new steering error
+     - The bit clears, and ``ERROR_INFO`` keeps the old error.
    * - Steering errors on several slices
      - ``ERROR_INFO`` takes the lowest slice, and the counter adds all of them.
    * - A steering error while ``STATUS.STEER_ERROR`` is set
      - ``ERROR_INFO`` keeps the first error.
    * - Counter read and increment
-     - The read returns a value sampled in one cycle of the handshake. Which
-       cycle is free.
+     - The read returns the count before that increment.
 
 
 Resets
@@ -903,24 +1026,28 @@ Resets
 
 The two resets are independent, and each may come alone. Both clocks run
 during either reset, which lasts at least the minimum lengths in the
-specification, section Reset. No port takes a transfer while the logic behind
+specification, section Reset (16 ``clk`` cycles for ``rst_n``, 8 ``ahb_hclk``
+cycles for ``ahb_hresetn``). No port takes a transfer while the logic behind
 it is in reset.
 
-**Core reset alone.** ``disp_ready``, ``cmp_valid``, ``rpt_glb_valid`` and
-``rpt_loc_valid`` go low within seven ``clk`` cycles after ``rst_n`` falls, and
-all operations in flight are lost. Rename shares the core reset, so it offers
-nothing meanwhile. The core-domain registers return to their reset values. The
-AHB side keeps running. A transfer in flight when the reset begins ends with
-OKAY or ERROR, and which of the two is free. A write in flight may or may not
-take effect, and the reset clears it anyway. A transfer that starts while the
-AHB side sees the core in reset gets ERROR.
+**Core reset alone.** ``disp_ready`` goes low after the fifth ``clk`` edge
+after ``rst_n`` falls (the sixth if the synchronizer resolves late), and
+``cmp_valid``, ``rpt_glb_valid`` and ``rpt_loc_valid`` go low within seven
+edges. All operations in flight are lost. Rename shares the core reset, so it
+offers nothing meanwhile. The core-domain registers return to their reset
+values, all in the same cycle. The AHB side keeps running. A transfer in flight
+when the reset begins ends with OKAY or ERROR, and which of the two is free. A
+read that ends with OKAY returns the register as it was before the reset, never
+a partly cleared value. A write in flight may or may not take effect, and the
+reset clears it anyway. A transfer that starts while the AHB side sees the core
+in reset gets ERROR.
 
 **AHB reset alone.** From the third ``ahb_hclk`` edge after ``ahb_hresetn``
 falls until it rises, HREADYOUT is high and HRESP low, and the transfer in
 flight is abandoned. A write cut off in its address phase, or on the edge that
 ends it, never takes effect. A write cut off later in its data phase may or may
-not take effect with its data, and which of the two happens is free. The core goes on
-dispatching and executing, and its registers keep their values.
+not take effect with its data, and which of the two happens is free. The core
+goes on dispatching and executing, and its registers keep their values.
 
 **Both together.** Both sides come out idle. A transfer that starts while the
 core is still in reset gets ERROR.
@@ -929,13 +1056,13 @@ core is still in reset gets ERROR.
    :header-rows: 1
    :widths: 40 60
 
-   * - Access in the first cycle after a reset
+   * - Access in the first cycles after a reset
      - Outcome
    * - Dispatch after ``rst_n`` rises
-     - Not taken, because ``disp_ready`` is low. It rises once all clusters
-       have finished their sweeps, at least 128 cycles after the core leaves
-       reset, and the first micro-op then crosses normally and reads zero from
-       any tag.
+     - Not taken, because ``disp_ready`` is low. It rises after the 134th
+       ``clk`` edge after ``rst_n`` rises (the 135th if the synchronizer
+       resolves late), once all clusters have finished their sweeps. The
+       first micro-op then crosses normally and reads zero from any tag.
    * - Flush after ``rst_n`` rises
      - Ignored while the core is in reset, and taken with no effect during the
        sweep.
