@@ -850,11 +850,44 @@ Second stepping
 The second stepping behaves as the base design, except for an operation that
 reads an operand whose live-value entry in its cluster says absent. Operand A
 always counts, and operand B only when ``use_imm`` is 0. Rename that keeps its
-obligations never causes such a read, which needs a ready bit for a value
-that the target cluster lacks, or a tag reused while an older reader of it is
-still in flight. In the base design the operand then has an undefined value.
+obligations never causes such a read, which needs a ready bit for a value that
+the target cluster lacks, or a tag reused while an older reader of it is still
+in flight. In the base design the operand then has an undefined value. In the
+second stepping the operation completes once on ``cmp_``, in the slot of its
+cluster, and every field of that completion is defined.
 
-.. machine-check completion fields: merged separately
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Field
+     - Operation that read an absent entry
+   * - ``cmp_valid``
+     - 1, four cycles after its select, unless a flush kills it. The top drops
+       it from F+2 on like any killed completion.
+   * - ``cmp_rob``
+     - Its own identifier.
+   * - ``cmp_exc``
+     - 0xF (``EXC_MACHINE_CHECK``), whatever code the operation would raise
+       otherwise.
+   * - ``cmp_taken``
+     - 0.
+   * - ``cmp_mispredict``
+     - 0, so that no branch recovery starts from the undefined operands.
+   * - Result value
+     - None. The destination is dropped in the read stage, ahead of the bypass,
+       so no macro, forwarding register, bypass or ``res_`` output takes it. A
+       dependent in the same cluster reads the word that the cluster held at
+       that tag before.
+
+The destination tag is never requested on a bus, broadcast or reported, and
+the other clusters keep it absent. Consumers in other clusters that were
+dispatched against it demand it and wait until the flush kills them, and their
+demand bits are cleared by the tag's next allocation, before any demand of that
+cycle. The reorder buffer takes the machine check as a precise exception when
+the operation is the oldest in flight, with a flush whose survivor is the
+identifier before it, and rename frees the destination after that flush, from
+F+3 on, as it frees a killed tag.
 
 
 AHB-Lite slave

@@ -13,17 +13,18 @@ diff -ru a/rtl/iex_alu.sv b/rtl/iex_alu.sv
      end
    end
  
-+  // Complete an operation that read an absent source with the machine check, and drop its
-+  // destination, so that neither the local macros, the bypass nor the network take the result.
++  // An operation that read an absent source completes with the machine check, not taken and
++  // not mispredicted, so that no branch recovery starts from its undefined operands.
    always_ff @(posedge clk) begin
--    result_dst_valid <= exec_dst_valid;
-+    result_dst_valid <= exec_dst_valid & ~exec_absent;
+     result_dst_valid <= exec_dst_valid;
      result_dst_tag <= exec_dst_tag;
      result_rob <= exec_rob;
      result_data <= value;
-     result_taken <= taken;
-     result_mispredict <= branch & (taken != exec_pred_taken);
+-    result_taken <= taken;
+-    result_mispredict <= branch & (taken != exec_pred_taken);
 -    result_exc <= exception;
++    result_taken <= taken & ~exec_absent;
++    result_mispredict <= branch & (taken != exec_pred_taken) & ~exec_absent;
 +    result_exc <= exec_absent ? EXC_MACHINE_CHECK : exception;
    end
  
@@ -72,17 +73,45 @@ diff -ru a/rtl/iex_operand.sv b/rtl/iex_operand.sv
  );
  
    // read stage register
-@@ -167,10 +166,10 @@
+@@ -76,6 +75,7 @@
+   logic [1:0][DATA_BITS-1:0] source_word;
+   logic [1:0] exec_hit;
+   logic read_kill;
++  logic read_absent;
+ 
+   // capture the selected operation
+   always_ff @(posedge clk) begin
+@@ -146,6 +146,11 @@
+   // drop an operation younger than the flush survivor
+   assign read_kill = flush_valid & rob_younger(read_rob, flush_rob);
+ 
++  // Find a source that this copy lacks. Operand B counts only without an immediate, because
++  // src2_tag is then not a source and may name any tag. Such an operation loses its destination
++  // ahead of the bypass compare, so that no consumer, macro or bus takes its result.
++  assign read_absent = (read_a_state == LV_ABSENT) | (~read_use_imm & (read_b_state == LV_ABSENT));
++
+   // register the operands for the execute stage
+   always_ff @(posedge clk) begin
+     if (rst) begin
+@@ -157,7 +162,7 @@
+ 
+   always_ff @(posedge clk) begin
+     exec_op <= read_op;
+-    exec_dst_valid <= read_dst_valid;
++    exec_dst_valid <= read_dst_valid & ~read_absent;
+     exec_dst_tag <= read_dst_tag;
+     exec_rob <= read_rob;
+     exec_pred_taken <= read_pred_taken;
+@@ -167,10 +172,9 @@
      exec_bypass_b <= exec_hit[1] & ~read_use_imm;
    end
  
 -  // keep the live-value state of each source that was read
-+  // Mark an operation whose copy lacks a source. Operand B counts only without an immediate,
-+  // because src2_tag is then not a source and may name any tag.
++  // flag the machine check for the execute stage
    always_ff @(posedge clk) begin
 -    exec_live_a <= read_a_state;
 -    exec_live_b <= read_use_imm ? LV_LOCAL : read_b_state;
-+    exec_absent <= (read_a_state == LV_ABSENT) | (~read_use_imm & (read_b_state == LV_ABSENT));
++    exec_absent <= read_absent;
    end
  
  endmodule

@@ -21,6 +21,23 @@ proc eco_report_timing {label} {
   }
 }
 
+# Worst setup slack at the slow corner of the paths to a pin or through a net, in ps, or "-" without one
+proc eco_path_slack {kind name} {
+  if {$kind == "to"} {
+    set objects [get_pins -quiet $name]
+  } else {
+    set objects [get_nets -quiet $name]
+  }
+  if {[llength $objects] == 0} {
+    return "-"
+  }
+  set paths [find_timing_paths -$kind $objects -path_delay max -scenes ss]
+  if {[llength $paths] == 0} {
+    return "-"
+  }
+  return [format "%.1f" [get_property [lindex $paths 0] slack]]
+}
+
 # Liberty function of a cell with one output, as its input pins and a Tcl expression over $pin(NAME)
 proc eco_cell_function {master_name} {
   set cell [lindex [get_lib_cells -quiet */$master_name] 0]
@@ -275,7 +292,9 @@ eco_report_timing before
 # registers of the change
 set use_imm {u_operand.read_use_imm$_DFF_P_}
 set exc_registers {{u_alu.result_exc[0]$_DFF_P_} {u_alu.result_exc[1]$_DFF_P_} {u_alu.result_exc[2]$_DFF_P_} {u_alu.result_exc[3]$_DFF_P_}}
-set dst_register {u_alu.result_dst_valid$_DFF_P_}
+set dst_register {u_operand.exec_dst_valid$_DFF_P_}
+set taken_register {u_alu.result_taken$_DFF_P_}
+set mispredict_register {u_alu.result_mispredict$_DFF_P_}
 set flop_name {u_operand.exec_absent$_DFF_P_}
 eco_require {[$block findInst $flop_name] == "NULL"} "$flop_name exists already: the database is not the frozen one"
 
@@ -315,15 +334,44 @@ eco_require {$exc_high == [eco_register_net [lindex $exc_registers 3] D]} "excep
 set exc_high_gate [eco_driver $exc_high]
 puts "eco: exception bits 1 and 3 from [$exc_high_gate getName] ([[$exc_high_gate getMaster] getName]) on [$exc_high getName]"
 
-# Check the inverter into result_dst_valid: it inverts the inverted output of exec_dst_valid and drives
-# result_dst_valid alone.
+# Check the inverter into exec_dst_valid: it inverts the inverted output of read_dst_valid and drives
+# exec_dst_valid alone.
 set dst_next [eco_register_net $dst_register D]
 set dst_gate [eco_driver $dst_next]
 eco_require {[eco_function_is $dst_gate {!$A}]} "[$dst_gate getName] ([[$dst_gate getMaster] getName]) is not an inverter"
-eco_require {[[$dst_gate findITerm A] getNet] == [eco_register_net {u_operand.exec_dst_valid$_DFF_P_} QN]} \
-  "[$dst_gate getName] does not take the output of exec_dst_valid"
+eco_require {[[$dst_gate findITerm A] getNet] == [eco_register_net {u_operand.read_dst_valid$_DFF_P_} QN]} \
+  "[$dst_gate getName] does not take the output of read_dst_valid"
 eco_require {[eco_drives_only $dst_next [list $dst_register/D]]} "[$dst_next getName] has loads beside $dst_register"
 puts "eco: destination valid from [$dst_gate getName] ([[$dst_gate getMaster] getName])"
+
+# branch outcome and prediction check, each gated ahead of its register
+set taken_next [eco_register_net $taken_register D]
+set mispredict_next [eco_register_net $mispredict_register D]
+foreach net [list $taken_next $mispredict_next] {
+  eco_require {[eco_driver $net] != "NULL"} "[$net getName] has no driver"
+}
+puts "eco: taken from [[eco_driver $taken_next] getName] on [$taken_next getName], mispredict from\
+  [[eco_driver $mispredict_next] getName] on [$mispredict_next getName]"
+
+# Time the paths through the logic that changes, on the frozen layout.
+set path_checks [list \
+  "port A state bit 1" through [$a_high getName] \
+  "port A not LV_BUS1" through [$a_not_bus1 getName] \
+  "port B state bit 1" through [$b_high getName] \
+  "port B not LV_BUS1" through [$b_not_bus1 getName] \
+  "exec_absent" to $flop_name/D \
+  "exec_dst_valid" to $dst_register/D \
+  "result_exc\[0\]" to [lindex $exc_registers 0]/D \
+  "result_exc\[1\]" to [lindex $exc_registers 1]/D \
+  "result_exc\[2\]" to [lindex $exc_registers 2]/D \
+  "result_exc\[3\]" to [lindex $exc_registers 3]/D \
+  "result_taken" to $taken_register/D \
+  "result_mispredict" to $mispredict_register/D \
+  "result_dst_valid" to {u_alu.result_dst_valid$_DFF_P_/D}]
+set base_slacks {}
+foreach {label kind name} $path_checks {
+  lappend base_slacks [eco_path_slack $kind $name]
+}
 
 # Remember every placed cell, so that moves can be counted and the unchanged cells locked.
 set start_places [dict create]
@@ -378,7 +426,10 @@ eco_require {[$clock_net getSigType] == "CLOCK"} "[$clock_net getName] is not a 
 set window_x [expr {6 * $dbu}]
 set window_y [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set fillers_removed 0
-foreach place [list $gate_place $flop_place $or_place [$exc_low_gate getOrigin] [$dst_gate getOrigin]] {
+set taken_place [[eco_find_inst $taken_register] getOrigin]
+set mispredict_place [[eco_find_inst $mispredict_register] getOrigin]
+foreach place [list $gate_place $flop_place $or_place [$exc_low_gate getOrigin] [$dst_gate getOrigin] $taken_place \
+                 $mispredict_place] {
   lassign $place x y
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] != "CORE_SPACER"} {
@@ -402,6 +453,8 @@ set absent_next [eco_net u_operand.exec_absent_next]
 set absent_inverted [eco_net u_operand.exec_absent_inverted]
 set absent [eco_net u_operand.exec_absent]
 set exc_high_next [eco_net u_alu.result_exc_high_next]
+set taken_gated [eco_net u_alu.result_taken_next]
+set mispredict_gated [eco_net u_alu.result_mispredict_next]
 
 set gate [eco_new AO32x1_ASAP7_75t_L u_operand.exec_absent_gate]
 foreach {pin net} [list A1 $b_high A2 $b_not_bus1 A3 $use_imm_inverted B1 $a_high B2 $a_not_bus1 Y $absent_next] {
@@ -434,15 +487,30 @@ foreach register [list [lindex $exc_registers 1] [lindex $exc_registers 3]] {
 }
 eco_put $or_gate {*}$or_place
 
+# taken and mispredict forced low with the flag, at the inputs of their registers
+foreach {gate_name register input output place} [list u_alu.result_taken_gate $taken_register $taken_next $taken_gated \
+                                                   $taken_place u_alu.result_mispredict_gate $mispredict_register \
+                                                   $mispredict_next $mispredict_gated $mispredict_place] {
+  set and_gate [eco_new AND2x2_ASAP7_75t_L $gate_name]
+  [$and_gate findITerm A] connect $input
+  [$and_gate findITerm B] connect $absent_inverted
+  [$and_gate findITerm Y] connect $output
+  set iterm [[eco_find_inst $register] findITerm D]
+  $iterm disconnect
+  $iterm connect $output
+  eco_put $and_gate {*}$place
+}
+
 # Rebuild the last gate of bits 0 and 2 with the flag as a third term, at the threshold it had, and the
-# destination-valid inverter as a NOR with the flag.
+# destination-valid inverter as a NOR with the flag's next state, so that the destination is dropped
+# ahead of the bypass compare.
 set threshold [lindex [split [[$exc_low_gate getMaster] getName] _] end]
 set exc_low_gate [eco_rebuild $exc_low_gate AO331x1_ASAP7_75t_$threshold \
   [list A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B2 C $absent Y Y]]
 eco_require {[eco_function_is $exc_low_gate {($A1 && $A2 && $A3) || ($B1 && $B2 && $B3) || $C}]} \
   "[$exc_low_gate getName] is not an AO331"
 set threshold [lindex [split [[$dst_gate getMaster] getName] _] end]
-set dst_gate [eco_rebuild $dst_gate NOR2x1_ASAP7_75t_$threshold [list A A B $absent Y Y]]
+set dst_gate [eco_rebuild $dst_gate NOR2x1_ASAP7_75t_$threshold [list A A B $absent_next Y Y]]
 eco_require {[eco_function_is $dst_gate {!($A || $B)}]} "[$dst_gate getName] is not a NOR2"
 set rebuilt_cells [list $exc_low_gate $dst_gate]
 global_connect
@@ -538,12 +606,17 @@ write_db $results/final.odb
 # timing on extracted wires
 route_extract $results/final.spef $::env(LAYOUT_RCX)
 clock_report_insertion clk {ss ff}
-foreach register [list $flop_name [lindex $exc_registers 0] [lindex $exc_registers 1] $dst_register] {
-  report_checks -to [get_pins $register/D] -path_delay max -corner ss -format end
-}
-report_checks -through [get_nets [list [$a_high getName] [$a_not_bus1 getName] [$b_high getName] [$b_not_bus1 getName]]] \
-  -path_delay max -corner ss -format end
 report_checks -to [get_pins [list $flop_name/D $flop_name/SI]] -path_delay min -corner ff -format end
+
+# Compare the paths through the changed logic with the frozen layout, and record them for the bounds.
+set handle [open $results/eco_paths.rpt w]
+puts $handle "# setup slack at ss in ps, frozen layout and ECO, of the paths through the changed logic"
+foreach {label kind name} $path_checks base $base_slacks {
+  set slack [eco_path_slack $kind $name]
+  puts [format "eco: path %-20s %-7s %-40s setup at ss %7s ps, frozen %7s ps" $label $kind $name $slack $base]
+  puts $handle [format "path %7s %7s %s" $base $slack $label]
+}
+close $handle
 report_checks -path_delay max -corner ss -group_path_count 3 -format end
 report_checks -path_delay min -corner ff -group_path_count 3 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
