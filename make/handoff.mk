@@ -1,52 +1,119 @@
 # Hand-off views, the full sign-off and the test command
 
 HANDOFF := $(BUILD)/handoff
-TOP_LEFS = $(LAYOUT_LEFS) $(BUILD)/iex_cluster/iex_cluster.lef $(BUILD)/iex_network/iex_network.lef
-top_libs = $(1) $(foreach level,iex_cluster iex_network,$(BUILD)/$(level)/$(level)_$(2).lib)
+HANDOFF_CORNERS := slow typical fast
+SIGNOFF_CONFIGS := iex_cluster iex_network iex iex_cluster_eco iex_eco
 
-.PHONY: views handoff signoff test
+.PHONY: views eco-views handoff signoff own-checks-eco test $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
-# The top's own views, one corner per session like the partitions'.
+# The top's own views, one corner per session like the partitions'. The rules are made when this file is
+# read, before kit.mk and layout.mk, so the kit's Liberty is passed by the name of its variable and read when
+# the recipe runs. Arguments: corner, that variable, the top's folder and the cluster's folder. Both
+# revisions share the network.
+top_view_lefs = $(LAYOUT_LEFS) $(1)/iex_cluster.lef $(BUILD)/iex_network/iex_network.lef
+top_view_libs = $($(1)) $(2)/iex_cluster_$(3).lib $(BUILD)/iex_network/iex_network_$(3).lib
+top_view_inputs = $(2)/abstract_sdc/timestamp $(1)/iex_cluster.lef \
+  $(BUILD)/iex_network/iex_network.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/iex_cluster_$(corner).lib $(BUILD)/iex_network/iex_network_$(corner).lib)
+
+top_abstract = \
+	echo "layout: $(1) view of iex in $(3), log in $(3)/abstract_$(1).log"; \
+	( LAYOUT_RESULTS=$(3) LAYOUT_CORNER=$(1) LAYOUT_SDC=$(3)/abstract_sdc/iex_func.sdc \
+	  LAYOUT_LEFS="$(call top_view_lefs,$(4))" LAYOUT_LIBS="$(call top_view_libs,$(2),$(4),$(1))" \
+	  LAYOUT_RC=$(KIT_RC_TCL) LAYOUT_RCX=$(KIT_RCX_RULES) $(PNR) flow/common/abstract.tcl 2>&1; \
+	  echo $$? > $(3)/abstract_$(1).status ) > $(3)/abstract_$(1).log; \
+	grep -E '^abstract' $(3)/abstract_$(1).log || true; \
+	test "$$(cat $(3)/abstract_$(1).status)" = 0 || { echo "layout: $(1) view of iex in $(3) failed"; exit 1; }
+
 define top_view_rule
-$(BUILD)/iex/iex_$(1).lib: $(BUILD)/iex/abstract_sdc/timestamp flow/common/abstract.tcl $(call layout_views,iex_cluster) $(call layout_views,iex_network)
-	@$$(call layout_abstract_top,$(1),$(2))
+$(3)/iex_$(1).lib: $(call top_view_inputs,$(4),$(3))
+	@$$(call top_abstract,$(1),$(2),$(3),$(4))
 endef
 
-layout_abstract_top = \
-	echo "layout: $(1) view of iex, log in $(BUILD)/iex/abstract_$(1).log"; \
-	( LAYOUT_RESULTS=$(BUILD)/iex LAYOUT_CORNER=$(1) LAYOUT_SDC=$(BUILD)/iex/abstract_sdc/iex_func.sdc \
-	  LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_LIBS="$(call top_libs,$(2),$(1))" LAYOUT_RC=$(KIT_RC_TCL) \
-	  LAYOUT_RCX=$(KIT_RCX_RULES) $(PNR) flow/common/abstract.tcl 2>&1; echo $$? > $(BUILD)/iex/abstract_$(1).status ) \
-	  > $(BUILD)/iex/abstract_$(1).log; \
-	grep -E '^abstract' $(BUILD)/iex/abstract_$(1).log || true; \
-	test "$$(cat $(BUILD)/iex/abstract_$(1).status)" = 0 || { echo "layout: $(1) view of iex failed"; exit 1; }
-
-$(eval $(call top_view_rule,slow,$(LAYOUT_LIBS_SS)))
-$(eval $(call top_view_rule,typical,$(LAYOUT_LIBS_TT)))
-$(eval $(call top_view_rule,fast,$(LAYOUT_LIBS_FF)))
+$(eval $(call top_view_rule,slow,LAYOUT_LIBS_SS,$(BUILD)/iex,$(BUILD)/iex_cluster))
+$(eval $(call top_view_rule,typical,LAYOUT_LIBS_TT,$(BUILD)/iex,$(BUILD)/iex_cluster))
+$(eval $(call top_view_rule,fast,LAYOUT_LIBS_FF,$(BUILD)/iex,$(BUILD)/iex_cluster))
 $(BUILD)/iex/iex.lef: $(BUILD)/iex/iex_slow.lib
 
-views: route-iex_cluster route-iex_network route-iex $(foreach corner,slow typical fast,$(BUILD)/iex/iex_$(corner).lib)
+# views of the top built on the ECO cluster, from its own copy of the constraints without driving cells
+$(ECO_TOP)/views.inputs: $(ECO_TOP)/final.odb layout-always
+	@{ $(PNR_VERSION); echo "pnr $(PNR)"; \
+	   sha256sum $(ECO_TOP)/final.odb constraints/iex_func.sdc constraints/iex_common.sdc flow/common/abstract.tcl \
+	     $(LAYOUT_KIT_FILES) $(KIT_LIBS_TT); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: view inputs of the second stepping's top changed"; fi
 
-# Collect the views that chip integration takes: GDS, LEF, Liberty, netlist, SPEF and SDC of the top.
-handoff: views
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	@cp $(BUILD)/iex/final.gds $(HANDOFF)/iex.gds
-	@cp $(BUILD)/iex/iex.lef $(HANDOFF)/iex.lef
-	@for corner in slow typical fast; do cp $(BUILD)/iex/iex_$$corner.lib $(HANDOFF)/; done
-	@cp $(BUILD)/iex/final.v $(HANDOFF)/iex.v
-	@for level in iex_cluster iex_network; do cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
-	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; done
-	@cp $(BUILD)/iex/final.spef $(HANDOFF)/iex.spef
-	@cp constraints/iex_func.sdc constraints/iex_shift.sdc constraints/iex_common.sdc $(HANDOFF)/
-	@echo "handoff: views in $(HANDOFF)"; ls $(HANDOFF)
+$(ECO_TOP)/abstract_sdc/timestamp: $(ECO_TOP)/views.inputs
+	@mkdir -p $(@D)
+	@for file in constraints/iex_func.sdc constraints/iex_common.sdc; do \
+	  sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	@touch $@
 
-# Every level from its sources to GDS, then the sign-off command on each level and the project's own checks.
-signoff: views
-	@status=0; for level in iex_cluster iex_network iex; do \
-	  echo "signoff: $$level"; signoff run signoff/$$level.toml || status=1; done; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+$(eval $(call top_view_rule,slow,LAYOUT_LIBS_SS,$(ECO_TOP),$(ECO_LAYOUT)))
+$(eval $(call top_view_rule,typical,LAYOUT_LIBS_TT,$(ECO_TOP),$(ECO_LAYOUT)))
+$(eval $(call top_view_rule,fast,LAYOUT_LIBS_FF,$(ECO_TOP),$(ECO_LAYOUT)))
+$(ECO_TOP)/iex.lef: $(ECO_TOP)/iex_slow.lib
+
+views: route-iex_cluster route-iex_network route-iex $(BUILD)/iex/iex.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/iex/iex_$(corner).lib)
+
+eco-views: eco-route-iex_cluster eco-route-iex $(ECO_TOP)/iex.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TOP)/iex_$(corner).lib)
+
+# Copy each level of both revisions into the hand-off folder and list every file with its hash, the commit
+# and the sign-off run that passed on it. The network is the same build in both revisions.
+handoff_levels = \
+  --level base iex_cluster $(BUILD)/iex_cluster signoff/iex_cluster.toml flow/iex_cluster/route.tcl \
+  --level base iex_network $(BUILD)/iex_network signoff/iex_network.toml flow/iex_network/route.tcl \
+  --level base iex $(BUILD)/iex signoff/iex.toml flow/iex/route.tcl \
+  --level eco iex_cluster $(ECO_LAYOUT) signoff/iex_cluster_eco.toml flow/iex_cluster/eco.tcl \
+  --level eco iex $(ECO_TOP) signoff/iex_eco.toml flow/iex/eco.tcl \
+  --shared eco iex_network base
+
+handoff: views eco-views
+	@$(or $(PYTHON_EXE),python3) -B scripts/handoff_manifest.py --out $(HANDOFF) $(handoff_levels) \
+	  --runs $(BUILD)/signoff --own-checks base $(BUILD)/own_checks/signoff_base.log \
+	  --own-checks eco $(BUILD)/own_checks/signoff_eco.log
+
+# The project's own checks on the second stepping: the ECO cluster, the top built on it and the patched
+# RTL. The network's checks are left to the base, whose build both revisions share.
+OWN_CHECKS_ECO := own-scan-iex_cluster own-scan-iex own-reset-x-rtl own-reset-x-netlist own-flat-timing \
+  own-floorplan-iex_cluster own-floorplan-iex own-vt-iex_cluster own-vt-iex own-partition-clock-iex_cluster \
+  own-ir-feed
+
+own-checks-eco: eco-rtl
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_ECO)" OWN_DIR=$(BUILD)/own_checks/eco \
+	  OWN_LAYOUT_DIR_iex_cluster=$(ECO_LAYOUT) OWN_LAYOUT_DIR_iex=$(ECO_TOP) \
+	  OWN_RTL_SOURCES="$(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_SOURCES))"
+
+# Every level of both revisions from its sources to GDS, then the sign-off command on each level and the
+# project's own checks on each revision. The sign-off runs stay on a line without $(MAKE), so that make -n
+# lists them and does not start them. The logs of the own checks are kept for the hand-off's manifest.
+SIGNOFF_FAILED = $(BUILD)/own_checks/signoff.failed
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 1
+
+# One sign-off run a configuration, which gives its own verdict; a failed run is listed and the others go
+# on. A top waits for the runs of its partitions, whose results its levels check reads.
+signoff-iex: signoff-iex_cluster signoff-iex_network
+signoff-iex_eco: signoff-iex_cluster_eco signoff-iex_network
+
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
+	@mkdir -p $(BUILD)/own_checks
+	@echo "signoff: $* $(SIGNOFF_ARGS)"
+	@signoff run signoff/$*.toml $(SIGNOFF_ARGS) > $(BUILD)/own_checks/signoff_$*.log 2>&1 \
+	  || echo "signoff/$*.toml" >> $(SIGNOFF_FAILED); tail -1 $(BUILD)/own_checks/signoff_$*.log
+
+signoff: views eco-views eco-bench eco-synth
+	@mkdir -p $(BUILD)/own_checks && rm -f $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+	@for run in base:own-checks eco:own-checks-eco; do \
+	  revision=$${run%%:*}; \
+	  { $(MAKE) --no-print-directory $${run#*:}; echo $$? > $(BUILD)/own_checks/signoff_$$revision.status; } 2>&1 \
+	    | tee $(BUILD)/own_checks/signoff_$$revision.log; \
+	  test "$$(cat $(BUILD)/own_checks/signoff_$$revision.status)" = 0 || echo "$${run#*:}" >> $(SIGNOFF_FAILED); \
+	done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "signoff: no run failed (each gives its verdict), and both revisions passed their own checks"
 
 # The test command of CI.
 test:

@@ -137,9 +137,10 @@ test-own-flat-timing:
 	echo "test: flat_timing failed the bad constraints, as it must"
 
 # Utilization, channels, pin sides and chains of the layout, by the floorplan check
+# on the routed layout, with utilization judged at placement as its target is
 $(addprefix own-floorplan-,$(LEVELS)): own-floorplan-%:
 	@$(OWN_RUN) scripts/check_floorplan.py $* $(call own_layout,$*,def) --flow flow/$* \
-	  $(addprefix --lef ,$(call own_lefs,$*))
+	  --placed $(call own_level_dir,$*)/placed.def $(addprefix --lef ,$(call own_lefs,$*))
 
 # SLVT share of each level's logic cells
 $(addprefix own-vt-,$(LEVELS)): own-vt-%:
@@ -168,6 +169,17 @@ own_ir_feed = $(OWN_RUN) scripts/ir_feed.py $(addprefix --lef ,$(own_ir_lefs)) -
 own-ir-feed:
 	@$(own_ir_feed) --odb $(call own_layout,iex,odb) --pnr "$(PNR)" --work $(OWN_DIR)/ir_feed \
 	  --timeout $(OWN_TIMEOUT)
+
+# Fault of the IR check for the sign-off command's fault runs: take seven of every eight M7-M8 supply vias
+# out of the top's database. The database is overwritten, so the target refuses to run without FAULT_RUN=1.
+.PHONY: fault-thin-top-grid
+fault-thin-top-grid:
+	@test "$(FAULT_RUN)" = 1 || { echo "fault: this overwrites $(call own_layout,iex,odb); set FAULT_RUN=1"; exit 1; }
+	@FAULT_ODB=$(call own_layout,iex,odb) FAULT_OUT=$(call own_layout,iex,odb).fault FAULT_KEEP=8 \
+	  timeout $(OWN_TIMEOUT) $(PNR) tests/faults/thin_top_grid.tcl > $(call own_layout,iex,odb).fault.log 2>&1; \
+	status=$$?; grep '^thin_top_grid' $(call own_layout,iex,odb).fault.log; \
+	test $$status = 0 || { echo "fault: thinning the grid failed, log in $(call own_layout,iex,odb).fault.log"; exit 1; }
+	@mv $(call own_layout,iex,odb).fault $(call own_layout,iex,odb)
 
 # The check must fail on the top's grid with seven of every eight M7-M8 vias taken out, and must refuse a
 # grid with none left, where the partitions hang from no strap.

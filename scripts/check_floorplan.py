@@ -122,6 +122,17 @@ def row_boxes(design, row_height):
     return [(r["x"], r["y"], r["x"] + r["count"] * r["step"], r["y"] + row_height) for r in design["rows"]]
 
 
+def utilization(design, macros, units):
+    core = core_box(design)
+    core_area = um(core[2] - core[0], units) * um(core[3] - core[1], units)
+    used = 0.0
+    for component in design["components"].values():
+        macro = macros.get(component["master"])
+        if macro and not macro["class"].startswith(("CORE SPACER", "CORE ANTENNACELL")):
+            used += macro["size"][0] * macro["size"][1]
+    return 100.0 * used / core_area
+
+
 def check_utilization(report, design, macros, target, units):
     core = core_box(design)
     core_area = um(core[2] - core[0], units) * um(core[3] - core[1], units)
@@ -433,10 +444,11 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--flow", required=True, help="the level's flow folder")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--placed", help="placed DEF whose utilization is judged, when def_file is a later stage")
     args = parser.parse_args()
     target = TARGETS[args.level]
 
-    for path in [args.def_file] + args.lef:
+    for path in [args.def_file] + args.lef + ([args.placed] if args.placed else []):
         if not os.path.exists(path):
             print(f"check_floorplan: FAIL: {path} is missing")
             return 2
@@ -448,7 +460,14 @@ def main():
     report = Report()
     report.item(not missing, f"every master has a LEF ({len(missing)} missing)")
 
-    if target["utilization"]:
+    # The utilization target holds for the placed design, before the clock tree and repair add cells
+    if target["utilization"] and args.placed:
+        placed = read_def(args.placed)
+        print(f"check_floorplan: utilization judged on {args.placed}; "
+              f"{utilization(design, macros, units):.1f}% in {args.def_file}")
+        check_utilization(report, placed, macros, target["utilization"], placed["units"])
+        check_flow_settings(report, args.flow, target["utilization"])
+    elif target["utilization"]:
         check_utilization(report, design, macros, target["utilization"], units)
         check_flow_settings(report, args.flow, target["utilization"])
     if target["outline_steps"]:

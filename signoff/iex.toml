@@ -78,3 +78,53 @@ reason = "held from before the request rises until the acknowledge returns; the 
 scheme = "qualified"
 from = ["u_config.answer_rdata"]
 reason = "held from before the acknowledge rises until the request falls; the AHB side takes it when its synchronized acknowledge rises"
+
+# Faults of the project's own checks, each planted in the copy's sources or built files
+[[fault]]
+name = "partition_scan_enable_tied_low"
+build = "python3 tests/faults/tie_pin.py build/iex/final.v u_cluster2 scan_en 0"
+command = "make own-scan-iex"
+says = "iex FAILED: 4 of 28 chains"
+needs = ["build/iex/final.v", "build/iex_cluster/final.v", "build/iex_network/final.v"]
+
+[[fault]]
+name = "issue_queue_valid_unreset"
+patch = "tests/faults/issue_queue_valid_reset.patch"
+command = "make own-reset-x-rtl"
+says = "cmp_valid is xxxx"
+
+[[fault]]
+name = "network_reset_tied_off"
+build = "python3 tests/faults/tie_pin.py build/iex/final.v u_network rst 0"
+command = "make own-reset-x-netlist"
+says = "rpt_glb_valid is xx"
+needs = ["build/iex/final.v", "build/iex_cluster/final.v", "build/iex_network/final.v"]
+
+[[fault]]
+name = "weak_partition_clock_branch"
+build = "python3 tests/faults/weak_clock_buffers.py build/iex/final.v --containing clk_partitions"
+command = "make own-flat-timing"
+says = "FAIL: func at ss: clock clk skew"
+needs = ["build/iex/final.v", "build/iex/final.spef", "build/iex_cluster/final.v", "build/iex_cluster/final.spef",
+         "build/iex_network/final.v", "build/iex_network/final.spef"]
+
+[[fault]]
+name = "clock_pin_off_the_corner"
+build = "python3 tests/faults/move_pin.py build/iex/final.def clk left 0.5"
+command = "make own-floorplan-iex"
+says = "1 misplaced, such as clk"
+needs = ["build/iex/final.def", "build/iex/placed.def"]
+
+[[fault]]
+name = "slvt_heavy_repair"
+build = "python3 tests/faults/swap_flavour.py build/iex/final.def 40"
+command = "make own-vt-iex"
+says = "vt_mix: FAIL: SL is"
+needs = ["build/iex/final.def"]
+
+[[fault]]
+name = "thinned_grid_vias"
+build = "make fault-thin-top-grid FAULT_RUN=1"
+command = "make own-ir-feed"
+says = "ir_feed: FAIL: VDD: worst drop"
+needs = ["build/iex/final.odb"]

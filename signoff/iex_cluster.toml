@@ -66,3 +66,32 @@ output_pct = [0.0, 30.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# Faults of the project's own checks, each planted in the copy's built files
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/faults/tie_pin.py build/iex_cluster/final.v u_operand.exec_dst_valid SE 0"
+command = "make own-scan-iex_cluster"
+says = "iex_cluster FAILED: 1 of 4 chains"
+needs = ["build/iex_cluster/final.v"]
+
+[[fault]]
+name = "macro_pins_to_the_edge"
+build = "python3 tests/faults/turn_macro.py build/iex_cluster/final.def u_regfile_bus0_a.u_macro"
+command = "make own-floorplan-iex_cluster"
+says = "FAIL: macro u_regfile_bus0_a.u_macro: orientation"
+needs = ["build/iex_cluster/final.def", "build/iex_cluster/placed.def"]
+
+[[fault]]
+name = "slvt_heavy_repair"
+build = "python3 tests/faults/swap_flavour.py build/iex_cluster/final.def 40"
+command = "make own-vt-iex_cluster"
+says = "vt_mix: FAIL: SL is"
+needs = ["build/iex_cluster/final.def"]
+
+[[fault]]
+name = "weak_clock_trunk"
+build = "python3 tests/faults/weak_clock_buffers.py build/iex_cluster/final.v --trunk"
+command = "make own-partition-clock-iex_cluster"
+says = "FAIL: func at ss: clock clk insertion"
+needs = ["build/iex_cluster/final.v", "build/iex_cluster/final.spef"]

@@ -67,3 +67,32 @@ output_pct = [0.0, 30.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# Faults of the project's own checks, each planted in the copy's built files
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/faults/tie_pin.py build/iex_network/final.v flush_valid_q SE 0"
+command = "make own-scan-iex_network"
+says = "iex_network FAILED: 1 of 9 chains"
+needs = ["build/iex_network/final.v"]
+
+[[fault]]
+name = "reset_pin_on_the_short_edge"
+build = "python3 tests/faults/move_pin.py build/iex_network/final.def rst left 0.5"
+command = "make own-floorplan-iex_network"
+says = "1 misplaced, such as rst on left"
+needs = ["build/iex_network/final.def", "build/iex_network/placed.def"]
+
+[[fault]]
+name = "slvt_heavy_repair"
+build = "python3 tests/faults/swap_flavour.py build/iex_network/final.def 40"
+command = "make own-vt-iex_network"
+says = "vt_mix: FAIL: SL is"
+needs = ["build/iex_network/final.def"]
+
+[[fault]]
+name = "weak_clock_trunk"
+build = "python3 tests/faults/weak_clock_buffers.py build/iex_network/final.v --trunk"
+command = "make own-partition-clock-iex_network"
+says = "FAIL: func at ss: clock clk insertion"
+needs = ["build/iex_network/final.v", "build/iex_network/final.spef"]
