@@ -4,7 +4,7 @@ Meionite-IEX design review
 The plan was reviewed by readers who had only the requirements and the plan
 and who worked concrete cases through it. Each row below holds a fault they
 showed, its failing case and what was done about it. Rows R1 to R11 come from
-the first review and S1 to S6 from the second. Rows D1 to D7 record the changes
+the first review and S1 to S6 from the second. Rows D1 to D8 record the changes
 to the architecture that the implementation made after the plan. The fixes are
 part of the specification and the interface specification.
 
@@ -244,3 +244,16 @@ part of the specification and the interface specification.
        reset is. A write waits three edges before it raises its request, so a
        reset at the end of its address phase stops it.
      - Resets run, AHB run.
+   * - D8
+     - The D7 slave kept its held state through any length of reset. A state
+       flop that powers up holding that state stayed there through the whole
+       reset and then raised a request from address and control flops that no
+       transfer had set, so one spurious register write could follow power-up.
+       The reset-from-X simulation of the top's netlist showed it as unknown
+       HREADYOUT and HRESP after reset.
+     - serious
+     - The slave notes the address phases of the last three edges. The reset
+       ends at most three edges after a transfer that it holds, so a held
+       state with no address phase in that span goes to IDLE.
+     - Reset-from-X simulation of the RTL and of the top's netlist, resets
+       run.

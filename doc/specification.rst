@@ -375,7 +375,9 @@ edges after ``ahb_hresetn`` changes, at both ends. The slave's address-phase
 register has no reset. While the synchronized reset is high, HREADYOUT is high
 and HRESP low, and a transfer taken in that time, which can only start after
 ``ahb_hresetn`` has risen, is held with HREADYOUT low and served once the
-synchronized reset ends. A write waits three edges after its address phase
+synchronized reset ends. A held state with no address phase in the last three
+edges belongs to no transfer (only the state flop's power-up value leaves it
+there), so it goes to IDLE while the reset lasts. A write waits three edges after its address phase
 before it raises its request, so that a reset at the end of its address phase,
 which the master's write data never follows, stops it before it reaches the
 core. The core-domain reset register also drives a flag that says the core is

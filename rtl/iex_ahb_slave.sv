@@ -51,6 +51,7 @@ module iex_ahb_slave (
   logic decoded;
   logic held_decoded;
   logic [1:0] settle;
+  logic [2:0] taken_recently;
 
   // synchronize the answer handshake
   iex_sync u_acknowledge_sync (
@@ -74,11 +75,19 @@ module iex_ahb_slave (
   assign address_phase = ahb_hsel & ((ahb_htrans == TRANS_NONSEQ) | (ahb_htrans == TRANS_SEQ)) & ahb_hready & ready;
   assign decoded = (ahb_haddr[1:0] == 2'b00) & (ahb_haddr[11:2] <= LAST_WORD) & (ahb_hsize == SIZE_WORD);
 
+  // Note the address phases of the last three edges. The reset ends at most three edges after a transfer
+  // that it holds, so a held state that outlives them belongs to no transfer. Only the state flop's
+  // power-up value can leave it there, and it goes to IDLE rather than issue a request from address flops
+  // that no transfer has set.
+  always_ff @(posedge ahb_hclk) begin
+    taken_recently <= {taken_recently[1:0], address_phase};
+  end
+
   // transfer state
   always_ff @(posedge ahb_hclk) begin
     if (rst) begin
       request <= 1'b0;
-      if (address_phase | (state == HELD)) begin
+      if (address_phase | ((state == HELD) & (|taken_recently))) begin
         state <= HELD;
       end else begin
         state <= IDLE;
