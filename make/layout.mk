@@ -154,7 +154,13 @@ endef
 $(foreach level,iex_cluster iex_network,$(eval $(call layout_abstract_rules,$(level))))
 
 # Pictures of the placed and routed levels for the documents
-layout-pictures: $(foreach level,$(LEVELS),$(PICTURE_DIR)/$(level)_placed.png)
+layout-pictures: $(foreach level,$(LEVELS),$(PICTURE_DIR)/$(level)_placed.png) $(PICTURE_DIR)/iex_routed.png
+
+# the routed top from its GDS: partitions' outlines and the top's own wiring on M2 to M7
+$(PICTURE_DIR)/iex_routed.png: $(BUILD)/iex/final.gds scripts/gds_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/gds_picture.py $< $@ --width 900 --levels 1 --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  --layers 20/0,30/0,40/0,50/0,60/0,70/0
 
 $(PICTURE_DIR)/%_placed.png: $(BUILD)/%/placed.odb scripts/layout_picture.py scripts/def_reader.py
 	@mkdir -p $(@D)
