@@ -223,16 +223,22 @@ part of the specification and the interface specification.
        in its revival window. A demand of the new producer's consumer then
        revived the old entry, which was broadcast with the old value and
        reported global (stress run, tag 60). The pool refused a revival only
-       in the window's last cycle.
+       in the window's last cycle. An entry revived by a consumer that a flush
+       then kills stays demanded, and a reallocation 17 to 23 cycles after the
+       flush let the pool broadcast and report the old value under the new
+       producer's tag (directed run, reallocation part, with reallocations
+       allowed from the local report on).
      - critical
      - An allocation drops an evicted entry of its tag that no earlier demand
        has revived, in any cycle of the window, and a demand that acts in the
-       same cycle revives nothing.
-     - Stress run and the random runs. Not covered: an entry revived by a
-       consumer that a flush then kills, whose tag rename could reallocate
-       before the revived entry is granted. That needs a long wait for a bus
-       after the flush and is reasoned about only, in the specification,
-       section Eviction and revival.
+       same cycle revives nothing. Rule 7 of rename's obligations now makes
+       rename wait for the global report of a tag that a consumer in another
+       cluster named in P+2 or earlier, which every revival brings.
+     - Stress run and the random runs. Directed run, reallocation part: an
+       entry revived by a consumer that a flush kills, with the tag
+       reallocated 0 to 2 cycles after that global report, the first cycles
+       that rule 7 permits. The bench's rename in the random runs does not
+       hold back such reallocations itself.
    * - D7
      - The AHB-Lite slave answered ERROR to a transfer in the first cycle after
        ``ahb_hresetn`` rose, raised HREADYOUT one edge after the third edge of

@@ -533,8 +533,7 @@ home cluster k.
 Every result with a destination that is not killed gets one first report,
 except one that raises a machine check in the second stepping. A first report
 that is local can be followed by one global report when the result is revived,
-and not the other way round. While rename keeps its obligations, and outside
-the one open case in Where requests meet, the two global slots never carry the
+and not the other way round. While rename keeps its obligations, the two global slots never carry the
 same tag in one cycle, and no tag appears in a global and a local slot in one
 cycle. The reset state needs no report, because all tags start present
 everywhere.
@@ -655,7 +654,11 @@ The complex works correctly only when rename keeps these rules.
    architectural register retires, so every consumer of the tag has retired
    before it. The retirement of the tag's own producer is not enough, because a
    consumer still in flight can revive an evicted entry and cause a second,
-   global report.
+   global report. A consumer that crosses into a cluster other than the tag's
+   home in P+2 or earlier, where P is the cycle of the tag's local report on
+   ``rpt_``, revives the evicted entry even if a flush kills it later, so a
+   global report always follows. Rename then reallocates the tag only after
+   that global report.
 8. **Flush wait.** After a flush that crosses in cycle F, a micro-op that
    reuses a killed identifier or a killed tag crosses in F+3 or later. Rename
    ignores items on ``cmp_`` and ``rpt_`` that name killed identifiers or tags
@@ -756,18 +759,17 @@ Tags and results
        has revived it. A demand for the tag in the allocation's cycle or later
        is for the new producer and revives nothing.
    * - Allocation of a tag whose revived entry still waits for a bus
-     - Not handled. It needs a reallocation after a flush has killed the
-       consumer that revived the entry, and after the tag's next writer has
-       retired. The late broadcast and its global report then name the new
-       producer's tag, and consumers of the new producer can take the old
-       value. This case is open (Meionite-IEX design review, row D6).
+     - Cannot meet while rename keeps rule 7. A revived entry always gets a
+       global report, also when a flush has killed the consumer that revived
+       it, and rule 7 makes rename wait for that report. An allocation before
+       it lets the late broadcast and global report name the new producer's
+       tag, and consumers of the new producer can take the old value.
    * - Two results for one tag
      - Cannot meet while rename keeps rules 7 and 8. The late writes of a
        killed result end in F+3, and a reallocation that crosses in F+3 takes
        effect in F+5, so the new value always comes later. Two live results of
-       one tag, from a break of those rules or from the open case above, are
-       both broadcast and reported, possibly on both buses in one cycle, and
-       the outcome is undefined.
+       one tag, from a break of those rules, are both broadcast and reported,
+       possibly on both buses in one cycle, and the outcome is undefined.
    * - Demand for a tag not yet produced, or in the cycle its result arrives
      - The demand is recorded first, and the result enters its pool demanded.
    * - Demand for a live entry waiting in its pool
@@ -800,16 +802,15 @@ Tags and results
    * - Two aged entries in one pool
      - The order between them is free.
    * - Two buses and one tag
-     - Cannot happen outside the open case above, because the two heads come
-       from different pools and one tag lives in one pool.
+     - Cannot happen while rename keeps its obligations, because the two heads
+       come from different pools and one tag lives in one pool.
    * - Bus write of a tag at its home cluster
      - Ignored. The home keeps its local entry.
    * - Bus write and local select of one tag, one cycle and cluster
-     - Only in the open case above or when rename breaks its obligations. The
-       bus wins the table entry.
+     - Only when rename breaks its obligations. The bus wins the table entry.
    * - Allocation and bus write of one tag, one cycle and cluster
-     - Only in the open case above or when rename breaks its obligations. The
-       allocation wins and the entry is absent. The bus bank still takes the
+     - Only when rename breaks its obligations. The allocation wins and the
+       entry is absent. The bus bank still takes the
        old word.
    * - Holdback and an operation without a destination
      - The operation may issue.

@@ -257,13 +257,15 @@ belongs to the new producer and revives nothing. No demand of an old consumer
 can come then, because rule 7 of rename's obligations lets the tag go only
 after every consumer has retired.
 
-One case is left open. A consumer that a flush later kills can revive the
-entry, and the tag's next writer can then retire and let rename reallocate the
-tag while the revived entry still waits for a bus. The pool does not drop a
-revived entry on allocation, so its late broadcast and global report would
-name the new producer's tag. The wait would have to outlast the flush wait, a
-new writer's dispatch and its retirement, about 12 cycles, while a revived
-entry ranks first in its pool. No test reaches this case.
+A consumer that a flush later kills can still have revived the entry, and the
+tag's next writer can then retire while the revived entry waits for a bus. The
+pool keeps a revived entry on allocation, so rule 7 makes rename wait for the
+global report that every revival brings: a tag that a consumer in another
+cluster named in P+2 or earlier is reallocated only after its global report.
+Rename knows those consumers, since it steered them. A reallocation that came
+17 to 23 cycles after such a flush, with the report not yet out, let the pool
+broadcast and report the old value under the new producer's tag (directed run,
+reallocation part, with reallocations allowed from the local report on).
 
 Grant
 ~~~~~
