@@ -2,20 +2,37 @@ name,figure,value
 iex,bench_cycles,3000
 iex,bench_global_per_cycle,2
 iex,bench_results_per_cycle,4
-iex,cell_area_um2,1064.86
+iex,cell_area_um2,1067.37
 iex,core_area_um2,76448.7
 iex,die_area_um2,76448.7
 iex,die_aspect_ratio,1.50048
 iex,excepted_endpoints,188
 iex,exceptions,20
-iex,hold_slack_ns,0.007309
+iex,hold_slack_ns,0.011532
 iex,max_delays_ns,13.5718
 iex,period_ns,1.0718
-iex,power_mw,240.972
-iex,setup_slack_ns,0.138974
-iex,synth_cells,2670
-iex,timed_endpoints,7213
-iex,wire_length_um,165743
+iex,power_mw,217.374
+iex,setup_slack_ns,0.134046
+iex,synth_cells,2658
+iex,timed_endpoints,7225
+iex,wire_length_um,164869
+iex-eco,bench_cycles,3000
+iex-eco,bench_global_per_cycle,2
+iex-eco,bench_results_per_cycle,4
+iex-eco,cell_area_um2,1067.37
+iex-eco,core_area_um2,76448.7
+iex-eco,die_area_um2,76448.7
+iex-eco,die_aspect_ratio,1.50048
+iex-eco,excepted_endpoints,188
+iex-eco,exceptions,20
+iex-eco,hold_slack_ns,0.011532
+iex-eco,max_delays_ns,13.5718
+iex-eco,period_ns,1.0718
+iex-eco,power_mw,241.014
+iex-eco,setup_slack_ns,0.134066
+iex-eco,synth_cells,2658
+iex-eco,timed_endpoints,7225
+iex-eco,wire_length_um,164869
 iex_cluster,bench_cycles,3000
 iex_cluster,bench_global_per_cycle,2
 iex_cluster,bench_results_per_cycle,4
@@ -49,15 +66,15 @@ iex_cluster-eco,wire_length_um,199199
 iex_network,bench_cycles,3000
 iex_network,bench_global_per_cycle,2
 iex_network,bench_results_per_cycle,4
-iex_network,cell_area_um2,8388.18
-iex_network,core_area_um2,16054.3
-iex_network,die_area_um2,16721.5
+iex_network,cell_area_um2,8683.67
+iex_network,core_area_um2,16558.2
+iex_network,die_area_um2,17199.3
 iex_network,excepted_endpoints,0
 iex_network,exceptions,2
-iex_network,hold_slack_ns,0.009425
+iex_network,hold_slack_ns,0.002712
 iex_network,period_ns,1.0718
-iex_network,power_mw,22.3604
-iex_network,setup_slack_ns,0.023839
-iex_network,synth_cells,50370
-iex_network,timed_endpoints,35202
-iex_network,wire_length_um,425230
+iex_network,power_mw,23.6242
+iex_network,setup_slack_ns,0.027273
+iex_network,synth_cells,52131
+iex_network,timed_endpoints,35490
+iex_network,wire_length_um,461690
