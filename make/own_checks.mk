@@ -137,10 +137,11 @@ test-own-flat-timing:
 	echo "test: flat_timing failed the bad constraints, as it must"
 
 # Utilization, channels, pin sides and chains of the layout, by the floorplan check
-# on the routed layout, with utilization judged at placement as its target is
+# On the routed layout, with utilization judged at placement as its target is. The second stepping keeps
+# the base's placement (its frozen check), so its placed design is the base's.
 $(addprefix own-floorplan-,$(LEVELS)): own-floorplan-%:
 	@$(OWN_RUN) scripts/check_floorplan.py $* $(call own_layout,$*,def) --flow flow/$* \
-	  --placed $(call own_level_dir,$*)/placed.def $(addprefix --lef ,$(call own_lefs,$*))
+	  --placed $(BUILD)/$*/placed.def $(addprefix --lef ,$(call own_lefs,$*))
 
 # SLVT share of each level's logic cells
 $(addprefix own-vt-,$(LEVELS)): own-vt-%:
