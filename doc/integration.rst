@@ -9,17 +9,23 @@ buffer takes its completions, and the SoC fabric reaches its configuration and
 counters over AHB-Lite. The interface specification gives every port, rule and
 register, and the specification gives the design behind them.
 
-The figures below name the run that made them. Runs C6, N2 and T8 are the
-layouts of the cluster, the network and the top, and run W1 is the whole
-sign-off of those layouts. Figures that rest on the register file's
-typical-only model are estimates.
+The figures below name the run that made them. Run R1 built every level of
+both steppings from one clean checkout, ran the sign-off command on each level
+and then the project's own checks on the same layouts. Where R1 did not
+measure a figure, the older run that did is named. Figures that rest on the
+register file's typical-only model are estimates.
 
 
 Views
 -----
 
-``make handoff`` builds every level to GDS, writes the top's own views and
-collects what you take in ``build/handoff``.
+``make handoff`` builds every level of both steppings to GDS, writes the top's
+own views and collects what you take in ``build/handoff``, with one folder for
+each stepping and level, ``build/handoff/<stepping>/<level>/``. The steppings
+are ``base`` and ``eco`` (the second stepping), and the levels ``iex``,
+``iex_cluster`` and ``iex_network``. Both steppings rest on the same network
+build, so ``eco/iex_network`` is a link to ``base/iex_network``. Each level's
+folder holds the following files, named after the level (here ``iex``).
 
 .. list-table::
    :header-rows: 1
@@ -28,24 +34,28 @@ collects what you take in ``build/handoff``.
    * - File
      - Contents
    * - ``iex.gds``
-     - the top, merged with both partitions
-   * - ``iex_cluster.gds``, ``iex_network.gds``
-     - each partition alone
+     - the layout, for the top merged with its partitions
    * - ``iex.lef``
-     - outline, pins and blockages of the top
+     - outline, pins and blockages
    * - ``iex_slow.lib``, ``iex_typical.lib``, ``iex_fast.lib``
-     - the top at the slow, typical and fast corners
-   * - ``iex.v``, ``iex_cluster.v``, ``iex_network.v``
-     - the netlist of each level
-   * - ``iex.spef``, ``iex_cluster.spef``, ``iex_network.spef``
-     - the parasitics of each level
+     - the timing views at the slow, typical and fast corners
+   * - ``iex.v``, ``iex.spef``
+     - the final netlist and its parasitics, extracted after routing
+   * - ``iex.odb``, ``iex.def``
+     - the routed layout database and its DEF
    * - ``iex_func.sdc``, ``iex_shift.sdc``, ``iex_common.sdc``
-     - the top's constraints for both modes and their common environment
+     - the constraints of both modes and their common environment
 
-The top's Liberty views hold its pins and their capacitance, but no timing
-arcs (checked on the views of run T8). Time the block from its three netlists
-and SPEF files, or against the port budgets below, until the views carry
-timing.
+``build/handoff/MANIFEST`` lists every file with its SHA-256 hash and gives
+the commit that the files were built from, whether the working tree was clean,
+and for each level the sign-off run that passed on exactly these files, or
+that none did. Check the copies with ``sha256sum -c MANIFEST`` from that
+folder. Your integration reads the top's own LEF and Liberty of the stepping
+that you build (``base/iex`` or ``eco/iex``).
+
+The top's Liberty views carry timing arcs, 1,050 timing groups in each corner
+(run R1), so you can time the block from its views. The kit has one RC corner,
+so each level has one SPEF, which serves all three corners.
 
 The register-file macro has no layout in the kit, so the GDS holds it as an
 empty cell that you fill with the memory's own layout. The SDC files read a
@@ -57,8 +67,8 @@ count each budget from the mean arrival given under Clock.
 Outline and pins
 ----------------
 
-The block is a rectangle of 338.688 by 225.72 um (3:2). Its signals route up to
-M7, and M8 and M9 carry its power stripes.
+The block is a rectangle of 338.688 by 225.72 um (aspect 1.5005, 76,449 um2).
+Its signals route up to M7, and M8 and M9 carry its power stripes.
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +96,9 @@ M7, and M8 and M9 carry its power stripes.
      - ``VDD``, ``VSS``
      - M9 stripes
 
-The specification, section Floorplan, gives the exact places of the partitions
-and the band.
+All 557 signal pins lie on their edges and layers (run R1). The
+specification, section Floorplan, gives the exact places of the partitions and
+the band.
 
 
 Clock
@@ -107,8 +118,8 @@ own registers. The tree is balanced on the arrival at the flops of every level.
      - Value
      - Run
    * - ``clk``, mean arrival at the top's registers
-     - 360.5 ps at SS, 220.6 ps at FF
-     - T8
+     - 346.2 ps at SS, 209.4 ps at FF
+     - R1
    * - ``clk``, mean arrival at the 408 port registers
      - 367.6 ps at SS, 277.8 ps at TT, 226.6 ps at FF
      - W1
@@ -116,14 +127,14 @@ own registers. The tree is balanced on the arrival at the flops of every level.
      - 9.0 ps at SS, 7.4 ps at TT, 6.2 ps at FF
      - W1
    * - ``clk``, arrival at every flop of every level
-     - 351.4 to 370.0 ps at SS, 211.3 to 231.2 ps at FF
-     - T8, estimate
+     - 339.0 to 358.3 ps at SS, 202.3 to 222.5 ps at FF
+     - R1, estimate
    * - ``clk``, skew from flop to flop across the levels
-     - 18.5 ps at SS, 19.8 ps at FF
-     - T8, estimate
-   * - ``ahb_hclk``, mean arrival at its registers
-     - 56.1 ps at SS, 32.1 ps at FF
-     - T8
+     - 19.3 ps at SS, 20.2 ps at FF
+     - R1, estimate
+   * - ``ahb_hclk``, arrival at its registers
+     - 57.0 to 60.1 ps at SS, 32.1 to 36.6 ps at FF
+     - R1
    * - Slew at the top's clock pins
      - at most 28.9 ps at TT
      - W1
@@ -146,7 +157,8 @@ and 8 ps of hold uncertainty. Minimum delays are 0. Your signals into the block
 must not change before the mean clock arrival, and the block's outputs do not
 change before it either, so your registers may need no more hold than that. The
 slacks are the block's own margin at sign-off (run W1), the worst of each
-group.
+group. Run R1 did not break its slacks down by port. Its worst over the whole
+top are +134.0 ps of setup and +11.5 ps of hold.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +275,9 @@ AHB-Lite transfers get ERROR while the core is in reset and for the first two
 ``ahb_hclk`` edges after ``rst_n`` rises, and are served from the eighth edge
 on. The AHB reset alone leaves the core running and its registers as they were.
 The interface specification, section Resets, gives what every port does in
-both cases.
+both cases. With both resets held for their minimum lengths from an unknown
+state, no control output of the RTL or of the top's netlist is unknown after
+reset (run R1).
 
 
 Scan
@@ -288,46 +302,46 @@ the east edge. Each chain stays within one level and one clock domain. In
      - cluster 0 to 3, first chain
      - ``clk``
      - 959
-     - C6
+     - R1
    * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
      - cluster 0 to 3, other chains
      - ``clk``
      - 960
-     - C6
+     - R1
    * - 16, 17, 19, 21, 23
      - network
      - ``clk``
      - 972
-     - N2
+     - R1
    * - 18, 20, 22, 24
      - network
      - ``clk``
      - 973
-     - N2
+     - R1
    * - 25
      - top
      - ``clk``
      - 445
-     - T8
+     - R1
    * - 26
      - top
      - ``clk``
      - 446
-     - T8
+     - R1
    * - 27
      - top
      - ``ahb_hclk``
-     - 53
-     - T8
+     - 56
+     - R1
 
 The longest chain takes 973 shift cycles, 9.73 us at 10 ns. Every scan flop
 (``SDFHx1``) has only an inverting output, so a chain of odd length returns
 its data inverted, and your pattern tools must read the chains from the
-netlist. In the second stepping the first chain of each cluster takes the ECO's
-flop and grows from 959 to 960 flops (run E1). Of the project's scan shift
-simulations, only that of the second stepping's cluster is recorded in a run
-(E1), so the shift through the base levels and the whole block is not yet
-recorded.
+netlist. The AHB-side chain grew from 53 to 56 flops when the AHB reset fix
+(design review, row D8) added three. In the second stepping the first chain of
+each cluster takes the ECO's flop and grows from 959 to 960 flops. Every chain
+of both steppings shifts in the project's scan shift simulation, through each
+partition and through the whole block (run R1).
 
 
 Power
@@ -355,7 +369,7 @@ the 3%, so the core's grid must leave the block that share.
      - 2%
      - 0.32%
      - 0.46%
-     - T8
+     - R1
    * - Cluster
      - 1%
      - 0.33%
@@ -369,13 +383,19 @@ the 3%, so the core's grid must leave the block that share.
 
 Both analyses hold every M9 stripe at the supply along its whole length. No
 bump pitch or feed from your grid was analysed, so the figures hold only where
-your grid keeps the stripes that close to the supply. The top's figure comes
-from the project's own IR check, which spreads each partition's current over
-the vias on its pins, because the sign-off command's check loads each partition
-at a single node and reads 4.6% on VDD and 4.7% on VSS (run W1). The block
-draws 241.0 mW on the testbench's workload at TT (run W1), of which each
-cluster takes 53.1 mW and the network 23.6 mW. Each register-file macro counts
-as 2 mW, which is an estimate.
+your grid keeps the stripes that close to the supply. The top's worst point is
+3.24 mV on VSS, on M6 at ``u_cluster2``.
+
+The top's figures come from the project's own IR check, which spreads each
+partition's current evenly over the vias that land on its supply pins. It
+stands in for the sign-off command's check at the top, which draws each
+partition's whole power at one terminal at the partition's centre. Over 80% of
+a partition's current then enters through the landings on that column, 22 of
+a cluster's 165 (run I1), and that check reads 4.6% on VDD and 4.7% on VSS,
+for a load that no partition draws. The block draws about 241 mW on the
+testbench's workload at TT, of which each cluster takes 53.1 mW and the
+network 23.6 mW (run R1). Each register-file macro counts as 2 mW, which is an
+estimate.
 
 
 AHB-Lite
@@ -420,16 +440,16 @@ them apart. Keep track of the stepping in your own records of the part.
      - Run
    * - Cells added or rebuilt on the routed base
      - none
-     - 4 added, 2 rebuilt
-     - E1
+     - 6 added, 2 rebuilt
+     - R1
    * - Flops in its first scan chain
      - 959
      - 960
-     - E1
+     - R1
    * - Setup slack at SS, hold slack at FF
      - +102.2 ps, +8.0 ps
-     - +100.1 ps, +8.0 ps
-     - W1
+     - +100.2 ps, +8.0 ps
+     - R1
    * - Power on the workload
      - 53.08 mW
      - 53.09 mW
@@ -439,9 +459,11 @@ them apart. Keep track of the stepping in your own records of the part.
      - SIGNOFF PASS
      - W1
 
-The top with the second stepping's cluster is built by ``make eco-route-iex``,
-but no run signs it off, so its timing, IR drop and merged GDS checks are not
-recorded. The behaviour differs only for an operation that reads an absent
+The top with the second stepping's cluster is built by ``make eco-route-iex``
+on the same network and the same top logic as the base. Run R1 ran the
+sign-off command on it as on the base top, and the hand-off's ``MANIFEST``
+states for each level of each stepping which sign-off run passed on its files.
+The behaviour differs only for an operation that reads an absent
 operand, which rename never causes while it keeps its obligations. Only the
 second stepping then completes that operation with ``cmp_exc`` = 0xF. The
 interface specification, section Second stepping, gives what rename and the
@@ -452,22 +474,20 @@ on an absent operand describe the change.
 Open items
 ----------
 
-The block is not signed off. The cluster and the second stepping's cluster end
-their sign-off runs in SIGNOFF PASS, and the network and the top in SIGNOFF
-OPEN (run W1), on these items.
+In release 1.0 (runs R1) the cluster, the network and the second stepping's
+cluster end in SIGNOFF PASS. Both tops stay open on one item.
 
-* The testbench catches 16 of 30 mutants in the network and 10 of 20 in its
-  control logic, where 26 and 14 are needed, and 23 of 30 over the whole
-  design. The network's survivors sit in pool slots that no run fills and in
-  the pools' age order, and the whole design's also in the steering-error
-  detection, the AHB slave's write-data capture and deep issue-queue slots.
-* The sign-off command's IR check at the top loads each partition at a single
-  node and reads 4.6% on VDD and 4.7% on VSS. The project's own check stands
-  in for it (see Power).
-* The top's check of its levels stays open while the network's run is open.
-* One case of tag reuse is reasoned about only and not tested: an entry
-  revived by a consumer that a flush then kills, whose tag rename could
-  reallocate before the entry is granted (interface specification, section
-  Where requests meet).
+* The sign-off command's IR check at the top draws each partition's whole
+  power at one terminal at the instance's centre, so over 80% of its current
+  enters through the 22 of 165 landings on that column (run I1), and it reads
+  4.6% on VDD and 4.7% on VSS. The project's own check stands in for it and
+  reads 0.32% and 0.46% (see Power).
+* Rename must wait for the global report of a tag that a consumer in another
+  cluster named in P+2 or earlier before it reallocates the tag (interface
+  specification, rule 7). Rename owns this obligation. The testbench's own
+  rename in the random runs does not enforce it; the directed run covers the
+  case.
+* The register file has a typical-corner model only, so every timing figure
+  that involves it is an estimate.
 
 The README lists the same items as the project tracks them.

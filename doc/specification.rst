@@ -35,7 +35,7 @@ Levels and names
      - one
      - 12,000 cells of its own
      - 2,699 cells, 957 flops
-     - 2,645 cells, 941 flops
+     - 2,663 cells, 947 flops
      - none
    * - Cluster partition
      - ``iex_cluster``
@@ -49,12 +49,13 @@ Levels and names
      - ``u_network``
      - 19,000 cells
      - 53,473 cells, 8,623 flops
-     - 50,370 cells, 8,680 flops
+     - 52,131 cells, 8,752 flops
      - none
 
-The netlists laid out are those of runs C6, N1 and T5. The network came out
-smaller than in its first synthesis once its live entries and evicted entries
-shared one pool for each home cluster (see Result pools and holdback).
+The netlists laid out are those of run R1. The network came out smaller than
+in its first synthesis once its live entries and evicted entries shared one
+pool for each home cluster (see Result pools and holdback), and grew again by
+the allocation compare in every pool slot (run N2).
 
 The sign-off configurations carry the level names ``iex``, ``iex_cluster`` and
 ``iex_network``. The second stepping changes the cluster only (see Second
@@ -417,15 +418,16 @@ source. The base design does not raise that code, and in it such an operand has
 an undefined value.
 
 The operand stage registers one flag at the end of cycle 1 from the table reads
-that already select the banks. In cycle 2 the flag clears the destination's
-valid bit on its way into the result register and sets the exception code. On
-the frozen netlist this takes four new cells, one of them a flop, and two
-replaced gates. The ECO needs no new port and no new macro pin. Macros, pins
-and the clock tree stay fixed, the new flop joins an existing clock leaf and
-scan chain, and at most 200 cells of the partition may be added or moved. Both
-revisions ship and are signed off against the same targets. The interface
-specification, section Second stepping, gives what rename and the reorder
-buffer see.
+that already select the banks, and the same reads clear the destination's valid
+bit on its way into the execute stage, ahead of the bypass compare. In cycle 2
+the flag sets the exception code and holds the taken and mispredict bits low on
+their way into the result register. On the frozen netlist this takes six new
+cells, one of them a flop, and two rebuilt gates (run R1). The ECO needs no new
+port and no new macro pin. Macros, pins and the clock tree stay fixed, the new
+flop joins an existing clock leaf and scan chain, and at most 200 cells of the
+partition may be added or moved. Both revisions ship and are signed off against
+the same targets. The interface specification, section Second stepping, gives
+what rename and the reorder buffer see.
 
 Because the table marks a result local at its select (see Pipeline), correct
 code does not meet an absent entry, and bypassed dependents do not raise a
@@ -453,20 +455,21 @@ derives its outline from its own netlist.
   (6 x 8.36 x 33.6 = 1,685 um2), a utilization of 52% needs about 9,330 um2 of
   core. The height is chosen so that two rows of clusters and the band make a
   die near 3:2. The outline is 160.704 x 60.48 um with a core of
-  158.544 x 58.86 um, used to 52.4% after placement (run P1) and to 54% after
-  routing (run C6).
-* Network. The cells take 7,693 um2 with scan flops. With 4% more and the taps
+  158.544 x 58.86 um, used to 52.6% after placement and to 53.7% after
+  routing (run R1).
+* Network. The cells take 7,954 um2 with scan flops. With 4% more and the taps
   at 50%, the outline takes the least height at which the network is at most
   248 um wide, so that both ends of the band keep room for the top's logic. The
-  outline is 241.92 x 69.12 um with a core of 239.76 x 66.96 um, used to 53%
-  after routing (run N1).
+  outline is 221.184 x 77.76 um with a core of 219.024 x 75.60 um, used to
+  50.7% after placement and to 52.7% after routing (run R1).
 * Die. The die is as wide as two clusters, a channel of about 8.66 um between
   the cluster columns and margins of about 4.3 um on the west and east edges,
   338.688 um in all. The margins carry the clock trunk and the turn of the
-  rename pins. At 3:2 the die is 225.72 um tall. The band holds the network
-  with a channel of 11.34 um above and below it, 91.80 um in all, and the
-  6.48 um left along the north and south edges hold the completion and
-  AHB-Lite pins. Every channel stays within the 12 um limit.
+  rename pins. At 3:2 the die is 225.72 um tall (aspect 1.5005, 76,449 um2).
+  The band holds the network with a channel of 11.34 um above and below it,
+  100.44 um in all, and the 2.16 um left along the north and south edges hold
+  the completion and AHB-Lite pins. Every channel stays within the 12 um
+  limit, as the floorplan check of run R1 confirms.
 
 .. list-table::
    :header-rows: 1
@@ -478,35 +481,35 @@ derives its outline from its own netlist.
      - Orientation
    * - ``u_cluster0``
      - northwest
-     - 4.32, 158.76
+     - 4.32, 163.08
      - 160.704 x 60.48
      - R0
    * - ``u_cluster1``
      - northeast
-     - 173.688, 158.76
+     - 173.688, 163.08
      - 160.704 x 60.48
      - MY
    * - ``u_cluster2``
      - southwest
-     - 4.32, 6.48
+     - 4.32, 2.16
      - 160.704 x 60.48
      - MX
    * - ``u_cluster3``
      - southeast
-     - 173.688, 6.48
+     - 173.688, 2.16
      - 160.704 x 60.48
      - R180
    * - ``u_network``
      - middle of the band
-     - 48.384, 78.30
-     - 241.92 x 69.12
+     - 58.752, 73.98
+     - 221.184 x 77.76
      - R0
 
-The band runs across the full width from y = 66.96 to 158.76 um, and the
-network in its middle leaves 48.384 um at each end. Rows cover the whole die
+The band runs across the full width from y = 62.64 to 163.08 um, and the
+network in its middle leaves 58.752 um at each end. Rows cover the whole die
 and the partitions cut them, so the top's own cells are placed by timing in the
 ends of the band, in the channels and in the margins. The router finished the
-top with no violations (run T5).
+top with no violations (run R1).
 
 .. image:: images/iex_placed.png
    :width: 600
@@ -550,6 +553,10 @@ Pins
      - north and south long edges
      - north for clusters 0 and 1, south for clusters 2 and 3
      - M5
+
+In run R1 every signal pin lies on its edge and layer, 372 in the cluster and
+718 in the network on M5 and 557 in the top on M4, M6 and M7, and both
+partitions have their supply pins on M6.
 
 The band's west edge carries the 349 rename pins. The completion and AHB-Lite
 pins beyond the channel between the cluster columns reach the top's logic over
@@ -635,34 +642,43 @@ The limits share out as follows.
      - Skew (ps)
      - Run
    * - Cluster, pin to flops
-     - 133.6
-     - 97.7
-     - 77.5
-     - 9.4
-     - C6, estimate
+     - 130.3 to 138.9
+     - 97.7 (C6)
+     - 74.0 to 81.5
+     - 8.6 at SS
+     - R1, estimate
    * - Network, pin to flops
-     - 154.6
-     - 116.0
-     - 95.1
-     - 16.4
-     - N2
+     - 164.7 to 181.0
+     - 116.0 (N2)
+     - 96.4 to 111.4
+     - 16.4 at SS
+     - R1
    * - Top, port to partition pins
-     - 199.6 to 234.9
+     - 187.6 to 222.7
      -
      -
      -
-     - T8
+     - R1
    * - Flat, port to any flop
-     - 370.0
+     - 339.0 to 358.3
      -
-     - 231.2
-     - 18.5 at SS, 19.8 at FF, flop to flop
-     - T8, estimate
+     - 202.3 to 222.5
+     - 19.3 at SS, 20.2 at FF, flop to flop
+     - R1, estimate
+   * - Flat, ``ahb_hclk`` port to its flops
+     - 57.0 to 60.1
+     -
+     - 32.1 to 36.6
+     - 3.1 at SS, 4.5 at FF
+     - R1
 
-At SS the mean arrival at the top's registers lies 0.2 ps after the mean at
-the partitions' flops (run T8). The flat row comes from the project's own
-timing of the whole complex through every level. ``ahb_hclk`` enters on the
-south edge and has its own tree, which drives only the AHB-side logic.
+The partition rows come from the project's own check of each partition's
+clock from its pin, the top's row from the layout flow's clock report after
+extraction, and the flat rows from the project's own timing of the whole
+complex through every level. These checks do not time the typical corner, so
+that column keeps the figures of earlier runs. At SS the mean arrival at the
+partitions' flops lies 2.2 ps after the mean at the top's registers (run R1). ``ahb_hclk`` enters on the south edge and has its own tree, which
+drives only the AHB-side logic.
 
 
 Power grid
@@ -684,17 +700,27 @@ a pitch of 10.8 um land on the partitions' M6 pins and on the top's M6 stripes.
 M8 and M9 carry stripes 1.6 um wide over the whole die, M9 at a pitch of
 21.6 um and M8 at 10.8 um, with the two nets 1.0 um apart, and the power pins
 are the M9 stripes. The vias from M6 to M7 and from M8 to M9 are cut at pitches
-of 0.078 and 0.114 um to keep to the kit's spacing rules. The top is fed from
-bumps on M9, whose pitch the integration notes state. Stripe widths are set to
-meet the drop, and the static IR run at each level checks them.
+of 0.078 and 0.114 um to keep to the kit's spacing rules. The top is fed
+through its M9 stripes, as the integration notes describe. Stripe widths are
+set to meet the drop, and the static IR run at each level checks them.
 
 Most of the top's drop lies in the M7 landings over the partitions, where a
 partition's current runs along a landing to the nearest M8 stripe of its net.
 With M8 at the M9 pitch, a landing could run 15 um to its stripe and the VSS
-drop reached 1.95%. Halving the M8 pitch brings it to about 1%. The sign-off
-command loads each partition at a single node of the top's grid, which
-overstates the top's drop several times, so the project's own IR check spreads
-each partition's power over the vias that land on its pins.
+drop reached 1.95%. With M8 at half the M9 pitch, the project's own IR check
+reads 0.32% on VDD and 0.46% on VSS at the top, against its 2%. The worst point
+is 3.24 mV on M6 at ``u_cluster2`` (run R1).
+
+At the top, the project's own IR check stands in for that of the sign-off
+command. The command's check draws each partition's whole power at one terminal
+at the partition's centre, tied to each of its M6 supply stripes at that point.
+Over 80% of a partition's current then enters the top's grid through the
+landings on the centre column, 22 of a cluster's 165 and 28 of the network's
+294 (run I1), and the check reads 4.6% on VDD and 4.7% on VSS. No partition
+draws its current that way, since its cells take it all over its area through
+its own grid. The project's check spreads each partition's power evenly over
+the vias that land on its supply pins and gives the figures above. Inside the
+partitions the sign-off command's own check applies.
 
 
 Scan
@@ -705,7 +731,7 @@ Chains stay within one partition and one clock domain and hold at most about
 stitches the chains by location, and in RTL every ``scan_out`` bit is tied low.
 The interface specification, section Clocks, resets and scan, maps the 28
 chains to the bits of ``scan_in`` and ``scan_out``. The table gives the chains
-as stitched in runs C6, N1 and T5.
+as stitched in run R1.
 
 .. list-table::
    :header-rows: 1
@@ -721,7 +747,7 @@ as stitched in runs C6, N1 and T5.
    * - Network
      - ``clk``
      - 9
-     - 964 to 965
+     - 972 to 973
    * - Top
      - ``clk``
      - 2
@@ -729,12 +755,15 @@ as stitched in runs C6, N1 and T5.
    * - Top
      - ``ahb_hclk``
      - 1
-     - 50
+     - 56
 
 The scan flop (``SDFHx1``) has only an inverting output, so a chain inverts
 its data at every flop. The longest chain takes about 9.7 us to load at the
-shift clock of 10 ns. In the second stepping the cluster chain that takes the
-ECO flop grows by one.
+shift clock of 10 ns. The AHB chain grew from 53 to 56 flops with the AHB
+reset fix (design review, row D8). In the second stepping the cluster chain on
+``scan_in[0]``, which takes the ECO flop, grows from 959 to 960 flops. Every
+chain of both steppings shifts in the project's scan shift simulation
+(run R1).
 
 
 Threshold voltages
@@ -743,7 +772,9 @@ Threshold voltages
 LVT is the default, and flops and clock buffers are always LVT. SLVT goes only
 on paths that need it, which are the select path to the macro addresses, the
 grant loop, the bank-select and bypass multiplexers and the ALU carry chain.
-SLVT cells are at most 32% of the cells at each level.
+SLVT cells are at most 32% of the cells at each level. In run R1 they are 1.0%
+of the cluster's 22,214 logic cells, 8.3% of the network's 60,377 and 4.7% of
+the top's 8,856.
 
 
 Timing budgets
@@ -869,9 +900,10 @@ applied by case analysis.
 Results
 -------
 
-The table gives the worst slack of each level, at SS for setup and at FF for
-hold. Figures that rest on the register file's typical-only model are
-estimates.
+The table gives the worst slack of each level in run R1, at SS for setup and
+at FF for hold. The routed levels are judged by the sign-off command and the
+whole complex by the project's own flat timing. Figures that rest on the
+register file's typical-only model are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -881,24 +913,35 @@ estimates.
      - Setup
      - Hold
    * - Cluster, routed
-     - C6
-     - +102 ps (estimate)
+     - R1
+     - +102.2 ps (estimate)
+     - +8.0 ps (estimate)
+   * - Cluster of the second stepping, routed
+     - R1
+     - +100.2 ps (estimate)
      - +8.0 ps (estimate)
    * - Network, routed
-     - N2, W1
+     - R1
      - +27.3 ps
      - +2.7 ps
    * - Top, on the partitions' timing views
-     - T8, W1
-     - +139.0 ps
-     - +7.3 ps
+     - R1
+     - +134.0 ps
+     - +11.5 ps
    * - Complex, flat through every level
-     - T8
+     - R1
      - +36.9 ps (estimate)
-     - +6.8 ps (estimate)
+     - +8.1 ps (estimate)
+
+In the flat timing the hold slack at SS is +20.2 ps, and in ``shift`` the
+setup slack at SS is +6,416.3 ps with the same hold slack as in ``func``. The
+reset simulation from an unknown state leaves no control output unknown, on
+the RTL and on the top's netlist (run R1).
 
 The testbench's workload run sustains 4.000 results and 2.000 broadcasts a
-cycle over 3,000 cycles, which is the full rate.
+cycle over 3,000 cycles, which is the full rate. On that workload at TT a
+cluster draws 53.1 mW and the network 23.6 mW, and the whole complex about
+241 mW (run R1), counting 2 mW for each macro (estimate).
 
 
 Model checking
