@@ -11,7 +11,7 @@ iex,exceptions,20
 iex,hold_slack_ns,0.011532
 iex,max_delays_ns,13.5718
 iex,period_ns,1.0718
-iex,power_mw,217.374
+iex,power_mw,240.998
 iex,setup_slack_ns,0.134046
 iex,synth_cells,2658
 iex,timed_endpoints,7225
