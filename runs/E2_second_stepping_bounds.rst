@@ -43,4 +43,4 @@ dependents at distances 1, 2, 3 and 5 on both ports, a remote dependent held unt
 reallocated at F+3 and read in all four clusters, three absent reads in consecutive cycles, and a flush
 that kills the operation 1 to 7 cycles after it issues. The project's scan shift check passes on all
 four chains of the ECO cluster, and the equivalence checker proves the ECO netlist equal to the patched
-RTL. The sign-off figures of the ECO cluster and of the top built on it are in the whole runs (run W2).
+RTL. The sign-off figures of the ECO cluster and of the top built on it are in the release runs (run R1).

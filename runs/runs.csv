@@ -32,3 +32,11 @@ W1,23bbdf8,iex_network,sign-off (whole),27.3,0,2.7,0,0,8694,52131,SIGNOFF OPEN: 
 W1,23bbdf8,iex,sign-off (whole),139.0,0,7.3,0,0,1065,2670,SIGNOFF OPEN: 26 checks pass; mutants 23 of 30; IR 4.6% (tool loads partitions at one node; own check 0.46%); levels open on the network
 I1,58fd05d,iex,sign-off (ir only),,,,,,,,IR check's own results: each partition's current enters over one node per M6 pin stripe at its centre; 82-87% through 22 of 165 landings; tool row stands
 B2,58fd05d,iex,testbench,,,,,,,,bench C++ compile 878 s -> 136 s with one process a test; top mutants 29 of 30 and 18 of 20 in 474 s
+T9,1c96e8f,iex,detailed route,135.2,0,10.0,0,0,,,AHB slave held-state fix (review row D8); reset-from-X of RTL and netlist pass
+E2,f011016,iex_cluster-eco,layout ECO,100.2,0,8.0,0,0,,,machine check defined: 6 cells added and 2 rebuilt of at most 200; chain scan_in[0] 960 flops
+B3,c9be6bd,iex_network,testbench,,,,,,,,deep-pool and reallocation cases; network mutants 26 of 30 and 16 of 20 (16 and 10 before)
+R1,60bd9b9,iex_cluster,release (whole),102.2,0,8.0,0,0,3302,19062,SIGNOFF PASS with the release bars: 30 checks; mutants 27 of 30 and 20 of 20
+R1,60bd9b9,iex_network,release (whole),27.3,0,2.7,0,0,8684,52131,SIGNOFF PASS with the release bars: 29 checks; mutants 26 of 30 and 16 of 20
+R1,60bd9b9,iex_cluster-eco,release (whole),100.2,0,8.0,0,0,3303,19212,SIGNOFF PASS with the release bars: 30 checks incl. frozen
+R1,60bd9b9,iex,release (whole),134.0,0,11.5,0,0,1067,2658,SIGNOFF FAIL on ir alone (tool row); 30 checks pass incl. levels; power 241.0 mW; own checks 15 of 15
+R1,60bd9b9,iex-eco,release (whole),134.1,0,11.5,0,0,1067,2658,SIGNOFF FAIL on ir alone (tool row); 29 checks pass incl. levels; own checks 11 of 11
