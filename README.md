@@ -17,8 +17,10 @@ table and the records of the runs that decided something are in `runs/`.
 
 Release 1.0 is commit 60bd9b9. Every level of both revisions was built from a clean clone of that
 commit and judged whole by the sign-off command with its release bars (`make signoff
-SIGNOFF_ARGS="--release --record"`), followed by the project's own checks on the same layouts: runs R1,
-recorded in `runs/R1_release.rst` and `runs/signoff.csv`. `make handoff` collects the views of both
+SIGNOFF_ARGS="--release -j 5" SIGNOFF_JOBS=3`), followed by the project's own checks on the same layouts:
+runs R1, recorded in `runs/R1_release.rst`. A run with the release bars does not record, so
+`runs/signoff.csv` holds the figures of the recording runs on the same layouts, and every R1 run's
+record check compared its figures with them and passed. `make handoff` collects the views of both
 revisions with a manifest.
 
 | Level | Base | Second stepping |
