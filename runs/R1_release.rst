@@ -97,8 +97,16 @@ the same layouts (the network's and the tops' at commits e320f8e and 60bd9b9, th
 W1). The ``record`` check of every R1 run compared each figure with that file and passed, and the
 README's table gives R1's own figures.
 
-Not run
--------
+Base top without the release bars
+---------------------------------
 
-The tops were not run again without the release bars; with them the IR row fails rather than staying
-open, and no other item fails.
+The base top was then run whole again on the same build without the release bars. It ends in SIGNOFF
+OPEN on the IR row alone::
+
+   OPEN  ir           0 of 2 items passed, 401 s
+   SIGNOFF OPEN iex (not signed off): 30 passed; open: ir; not applicable: frozen, antenna, rebuilt
+
+A first try of this run, started after ``make handoff`` had written 1.2 GB of views into the build
+folder, failed its fault check with no space left on the device while copying the project for the seven
+planted faults. The hand-off folder was moved aside and scratch folders of earlier runs were removed,
+and the second try passed every fault. The second stepping's top was not run again without the bars.

@@ -40,3 +40,4 @@ R1,60bd9b9,iex_network,release (whole),27.3,0,2.7,0,0,8684,52131,SIGNOFF PASS wi
 R1,60bd9b9,iex_cluster-eco,release (whole),100.2,0,8.0,0,0,3303,19212,SIGNOFF PASS with the release bars: 30 checks incl. frozen
 R1,60bd9b9,iex,release (whole),134.0,0,11.5,0,0,1067,2658,SIGNOFF FAIL on ir alone (tool row); 30 checks pass incl. levels; power 241.0 mW; own checks 15 of 15
 R1,60bd9b9,iex-eco,release (whole),134.1,0,11.5,0,0,1067,2658,SIGNOFF FAIL on ir alone (tool row); 29 checks pass incl. levels; own checks 11 of 11
+R1,60bd9b9,iex,sign-off (whole),134.0,0,11.5,0,0,1067,2658,without the release bars: SIGNOFF OPEN on ir alone (30 checks pass)

@@ -30,8 +30,9 @@ revisions with a manifest.
 | `iex` | SIGNOFF FAIL on `ir` alone (30 checks pass) | SIGNOFF FAIL on `ir` alone (29 checks pass) |
 
 The tops fail the release bars on one item, the IR check, whose model of a hardened partition is a
-'tool:' row in `signoff/pending` (see below); without the release bars that row leaves them OPEN. Every
-other check of every level passes, among them the tops' check of their levels.
+'tool:' row in `signoff/pending` (see below). Without the release bars the base top ends in SIGNOFF OPEN
+on that row alone (30 checks pass, run R1). Every other check of every level passes, among them the
+tops' check of their levels.
 
 ## Targets and results
 
