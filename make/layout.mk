@@ -28,8 +28,8 @@ layout_stage_input_db = $(if $(filter floorplan,$(2)),$(call layout_netlist,$(1)
                           $(BUILD)/$(1)/$(layout_previous_$(2)).odb) $(call layout_partitions,$(1))
 layout_stage_scripts = $(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(call layout_sources_$(2),$(1)))
 layout_sources_floorplan = flow/$(1)/pdn.tcl flow/$(1)/scan.tcl flow/common/outline.tcl flow/common/scan.tcl
-layout_sources_place = flow/$(1)/scan.tcl flow/common/scan.tcl
-layout_sources_clock = flow/common/clock.tcl
+layout_sources_place = flow/$(1)/scan.tcl flow/common/scan.tcl flow/common/spares.tcl
+layout_sources_clock = flow/common/clock.tcl flow/common/spares.tcl
 layout_sources_route = flow/common/route.tcl flow/common/clock.tcl
 
 # Stage environment; it goes into the record of inputs too, so that a new setting reruns the stage. The
@@ -85,7 +85,7 @@ layout_run = \
 	echo "layout: $(2) of $(1) with $(THREADS) threads, log in $(BUILD)/$(1)/$(2).log"; \
 	( $(call layout_env,$(1)) $(PNR) flow/$(1)/$(2).tcl 2>&1; echo $$? > $(BUILD)/$(1)/$(2).status ) \
 	  > $(BUILD)/$(1)/$(2).log; \
-	grep -E '^(floorplan|placed|scan|clock|route|Design area|worst|tns|Total  )|ERROR|^Error' $(BUILD)/$(1)/$(2).log || true; \
+	grep -a -E '^(floorplan|placed|scan|clock|route|spare: [0-9]|Design area|worst|tns|Total  )|ERROR|^Error' $(BUILD)/$(1)/$(2).log || true; \
 	test "$$(cat $(BUILD)/$(1)/$(2).status)" = 0 || { echo "layout: $(2) of $(1) failed"; exit 1; }
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.inputs
@@ -174,7 +174,8 @@ $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD)/%/placed.od
 	  $(addprefix --lef ,$(LAYOUT_LEFS) $(filter %.lef,$(call layout_partitions,$*)))
 
 # The check must fail on a cluster whose first macro faces the die's edge, whose innermost channel
-# holds a flop and whose hold pin sits on the north edge; it must run to the end to do so (exit 1).
+# holds a flop, whose hold pin sits on the north edge and whose spare flop is on a chain; it must run to
+# the end to do so (exit 1).
 test-check-floorplan:
 	@echo "test: check_floorplan on tests/cases/check_floorplan_bad.def, which must fail"
 	@$(PYTHON_EXE) scripts/check_floorplan.py iex_cluster tests/cases/check_floorplan_bad.def \
@@ -183,7 +184,7 @@ test-check-floorplan:
 	if [ $$status -ne 1 ]; then echo "test: check_floorplan ended with $$status, not 1"; exit 1; fi; \
 	for finding in "u_regfile_bus0_a.u_macro: orientation N, pin edge west, not facing" \
 	    "u_regfile_local_a.u_macro: 8 um channel in front of its pin edge (inside the die, 1 cells" \
-	    "hold on top, wanted bottom"; do \
+	    "hold on top, wanted bottom" "spare flops left out of the chains (spare cells for changes in metal, with D, SI and SE tied low and no load); not so: spare_000_flop_0"; do \
 	  grep -F "$$finding" $(BUILD)/check_floorplan_bad.log | grep -q FAIL \
 	    || { echo "test: check_floorplan missed: $$finding"; exit 1; }; \
 	done; echo "test: check_floorplan failed the bad floorplan on each planted fault, as it must"

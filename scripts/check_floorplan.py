@@ -55,6 +55,7 @@ PARTITIONS = ("iex_cluster", "iex_network")
 KEEPOUT_UM = 8.0
 CHAIN_MAX = 1000
 SCAN_ENABLE_FANOUT = 32
+SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+$")
 SYNC_FIRST_STAGE = re.compile(r"sync\.first_stage")
 
 
@@ -380,18 +381,41 @@ def clock_domain(design, macros, drivers, pin_net, inst):
     return None
 
 
+def spare_flops(design, pin_net):
+    """Spare scan flops by name, each with whether D, SI and SE sit on a tie-low cell's net and QN drives nothing."""
+    spares = {}
+    for name, component in design["components"].items():
+        if not (SPARE_FLOP.match(name.replace("\\", "")) and component["master"].startswith("SDF")):
+            continue
+        tied = True
+        for pin in ("D", "SI", "SE"):
+            net = pin_net.get((name, pin))
+            drivers = [owner for owner, _ in design["nets"].get(net, [])
+                       if owner != name and design["components"].get(owner, {}).get("master", "").startswith("TIELO")]
+            tied = tied and bool(drivers)
+        output = pin_net.get((name, "QN"))
+        loads = [p for p in design["nets"].get(output, []) if p != (name, "QN")] if output else []
+        spares[name] = tied and not loads
+    return spares
+
+
 def check_chains(report, design, macros, wanted):
     chains, drivers, loads = trace_chains(design, macros)
     own = [c for c in chains if c[2]]
-    scan_flops = [n for n, c in design["components"].items() if c["master"].startswith("SDF")]
-    chained = sum(len(c[2]) for c in own)
-    report.item(len(own) == sum(wanted.values()),
-                f"{len(own)} scan chains traced, {sum(wanted.values())} expected")
-    report.item(chained == len(scan_flops), f"{chained} of {len(scan_flops)} scan flops on a chain")
     pin_net = {}
     for net, pins in design["nets"].items():
         for owner, pin in pins:
             pin_net[(owner, pin)] = net
+    spares = spare_flops(design, pin_net)
+    scan_flops = [n for n, c in design["components"].items() if c["master"].startswith("SDF") and n not in spares]
+    chained = sum(len(c[2]) for c in own)
+    report.item(len(own) == sum(wanted.values()),
+                f"{len(own)} scan chains traced, {sum(wanted.values())} expected")
+    report.item(chained == len(scan_flops), f"{chained} of {len(scan_flops)} scan flops on a chain")
+    on_chain = {f for c in own for f in c[2]} & set(spares)
+    loose = sorted(set(name for name, kept in spares.items() if not kept) | on_chain)
+    report.item(not loose, f"{len(spares)} spare flops left out of the chains (spare cells for changes in metal, "
+                f"with D, SI and SE tied low and no load)" + (f"; not so: {', '.join(loose)}" if loose else ""))
     domains = {}
     for start, end, flops in own:
         clocks = {clock_domain(design, macros, drivers, pin_net, f) for f in flops}

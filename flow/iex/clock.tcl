@@ -3,6 +3,7 @@
 set ::env(LAYOUT_DB) $::env(LAYOUT_RESULTS)/placed.odb
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common clock.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 source [file join [file dirname [info script]] balance.tcl]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
@@ -54,6 +55,7 @@ proc clock_measure {title} {
 # Take every clk sink off the port. The clock enters at the north-west corner and runs in a trunk down
 # the west end to the band's north channel and along it to the middle of the die, where it splits into a
 # branch for the five partition clock pins and one for the top's registers.
+spare_keep 0
 set port_net [[$block findBTerm clk] getNet]
 set partition_pins [dict create]
 set register_pins {}
@@ -108,6 +110,8 @@ clock_tree_synthesis -clk_nets [list [$partition_net getName] [$register_net get
   {*}$::env(LAYOUT_CTS_OPTIONS)
 detailed_placement
 report_cts
+spare_keep 1
+spare_report
 
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)

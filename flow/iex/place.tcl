@@ -3,6 +3,7 @@
 set ::env(LAYOUT_DB) $::env(LAYOUT_RESULTS)/floorplan.odb
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # timing-driven global placement at both corners
@@ -12,6 +13,9 @@ global_placement -timing_driven -virtual_cts -density 0.60
 scan_stitch clk $scan_ports_core $sync_first_stages
 scan_stitch ahb_hclk $scan_ports_ahb $sync_first_stages
 repair_tie_fanout -separation 0.5
+
+# spare groups over the AHB slave and the report logic, about 1% of the top's own cells
+spare_insert 1.0 {*u_ahb_slave.* *u_config.* *u_report.* *u_counters.*} {}
 write_db $results/global.odb
 write_def $results/global.def
 
@@ -22,6 +26,7 @@ repair_design
 detailed_placement
 improve_placement
 check_placement
+spare_report
 
 # reports
 estimate_parasitics -placement

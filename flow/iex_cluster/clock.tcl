@@ -3,11 +3,15 @@
 set ::env(LAYOUT_DB) $::env(LAYOUT_RESULTS)/placed.odb
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common clock.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Price clock wires on M5, where the trunks run; the platform's figure is nearly three times its
 # resistance and makes the tree deep.
 set_wire_rc -clock -layer M5
+
+# release the spare flops to the tree builder
+spare_keep 0
 
 # Build the register tree in LVT buffers, with the register files taken off until it stands. The
 # bounds on skew and slew are options of the router's own tree builder, which would otherwise spend
@@ -19,6 +23,8 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 clock_attach_blocks clk $detached BUFx16f_ASAP7_75t_L
 detailed_placement
 report_cts
+spare_keep 1
+spare_report
 
 # Read the constraints again, so that the port budgets count from the registers' mean arrival.
 estimate_parasitics -placement

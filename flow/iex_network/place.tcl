@@ -3,6 +3,7 @@
 set ::env(LAYOUT_DB) $::env(LAYOUT_RESULTS)/floorplan.odb
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # timing-driven global placement at both corners
@@ -11,6 +12,9 @@ global_placement -timing_driven -virtual_cts -density 0.60
 # scan chains by location, then one tie cell for each tied pin
 scan_stitch clk $scan_ports
 repair_tie_fanout -separation 0.5
+
+# spare groups over the pool heads and the grant, about 1% of the cells
+spare_insert 1.0 {*u_queue.head_q* *u_queue.head_valid_q* *u_queue.head_demanded_q* *u_queue.aged_q* *u_broadcast.*} {}
 write_db $results/global.odb
 write_def $results/global.def
 
@@ -29,6 +33,7 @@ repair_design
 detailed_placement
 improve_placement
 check_placement
+spare_report
 
 # reports
 estimate_parasitics -placement
