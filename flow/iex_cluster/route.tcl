@@ -53,6 +53,9 @@ write_db $results/final.odb
 
 # timing on extracted wires
 route_extract $results/final.spef $::env(LAYOUT_RCX)
+
+# mend the hold misses that only extraction shows
+route_fix_hold $results $::env(LAYOUT_RCX) $fillers ff 3.0 ss 40.0 2
 clock_report_insertion clk {ss ff}
 report_checks -path_delay max -corner ss -group_path_count 3 -format end
 report_checks -path_delay max -corner ss -fields {slew capacitance fanout}
