@@ -160,12 +160,14 @@ test-own-vt:
 	  || { echo "test: vt_mix counted the wrong cells"; exit 1; }; \
 	echo "test: vt_mix failed the SLVT-heavy level, as it must"
 
-# Static IR drop of the top's grid, with each partition's power drawn evenly from the vias that land on its
-# pins. The powers come from the partitions' own sign-off runs.
-OWN_IR_POWERS ?= iex_cluster=53.1 iex_network=23.7
-own_ir_lefs = $(foreach level,$(call own_partitions,iex),$(call own_level_dir,$(level))/$(level).lef)
-own_ir_feed = $(OWN_RUN) scripts/ir_feed.py $(addprefix --lef ,$(own_ir_lefs)) --rc $(KIT_RC_TCL) \
-  --rcx $(KIT_RCX_RULES) $(addprefix --power ,$(OWN_IR_POWERS)) --max-drop-pct 2.0
+# Static IR drop of the top's grid. Each partition pin shape's current, as the partition's own sign-off run on
+# the same layout wrote it in ir/NET.current.csv, is drawn from the vias of the top that land on that shape.
+# The even spread of each partition's current over its landings is printed beside it for comparison.
+# OWN_SIGNOFF_DIR_<level> points a level at another run, such as the second stepping's.
+own_signoff_dir = $(or $(OWN_SIGNOFF_DIR_$(1)),$(BUILD)/signoff/$(1))
+own_ir_feed = $(OWN_RUN) scripts/ir_feed.py --rc $(KIT_RC_TCL) --rcx $(KIT_RCX_RULES) --max-drop-pct 2.0 \
+  $(foreach level,$(call own_partitions,iex),--lef $(call own_level_dir,$(level))/$(level).lef \
+    --run $(level)=$(call own_signoff_dir,$(level)) --layout $(level)=$(call own_layout,$(level),def))
 
 own-ir-feed:
 	@$(own_ir_feed) --odb $(call own_layout,iex,odb) --pnr "$(PNR)" --work $(OWN_DIR)/ir_feed \
@@ -183,7 +185,10 @@ fault-thin-top-grid:
 	@mv $(call own_layout,iex,odb).fault $(call own_layout,iex,odb)
 
 # The check must fail on the top's grid with seven of every eight M7-M8 vias taken out, and must refuse a
-# grid with none left, where the partitions hang from no strap.
+# grid with none left, where the partitions hang from no strap. It must also refuse a cluster current file
+# without the rows of one VDD pin shape, and name that shape. The copy of the cluster's run is given after
+# the default run, which it replaces.
+OWN_IR_DROPPED_SHAPE := 6
 test-own-ir-feed:
 	@echo "test: ir_feed on the top's grid thinned of M7-M8 vias, which must fail"
 	@work=$(OWN_DIR)/test/ir_feed; mkdir -p $$work; \
@@ -207,4 +212,17 @@ test-own-ir-feed:
 	if [ "$$(cat $$work/thinned_0.status)" -ne 2 ] \
 	  || ! grep -q "FAIL: VDD: .* loaded nodes have no path to an M9 strap" $$work/thinned_0.log; then \
 	  echo "test: ir_feed did not refuse the grid without M7-M8 vias"; exit 1; fi; \
-	echo "test: ir_feed failed the thinned grid and refused the cut one, as it must"
+	echo "test: ir_feed on a cluster run without VDD pin shape $(OWN_IR_DROPPED_SHAPE), which must be refused"; \
+	run=$(call own_signoff_dir,iex_cluster); rows=$$work/pin_rows; \
+	rm -rf $$rows; mkdir -p $$rows/ir; \
+	ln -s $$(cd $$run && pwd)/report.json $$rows/report.json; \
+	ln -s $$(cd $$run && pwd)/ir/VSS.current.csv $$rows/ir/VSS.current.csv; \
+	$(OWN_RUN) tests/faults/drop_pin_rows.py $$run/ir/VDD.current.csv \
+	  $(call own_level_dir,iex_cluster)/iex_cluster.lef VDD $(OWN_IR_DROPPED_SHAPE) --out $$rows/ir/VDD.current.csv \
+	  || { echo "test: taking out the rows failed"; exit 1; }; \
+	$(own_ir_feed) --run iex_cluster=$$rows --dump $$work/supply.dump --work $$work > $$work/pin_rows.log; \
+	status=$$?; grep "FAIL" $$work/pin_rows.log; \
+	if [ $$status -ne 2 ] || ! grep -q \
+	  "^ir_feed: FAIL: iex_cluster: .*/VDD.current.csv has no row on VDD pin shape $(OWN_IR_DROPPED_SHAPE) of " \
+	  $$work/pin_rows.log; then echo "test: ir_feed did not refuse the missing pin shape by name"; exit 1; fi; \
+	echo "test: ir_feed failed the thinned grid, refused the cut one and the missing pin shape, as it must"

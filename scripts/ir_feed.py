@@ -2,6 +2,9 @@
 """Static IR drop of the top's grid at the partitions' pins."""
 
 import argparse
+import hashlib
+import json
+import math
 import os
 import re
 import subprocess
@@ -13,7 +16,9 @@ SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 NETS = ("VDD", "VSS")
 GRID_LAYERS = ("M6", "M7", "M8", "M9")
 SOURCE_LAYER = "M9"
-DEFAULT_POWERS = {"iex_cluster": 53.1, "iex_network": 23.7}
+CURRENT_HEADER = ("Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,"
+                  "Node1 Y location,Current")
+EDGE_UM = 0.0005
 ORIENTATIONS = {
     "R0": ((1, 0), (0, 1)), "R90": ((0, -1), (1, 0)), "R180": ((-1, 0), (0, -1)), "R270": ((0, 1), (-1, 0)),
     "MY": ((-1, 0), (0, 1)), "MYR90": ((0, -1), (-1, 0)), "MX": ((1, 0), (0, -1)), "MXR90": ((0, 1), (1, 0)),
@@ -180,8 +185,29 @@ def lef_line(fields, macros, macro, pin, layer, path, number):
     return macro, pin, layer
 
 
+def layer_level(layer):
+    match = re.fullmatch(r"M(\d+)", layer)
+    return int(match.group(1)) if match else -1
+
+
+def pin_shapes(macros, master, net):
+    """Layer and rectangles (um) of a net's pin shapes on their highest layer, in the LEF's order."""
+    rectangles = macros[master]["pins"][net]
+    if not rectangles:
+        raise InputError(f"{master} has no {net} pin in its LEF")
+    layer = max((shape_layer for shape_layer, _ in rectangles), key=layer_level)
+    if layer not in GRID_LAYERS:
+        raise InputError(f"{master}: the {net} pins' highest layer {layer} is not in the top's grid")
+    return layer, [box for shape_layer, box in rectangles if shape_layer == layer]
+
+
+def shape_label(net, layer, shapes, number):
+    x0, y0, x1, y1 = shapes[number]
+    return f"{net} pin shape {number + 1} of {len(shapes)} ({layer} {x0:g} {y0:g} {x1:g} {y1:g})"
+
+
 def place_pins(layout, macros, units):
-    """Supply pin rectangles of each partition instance in die coordinates (database units)."""
+    """Placement of each partition instance, and its pin shapes in die coordinates (database units)."""
     placed = []
     for name, master, orient, x, y, x0, y0, x1, y1 in layout["insts"]:
         if master not in macros:
@@ -189,31 +215,188 @@ def place_pins(layout, macros, units):
         if orient not in ORIENTATIONS:
             raise InputError(f"{name}: orientation {orient} not understood")
         width, height = (round(value * units) for value in macros[master]["size"])
-        (a, b), (c, d) = ORIENTATIONS[orient]
+        matrix = ORIENTATIONS[orient]
+        (a, b), (c, d) = matrix
         corners = [(a * px + b * py, c * px + d * py) for px, py in ((0, 0), (width, height))]
-        shift_x = x - min(px for px, _ in corners)
-        shift_y = y - min(py for _, py in corners)
+        shift = (x - min(px for px, _ in corners), y - min(py for _, py in corners))
         if max(px for px, _ in corners) - min(px for px, _ in corners) != x1 - x0 or \
                 max(py for _, py in corners) - min(py for _, py in corners) != y1 - y0:
             raise InputError(f"{name}: LEF size of {master} does not match the placed box")
-        pins = {}
+        partition = {"name": name, "master": master, "orient": orient, "matrix": matrix, "shift": shift,
+                     "units": units, "pins": {}, "layer": {}}
         for net in NETS:
+            layer, shapes = pin_shapes(macros, master, net)
             rectangles = []
-            for layer, box in macros[master]["pins"][net]:
-                if layer != "M6":
-                    continue
-                points = [(a * px + b * py + shift_x, c * px + d * py + shift_y)
-                          for px, py in ((round(box[0] * units), round(box[1] * units)),
-                                         (round(box[2] * units), round(box[3] * units)))]
-                rectangles.append((min(p[0] for p in points), min(p[1] for p in points),
-                                   max(p[0] for p in points), max(p[1] for p in points)))
-            if not rectangles:
-                raise InputError(f"{master} has no M6 {net} pin in its LEF")
-            pins[net] = rectangles
-        placed.append({"name": name, "master": master, "pins": pins})
+            for box in shapes:
+                points = to_top(partition, np.array([box[:2], box[2:]]))
+                rectangles.append((int(points[:, 0].min()), int(points[:, 1].min()),
+                                   int(points[:, 0].max()), int(points[:, 1].max())))
+            partition["pins"][net] = rectangles
+            partition["layer"][net] = layer
+        placed.append(partition)
     if not placed:
         raise InputError("the layout holds no partition instance")
     return placed
+
+
+def to_top(partition, points):
+    """Points (um) in the partition's own coordinates to the top's, in database units."""
+    (a, b), (c, d) = partition["matrix"]
+    scaled = np.rint(np.asarray(points, float) * partition["units"]).astype(np.int64)
+    return np.column_stack((a * scaled[:, 0] + b * scaled[:, 1] + partition["shift"][0],
+                            c * scaled[:, 0] + d * scaled[:, 1] + partition["shift"][1]))
+
+
+# partitions' own sign-off runs
+
+def check_layout(master, folder, layout, size):
+    """Verdict and power of a partition's run, after making sure that the run judged this layout."""
+    report_path = os.path.join(folder, "report.json")
+    try:
+        with open(report_path) as handle:
+            report = json.load(handle)
+        inputs = dict(report["inputs"])
+    except OSError as error:
+        raise InputError(f"{master}: {report_path} not read ({error.strerror})")
+    except (ValueError, KeyError, TypeError):
+        raise InputError(f"{master}: {report_path} is not a sign-off report with its inputs")
+
+    # The currents must come from a run on the layout that the top placed, so compare the DEF's hash.
+    digest = hashlib.sha256()
+    try:
+        with open(layout, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
+    except OSError as error:
+        raise InputError(f"{master}: {layout} not read ({error.strerror})")
+    judged = sorted(name for name, value in inputs.items() if name.endswith(".def") and value == digest.hexdigest())
+    if not judged:
+        raise InputError(f"{master}: the run in {folder} did not judge {layout} "
+                         f"(sha256 {digest.hexdigest()[:12]}), so its currents belong to another layout")
+
+    # The run's coordinates are the DEF's, which must start at the LEF's origin.
+    units, die = None, None
+    with open(layout) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(fields[3])
+            elif fields[:1] == ["DIEAREA"]:
+                die = tuple(int(fields[index]) for index in (2, 3, 6, 7))
+                break
+    if units is None or die != (0, 0, round(size[0] * units), round(size[1] * units)):
+        raise InputError(f"{master}: the die of {layout} is not the LEF's outline from 0 0")
+    power = report.get("figures", {}).get("power_mw")
+    return report.get("verdict", "no verdict"), judged, power
+
+
+def read_pin_currents(master, path, net, layer, shapes):
+    """Rows from a point on each pin shape to a point off it: where each shape's current goes in."""
+    def shape_of(x, y):
+        for number, (x0, y0, x1, y1) in enumerate(shapes):
+            if x0 - EDGE_UM <= x <= x1 + EDGE_UM and y0 - EDGE_UM <= y <= y1 + EDGE_UM:
+                return number
+        return None
+
+    entries = [[] for _ in shapes]
+    counts = {"rows": 0, "along": 0, "off": 0}
+    if not os.path.exists(path):
+        raise InputError(f"{master}: {path} is missing")
+    try:
+        with open(path) as handle:
+            header = handle.readline().rstrip("\r\n")
+            if header != CURRENT_HEADER:
+                raise InputError(f"{master}: {path}:1: header not understood: {header[:100]}")
+            for number, line in enumerate(handle, 2):
+                fields = line.rstrip("\r\n").split(",")
+                try:
+                    if len(fields) != 7 or not fields[0] or not fields[3]:
+                        raise ValueError
+                    x0, y0, x1, y1, amps = (float(fields[index]) for index in (1, 2, 4, 5, 6))
+                    if not all(math.isfinite(value) for value in (x0, y0, x1, y1, amps)):
+                        raise ValueError
+                except ValueError:
+                    raise InputError(f"{master}: {path}:{number}: line not understood: {line.strip()[:100]}")
+                counts["rows"] += 1
+                if fields[0] != layer and fields[3] != layer:
+                    continue
+                first = shape_of(x0, y0) if fields[0] == layer else None
+                second = shape_of(x1, y1) if fields[3] == layer else None
+                if first is not None and first == second:
+                    counts["along"] += 1
+                elif first is not None and second is not None:
+                    raise InputError(f"{master}: {path}:{number}: a row joins two pin shapes")
+                elif first is not None:
+                    entries[first].append((x0, y0, abs(amps)))
+                elif second is not None:
+                    entries[second].append((x1, y1, abs(amps)))
+                else:
+                    counts["off"] += 1
+    except OSError as error:
+        raise InputError(f"{master}: {path} not read ({error.strerror})")
+    except UnicodeDecodeError:
+        raise InputError(f"{master}: {path} is not text")
+    if counts["rows"] == 0:
+        raise InputError(f"{master}: {path} holds no row")
+
+    missing = [shape_label(net, layer, shapes, number) for number, rows in enumerate(entries) if not rows]
+    if missing:
+        raise InputError(f"{master}: {path} has no row on {', '.join(missing)}, which its LEF has")
+    shape_rows = [(np.array([row[:2] for row in rows]), np.array([row[2] for row in rows])) for rows in entries]
+    return shape_rows, counts
+
+
+def read_runs(args, macros, masters):
+    """Pin shape currents of each partition's own sign-off run, by master and net."""
+    folders = named_paths(args.run, "--run", "MASTER=FOLDER")
+    layouts = named_paths(args.layout, "--layout", "MASTER=DEF")
+    unused = sorted((set(folders) | set(layouts)) - set(masters))
+    if unused:
+        raise InputError(f"a run or layout given for {', '.join(unused)}, which the top does not place")
+    runs = {}
+    for master in masters:
+        if master not in folders or master not in layouts:
+            raise InputError(f"give --run and --layout for {master}")
+        folder = folders[master]
+        verdict, judged, power = check_layout(master, folder, layouts[master], macros[master]["size"])
+        log(f"{master}: run {folder} ({verdict}) judged {', '.join(judged)}, the same as {layouts[master]}")
+        runs[master] = {}
+        for net in NETS:
+            layer, shapes = pin_shapes(macros, master, net)
+            path = os.path.join(folder, "ir", f"{net}.current.csv")
+            shape_rows, counts = read_pin_currents(master, path, net, layer, shapes)
+            totals = np.array([amps.sum() for _, amps in shape_rows])
+            total = totals.sum()
+            runs[master][net] = {"shapes": shape_rows, "total": total}
+            order = np.argsort(totals)[::-1]
+            half = (len(shapes) + 1) // 2
+            log(f"{master}: {net}: {total * 1000:.2f} mA through {len(shapes)} pin shapes on {layer}, in "
+                f"{sum(len(amps) for _, amps in shape_rows)} rows of {counts['rows']} "
+                f"({counts['along']} along the shapes, {counts['off']} on {layer} off them)")
+            log(f"{master}: {net}: the busiest, {shape_label(net, layer, shapes, order[0])}, carries "
+                f"{100 * totals[order[0]] / total:.1f}% ({totals[order[0]] * 1000:.2f} mA), the busiest {half} carry "
+                f"{100 * totals[order[:half]].sum() / total:.1f}%, an even share is {100 / len(shapes):.1f}%")
+
+        # The currents are taken as they are. The run's power is printed beside them as a cross-check.
+        if power is None:
+            log(f"{master}: the run's report gives no power to compare")
+        else:
+            expected = power / 1000.0 / args.supply
+            offsets = ", ".join(f"{net} {round(100 * (runs[master][net]['total'] / expected - 1), 2) + 0.0:+.2f}%"
+                                for net in NETS)
+            log(f"{master}: the run's {power:.2f} mW is {expected * 1000:.2f} mA at {args.supply} V, and the "
+                f"current read differs by {offsets}; nothing is scaled")
+    return runs
+
+
+def named_paths(items, option, form):
+    paths = {}
+    for item in items:
+        name, _, path = item.partition("=")
+        if not name or not path:
+            raise InputError(f"{option} {item} not understood, give {form}")
+        paths[name] = path
+    return paths
 
 
 # mesh of one net
@@ -248,7 +431,7 @@ class Mesh:
 
 
 def shape_node(mesh, shapes, index, x, y):
-    layer, x0, y0, x1, y1, owner = shapes[index]
+    layer, x0, y0, x1, y1, owner = shapes[index][:6]
     if x1 - x0 >= y1 - y0:
         along = min(max(x, x0), x1)
         point = (along, (y0 + y1) // 2)
@@ -263,11 +446,14 @@ def containing(boxes, x, y):
     return hits
 
 
-def build_mesh(net, layout, partitions, sheet, cut):
-    shapes = [(layer, x0, y0, x1, y1, -1) for wire_net, layer, x0, y0, x1, y1 in layout["wires"]
+def build_mesh(net, layout, partitions, runs, sheet, cut):
+    shapes = [(layer, x0, y0, x1, y1, -1, -1) for wire_net, layer, x0, y0, x1, y1 in layout["wires"]
               if wire_net == net and layer in GRID_LAYERS]
+    pin_shape = {}
     for index, partition in enumerate(partitions):
-        shapes += [("M6", x0, y0, x1, y1, index) for x0, y0, x1, y1 in partition["pins"][net]]
+        for number, (x0, y0, x1, y1) in enumerate(partition["pins"][net]):
+            pin_shape[index, number] = len(shapes)
+            shapes.append((partition["layer"][net], x0, y0, x1, y1, index, number))
     by_layer = {}
     for index, shape in enumerate(shapes):
         by_layer.setdefault(shape[0], []).append(index)
@@ -275,9 +461,10 @@ def build_mesh(net, layout, partitions, sheet, cut):
     owners = {layer: np.array([shapes[i][5] for i in members]) for layer, members in by_layer.items()}
     mesh = Mesh()
     counts = {"vias": 0, "dangling": 0, "merged": 0}
-    landings = [[] for _ in partitions]
+    landings = [[[] for _ in partition["pins"][net]] for partition in partitions]
+    risers = [[] for _ in partitions]
 
-    # vias, landing on the partition's pin where there is one
+    # vias, landing on a partition's pin shape where there is one
     for via_net, name, x, y in layout["vias"]:
         bottom, cut_layer, top, cuts = layout["viadefs"][name]
         if via_net != net or cut_layer not in cut or bottom not in GRID_LAYERS or top not in GRID_LAYERS:
@@ -295,8 +482,10 @@ def build_mesh(net, layout, partitions, sheet, cut):
         upper = shape_node(mesh, shapes, ends[1], x, y)
         mesh.edges.append((lower, upper, cut[cut_layer] / cuts))
         counts["vias"] += 1
-        if shapes[ends[0]][5] >= 0:
-            landings[shapes[ends[0]][5]].append(lower)
+        owner, number = shapes[ends[0]][5:7]
+        if owner >= 0:
+            landings[owner][number].append(lower)
+            risers[owner].append(len(mesh.edges) - 1)
 
     # touching shapes of one layer are joined at their overlap
     for layer, members in by_layer.items():
@@ -310,20 +499,30 @@ def build_mesh(net, layout, partitions, sheet, cut):
                 mesh.join(shape_node(mesh, shapes, index, x, y), shape_node(mesh, shapes, members[other], x, y))
                 counts["merged"] += 1
 
+    # Give each row of a partition's run a node of its own on the pin shape, where the row takes its current
+    # in. Its current then reaches the top's landings along the shape, so the shape's own drop shows too.
+    counts["grid"] = len(mesh.position)
+    points = [[] for _ in partitions]
+    for index, partition in enumerate(partitions):
+        for number, (rows, _) in enumerate(runs[partition["master"]][net]["shapes"]):
+            placed = to_top(partition, rows)
+            points[index].append(np.array([shape_node(mesh, shapes, pin_shape[index, number], int(x), int(y))
+                                           for x, y in placed]))
+
     # segments between neighbouring nodes of each shape
     along_shape = {}
     for (shape, along), node in mesh.keys.items():
         along_shape.setdefault(shape, []).append((along, node))
     segments = 0
     for shape, nodes in along_shape.items():
-        layer, x0, y0, x1, y1, _ = shapes[shape]
+        layer, x0, y0, x1, y1 = shapes[shape][:5]
         width = min(x1 - x0, y1 - y0)
         nodes.sort()
         for (start, first), (end, second) in zip(nodes, nodes[1:]):
             mesh.edges.append((first, second, sheet[layer] * (end - start) / width))
             segments += 1
     counts["segments"] = segments
-    return mesh, landings, counts
+    return mesh, {"landings": landings, "risers": risers, "points": points}, counts
 
 
 # solver
@@ -359,12 +558,11 @@ def conjugate_gradient(diagonal, rows, columns, conductance, load, tolerance, li
     return None, limit
 
 
-def solve_net(net, mesh, landings, partitions, currents, args):
-    """Drop of every node (V), or raises InputError."""
+def solve_net(net, feed, mesh, root, load, partitions, args):
+    """Drop of every node (V) under one load, or raises InputError."""
     count = len(mesh.position)
     if not mesh.edges:
         raise InputError(f"{net} has no grid in the dump")
-    root = np.array([mesh.find(node) for node in range(count)])
     edges = np.array([(root[first], root[second], 1.0 / resistance) for first, second, resistance in mesh.edges])
     first, second, conductance = edges[:, 0].astype(int), edges[:, 1].astype(int), edges[:, 2]
     keep = first != second
@@ -374,14 +572,6 @@ def solve_net(net, mesh, landings, partitions, currents, args):
     source[root[layers == SOURCE_LAYER]] = True
     if not source.any():
         raise InputError(f"{net} has no {SOURCE_LAYER} strap in the grid, so it has no source")
-
-    # loads, spread evenly over each partition's landings
-    load = np.zeros(count)
-    for index, partition in enumerate(partitions):
-        nodes = np.unique(root[landings[index]]) if landings[index] else []
-        if len(nodes) == 0:
-            raise InputError(f"{net}: no via of the top lands on the pins of {partition['name']}")
-        np.add.at(load, nodes, currents[index] / len(nodes))
 
     # Leave out pieces of grid that reach no strap, and refuse any that carry load.
     group = np.arange(count)
@@ -411,33 +601,109 @@ def solve_net(net, mesh, landings, partitions, currents, args):
     for end in (first, second):
         np.add.at(diagonal, index[end[unknown[end]]], conductance[unknown[end]])
     inner = unknown[first] & unknown[second]
-    log(f"{net}: solving {unknown.sum()} nodes, {inner.sum()} inner branches, {source.sum()} strap nodes, "
+    log(f"{net}: {feed}: solving {unknown.sum()} nodes, {inner.sum()} inner branches, {source.sum()} strap nodes, "
         f"{floating} floating nodes left out")
     solution, iterations = conjugate_gradient(diagonal, index[first[inner]], index[second[inner]],
                                               conductance[inner], load[unknown], args.tolerance,
-                                              args.max_iterations, net)
+                                              args.max_iterations, f"{net}: {feed}")
     if solution is None:
-        raise InputError(f"{net}: conjugate gradient did not reach {args.tolerance:g} in {iterations} iterations")
+        raise InputError(f"{net}: {feed}: conjugate gradient did not reach {args.tolerance:g} "
+                         f"in {iterations} iterations")
     drop = np.zeros(count)
     drop[unknown] = solution
 
     # current back into the straps, against the load
     into_source = source[root[first]] ^ source[root[second]]
     returned = np.sum(conductance[into_source] * np.abs(drop[first[into_source]] - drop[second[into_source]]))
-    log(f"{net}: converged in {iterations} iterations to {args.tolerance:g}, straps take "
+    log(f"{net}: {feed}: converged in {iterations} iterations to {args.tolerance:g}, straps take "
         f"{returned * 1000:.3f} mA of {load.sum() * 1000:.3f} mA")
     if abs(returned - load.sum()) > 1e-4 * load.sum():
-        raise InputError(f"{net}: strap current differs from the load, the solution is not trusted")
+        raise InputError(f"{net}: {feed}: strap current differs from the load, the solution is not trusted")
     return drop[root]
+
+
+# loads
+
+def pin_loads(net, mesh, root, feed, partitions, runs):
+    """Each row of a partition's run draws its current at its own point on the pin shape."""
+    load = np.zeros(len(mesh.position))
+    for index, partition in enumerate(partitions):
+        for number, (_, amps) in enumerate(runs[partition["master"]][net]["shapes"]):
+            if not feed["landings"][index][number]:
+                raise InputError(f"{net}: no via of the top lands on pin shape {number + 1} of {partition['name']}")
+            np.add.at(load, root[feed["points"][index][number]], amps)
+    return load
+
+
+def even_loads(net, mesh, root, feed, partitions, runs):
+    """Each partition's whole current spread evenly over all its landings, for comparison."""
+    load = np.zeros(len(mesh.position))
+    for index, partition in enumerate(partitions):
+        nodes = np.unique(root[[node for nodes in feed["landings"][index] for node in nodes]])
+        if len(nodes) == 0:
+            raise InputError(f"{net}: no via of the top lands on the pins of {partition['name']}")
+        np.add.at(load, nodes, runs[partition["master"]][net]["total"] / len(nodes))
+    return load
+
+
+def landing_currents(net, mesh, root, feed, drop, partitions, runs):
+    """Current up through each partition's landings, from the solution with the runs' currents."""
+    for index, partition in enumerate(partitions):
+        through = {}
+        for edge in feed["risers"][index]:
+            lower, upper, resistance = mesh.edges[edge]
+            through[root[lower]] = through.get(root[lower], 0.0) + (drop[lower] - drop[upper]) / resistance
+        amps = np.array(list(through.values()))
+        rows = sum(len(points) for points in feed["points"][index])
+        shapes = len(feed["points"][index])
+        log(f"{net}: {partition['name']} ({partition['master']} {partition['orient']}): "
+            f"{runs[partition['master']][net]['total'] * 1000:.2f} mA in at {rows} points on {shapes} pin shapes, "
+            f"up through {len(amps)} landings, largest {amps.max() * 1000:.3f} mA, "
+            f"evenly {amps.sum() / len(amps) * 1000:.3f} mA")
+
+
+# report
+
+def worst(drop, nodes):
+    node = nodes[np.argmax(drop[nodes])]
+    return node, drop[node]
+
+
+def print_table(results, partitions, units, supply):
+    print(f"\n{'net':4} {'where':12} {'nodes':>6} {'worst mV':>9} {'worst %':>8} {'mean mV':>8} "
+          f"{'even mV':>8} {'even %':>7} {'shapes mV':>10}  worst at (um)")
+    for net in NETS:
+        mesh, feed, counts, drops = results[net]
+        position = np.array(mesh.position) / units
+        grid = np.arange(counts["grid"])
+        rows = [(partition["name"], np.array([node for nodes in feed["landings"][index] for node in nodes]),
+                 np.concatenate(feed["points"][index])) for index, partition in enumerate(partitions)]
+        rows += [(layer, grid[np.array(mesh.layer[:counts["grid"]]) == layer], None) for layer in GRID_LAYERS[:-1]]
+        for name, nodes, points in rows:
+            node, value = worst(drops["pins"], nodes)
+            _, even = worst(drops["even"], nodes)
+            shapes = f"{drops['pins'][points].max() * 1000:10.2f}" if points is not None else f"{'':10}"
+            print(f"{net:4} {name:12} {len(nodes):6d} {value * 1000:9.2f} {value / supply * 100:7.2f}% "
+                  f"{drops['pins'][nodes].mean() * 1000:8.2f} {even * 1000:8.2f} {even / supply * 100:6.2f}% "
+                  f"{shapes}  ({position[node, 0]:.2f}, {position[node, 1]:.2f}) {mesh.layer[node]}")
+    print()
+
+
+def place_text(mesh, node, partitions, units):
+    x, y = np.array(mesh.position[node]) / units
+    owner = partitions[mesh.owner[node]]["name"] if mesh.owner[node] >= 0 else "top grid"
+    return f"({x:.2f}, {y:.2f}) um on {mesh.layer[node]} of {owner}"
+
 
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop of the top's grid, loads on the partitions' pins.")
     parser.add_argument("--odb", help="routed top to dump")
     parser.add_argument("--dump", help="dump to read instead of a database")
     parser.add_argument("--lef", action="append", default=[], help="partition abstract")
+    parser.add_argument("--run", action="append", default=[], help="MASTER=FOLDER of the partition's sign-off run")
+    parser.add_argument("--layout", action="append", default=[], help="MASTER=DEF that the run judged")
     parser.add_argument("--rc", required=True, help="kit's wire RC settings")
     parser.add_argument("--rcx", required=True, help="kit's extraction rules")
-    parser.add_argument("--power", action="append", default=[], help="CELL_OR_INSTANCE=mW")
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--max-drop-pct", type=float, default=2.0)
     parser.add_argument("--tolerance", type=float, default=1e-10, help="relative residual")
@@ -449,13 +715,6 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     try:
-        powers = dict(DEFAULT_POWERS)
-        for item in args.power:
-            name, _, value = item.partition("=")
-            try:
-                powers[name] = float(value)
-            except ValueError:
-                raise InputError(f"power {item} not understood, give CELL_OR_INSTANCE=mW")
         sheet, cut = read_kit_resistance(args.rc, args.rcx)
         if args.dump:
             dump_path = args.dump
@@ -465,65 +724,54 @@ def main():
         else:
             raise InputError("give --dump, or --odb with --pnr")
         layout = read_dump(dump_path)
+        log(f"dump {dump_path}: {len(layout['wires'])} wires, {len(layout['vias'])} vias")
         macros = {}
         for path in args.lef:
             macros.update(read_lef_pins(path))
         partitions = place_pins(layout, macros, layout["units"])
-        currents = []
-        for partition in partitions:
-            power = powers.get(partition["name"], powers.get(partition["master"]))
-            if power is None:
-                raise InputError(f"no power given for {partition['name']} ({partition['master']})")
-            partition["power"] = power
-            currents.append(power / 1000.0 / args.supply)
-
-        # Every power given must load a partition, to avoid passing a layout that lost one.
-        placed = {p["name"] for p in partitions} | {p["master"] for p in partitions}
-        unused = sorted(set(powers) - placed)
-        if unused:
-            raise InputError(f"power given for {', '.join(unused)}, which the layout does not place")
-        log(f"dump {dump_path}: {len(layout['wires'])} wires, {len(layout['vias'])} vias")
-        for master in sorted({partition["master"] for partition in partitions}):
-            count = sum(partition["master"] == master for partition in partitions)
-            power = next(p["power"] for p in partitions if p["master"] == master)
-            log(f"load: {count} x {master} at {power:g} mW, {power / args.supply:.2f} mA each at {args.supply} V")
+        masters = sorted({partition["master"] for partition in partitions})
+        runs = read_runs(args, macros, masters)
         log("the top's own cells draw no current here, and M9 straps are held at the supply over their length")
 
-        results, units = {}, layout["units"]
+        # both loads of each net
+        results = {}
         for net in NETS:
-            mesh, landings, counts = build_mesh(net, layout, partitions, sheet, cut)
-            log(f"{net}: {len(mesh.position)} nodes, {counts['vias']} vias, {counts['segments']} segments, "
-                f"{counts['merged']} joins of touching shapes, {counts['dangling']} vias on no shape")
-            drop = solve_net(net, mesh, landings, partitions, currents, args)
-            results[net] = (mesh, landings, drop)
+            mesh, feed, counts = build_mesh(net, layout, partitions, runs, sheet, cut)
+            log(f"{net}: {counts['grid']} nodes, {counts['vias']} vias, {counts['merged']} joins of touching "
+                f"shapes, {counts['dangling']} vias on no shape, {len(mesh.position) - counts['grid']} more nodes "
+                f"where the partitions' rows enter their pin shapes, {counts['segments']} segments in all")
+            root = np.array([mesh.find(node) for node in range(len(mesh.position))])
+            drops = {}
+            for name, loads in (("pins", pin_loads), ("even", even_loads)):
+                load = loads(net, mesh, root, feed, partitions, runs)
+                drops[name] = solve_net(net, name, mesh, root, load, partitions, args)
+            landing_currents(net, mesh, root, feed, drops["pins"], partitions, runs)
+            results[net] = (mesh, feed, counts, drops)
     except InputError as error:
         log(f"FAIL: {error}")
         return 2
 
-    # worst drop by partition, layer and net
+    # Worst drop of each net where a partition draws current. The partitions' runs hold their pin shapes at
+    # the supply, so the drop along a shape from the top's landings out to the partition's own vias falls in
+    # neither run, and it is judged here with the top's.
+    units = layout["units"]
+    print_table(results, partitions, units, args.supply)
     limit = args.max_drop_pct / 100.0 * args.supply
     failed = False
-    print(f"\n{'net':4} {'where':12} {'nodes':>6} {'worst mV':>9} {'worst %':>8} {'mean mV':>8}  at (um)")
     for net in NETS:
-        mesh, landings, drop = results[net]
-        position = np.array(mesh.position) / units
-        rows = [(partition["name"], np.array(landings[index])) for index, partition in enumerate(partitions)]
-        rows += [(layer, np.nonzero(np.array(mesh.layer) == layer)[0]) for layer in GRID_LAYERS[:-1]]
-        for name, nodes in rows:
-            worst = nodes[np.argmax(drop[nodes])]
-            print(f"{net:4} {name:12} {len(nodes):6d} {drop[worst] * 1000:9.2f} "
-                  f"{drop[worst] / args.supply * 100:7.2f}% {drop[nodes].mean() * 1000:8.2f}  "
-                  f"({position[worst, 0]:.2f}, {position[worst, 1]:.2f}) {mesh.layer[worst]}")
-    print()
-    for net in NETS:
-        mesh, landings, drop = results[net]
-        worst = int(np.argmax(drop))
-        x, y = np.array(mesh.position[worst]) / units
-        owner = partitions[mesh.owner[worst]]["name"] if mesh.owner[worst] >= 0 else "top grid"
-        text = (f"{net}: worst drop {drop[worst] * 1000:.2f} mV ({drop[worst] / args.supply * 100:.2f}% of "
-                f"{args.supply} V) at ({x:.2f}, {y:.2f}) um on {mesh.layer[worst]} of {owner}, "
-                f"budget {args.max_drop_pct}%")
-        if drop[worst] > limit:
+        mesh, feed, counts, drops = results[net]
+        grid = np.arange(counts["grid"])
+        entries = np.concatenate([points for rows in feed["points"] for points in rows])
+        landing_node, landing = worst(drops["pins"], grid)
+        node, value = worst(drops["pins"], np.concatenate([grid, entries]))
+        even_node, even = worst(drops["even"], grid)
+        text = (f"{net}: worst drop {value * 1000:.2f} mV ({value / args.supply * 100:.2f}% of {args.supply} V) "
+                f"at {place_text(mesh, node, partitions, units)}, along the pin shapes included, "
+                f"budget {args.max_drop_pct}%; at the top's landings {landing * 1000:.2f} mV "
+                f"({landing / args.supply * 100:.2f}%) at {place_text(mesh, landing_node, partitions, units)}; "
+                f"spread evenly {even * 1000:.2f} mV ({even / args.supply * 100:.2f}%) "
+                f"at {place_text(mesh, even_node, partitions, units)}")
+        if value > limit:
             failed = True
             log(f"FAIL: {text}")
         else:
