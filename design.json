@@ -57,6 +57,7 @@
   "top": "iex_tb",
   "files": [
    "model/iex_model.sv",
+   "tb/iex_interface_checker.sv",
    "tb/iex_tb.sv"
   ],
   "inc": [

@@ -46,6 +46,7 @@
    "build/eco/rtl/iex_counters.sv",
    "build/eco/rtl/iex.sv",
    "build/eco/bench/model/iex_model.sv",
+   "build/eco/bench/tb/iex_interface_checker.sv",
    "build/eco/bench/tb/iex_tb.sv"
   ],
   "inc": [

@@ -57,6 +57,7 @@
   "top": "iex_tb",
   "files": [
    "build/eco/bench/model/iex_model.sv",
+   "build/eco/bench/tb/iex_interface_checker.sv",
    "build/eco/bench/tb/iex_tb.sv"
   ],
   "inc": [

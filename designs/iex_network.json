@@ -46,6 +46,7 @@
    "rtl/iex_counters.sv",
    "rtl/iex.sv",
    "model/iex_model.sv",
+   "tb/iex_interface_checker.sv",
    "tb/iex_tb.sv"
   ],
   "inc": [

@@ -669,6 +669,60 @@ The complex works correctly only when rename keeps these rules.
    zero.
 
 
+Interface checker
+-----------------
+
+The module ``iex_interface_checker`` (``tb/iex_interface_checker.sv``) watches
+the dispatch, report and completion ports and fails with ``$error`` whenever
+rename reuses an identifier or reallocates a tag against rules 7 and 8. It has
+only inputs, named and sized as the ports of ``iex``, and needs ``iex_pkg``
+compiled before it. The project's testbench carries one in every run. You can
+bind it into the complex from your integration bench:
+
+.. code-block:: systemverilog
+
+   bind iex iex_interface_checker u_interface_checker (.*);
+
+or instantiate it beside ``iex`` with ``.*`` where your nets carry the port
+names. It runs in Verilator with ``--timing`` and in the simulator.
+
+Retirement does not appear on the ports, so the checker takes its visible part:
+the producer and every reader of the tag have completed or have been killed.
+A flush acts on what crossed before its cycle, then the group of that cycle
+crosses, and completions and reports count after the crossings, so a
+reallocation needs them in an earlier cycle. A core reset at a clock edge
+clears its state. The messages start with ``interface rule N`` and name the
+tag or identifier and the cycle, counted in ``clk`` edges from time zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Rule
+     - The checker fails when
+   * - 7
+     - A group allocates one tag twice, or a micro-op names its destination as
+       a source.
+   * - 7
+     - A tag that no flush killed is reallocated before its producer has
+       completed, before its first report, or while a micro-op that reads it
+       is in flight.
+   * - 7
+     - A tag reported local in cycle P is reallocated before its global
+       report, after a consumer that was not marked ready crossed into a
+       cluster other than the home in P+2 or earlier.
+   * - 8
+     - A killed identifier or tag crosses again before F+3, for a flush that
+       crosses in F.
+   * - 1
+     - An identifier that no flush killed is reused while its operation has
+       not completed.
+
+The checker does not judge rules 2 to 6 and 9, and it does not check the
+complex. Reports and completions that name a killed tag or identifier are
+ignored, as rename ignores them.
+
+
 Flush
 -----
 

@@ -59,6 +59,7 @@ $(BUILD)/eco/bench/files.f: $(BUILD)/eco/rtl/files.f $(ECO_BENCH_PATCH) $(wildca
 	@{ for file in $(call eco_listed,$(ECO_RTL_LIST)); do echo $$file; done; \
 	   echo models/fakeregfile_128x64.sv; \
 	   echo $(ECO_BENCH)/model/iex_model.sv; \
+	   echo $(ECO_BENCH)/tb/iex_interface_checker.sv; \
 	   echo $(ECO_BENCH)/tb/iex_tb.sv; \
 	   echo +incdir+$(ECO_BENCH)/tb; \
 	   echo +incdir+$(ECO_BENCH)/tests/cases; } > $@

@@ -52,6 +52,10 @@ step equiv-cluster make --no-print-directory equiv-iex_cluster NETLIST=build/iex
 # the own checks' planted faults
 step test-own-checks make --no-print-directory test-own-scan test-own-reset-x test-own-vt
 
+# the interface checker with the bench, and its planted fault
+step interface-bench make --no-print-directory interface-bench
+step test-interface-checker make --no-print-directory test-interface-checker
+
 # constraints of every level before routing
 step early-cluster signoff_step build/ci/early_cluster.log signoff/iex_cluster.toml --early build/iex_cluster/placed.def
 step synth-network make --no-print-directory synth-iex_network
