@@ -94,6 +94,12 @@ command = "make own-reset-x-rtl"
 says = "cmp_valid is xxxx"
 
 [[fault]]
+name = "rename_reallocates_revived_tag"
+build = "patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i tests/faults/rename_breaks_rule7.patch"
+command = "make interface-bench"
+says = "before the global report of its revived entry"
+
+[[fault]]
 name = "network_reset_tied_off"
 build = "python3 tests/faults/tie_pin.py build/iex/final.v u_network rst 0"
 command = "make own-reset-x-netlist"
@@ -127,4 +133,19 @@ name = "thinned_grid_vias"
 build = "make fault-thin-top-grid FAULT_RUN=1"
 command = "make own-ir-feed"
 says = "ir_feed: FAIL: VDD: worst drop"
-needs = ["build/iex/final.odb"]
+needs = ["build/iex/final.odb", "build/iex_cluster/final.def", "build/iex_network/final.def",
+         "build/iex_cluster/iex_cluster.lef", "build/iex_network/iex_network.lef",
+         "build/signoff/iex_cluster/report.json", "build/signoff/iex_network/report.json",
+         "build/signoff/iex_cluster/ir/VDD.current.csv", "build/signoff/iex_cluster/ir/VSS.current.csv",
+         "build/signoff/iex_network/ir/VDD.current.csv", "build/signoff/iex_network/ir/VSS.current.csv"]
+
+[[fault]]
+name = "missing_pin_row"
+build = "python3 tests/faults/drop_pin_rows.py build/signoff/iex_cluster/ir/VDD.current.csv build/iex_cluster/iex_cluster.lef VDD 6"
+command = "make own-ir-feed"
+says = "has no row on VDD pin shape 6 of 11"
+needs = ["build/iex/final.odb", "build/iex_cluster/final.def", "build/iex_network/final.def",
+         "build/iex_cluster/iex_cluster.lef", "build/iex_network/iex_network.lef",
+         "build/signoff/iex_cluster/report.json", "build/signoff/iex_network/report.json",
+         "build/signoff/iex_cluster/ir/VDD.current.csv", "build/signoff/iex_cluster/ir/VSS.current.csv",
+         "build/signoff/iex_network/ir/VDD.current.csv", "build/signoff/iex_network/ir/VSS.current.csv"]
