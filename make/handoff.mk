@@ -69,10 +69,21 @@ handoff_levels = \
   --level eco iex $(ECO_TOP) signoff/iex_eco.toml flow/iex/eco.tcl \
   --shared eco iex_network base
 
-handoff: views eco-views
+# The interface checker goes to the core's integration bench, and the spare-cell table to later changes in
+# metal.
+handoff_extras = \
+  --extra iex_interface_checker.sv tb/iex_interface_checker.sv "interface checker of rules 7 and 8 for the core's bench" \
+  --extra spare_cells.csv $(BUILD)/spare_cells.csv "spare-cell groups of every routed level, both revisions"
+
+$(BUILD)/spare_cells.csv: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(ECO_LAYOUT)/final.def \
+  scripts/spare_cells.py
+	@$(or $(PYTHON_EXE),python3) -B scripts/spare_cells.py $(foreach level,$(LEVELS),--level $(level)=$(BUILD)/$(level)/final.def) \
+	  --level iex_cluster-eco=$(ECO_LAYOUT)/final.def --csv $@
+
+handoff: views eco-views $(BUILD)/spare_cells.csv
 	@$(or $(PYTHON_EXE),python3) -B scripts/handoff_manifest.py --out $(HANDOFF) $(handoff_levels) \
 	  --runs $(BUILD)/signoff --own-checks base $(BUILD)/own_checks/signoff_base.log \
-	  --own-checks eco $(BUILD)/own_checks/signoff_eco.log
+	  --own-checks eco $(BUILD)/own_checks/signoff_eco.log $(handoff_extras)
 
 # The project's own checks on the second stepping: the ECO cluster, the top built on it and the patched
 # RTL. The network's checks are left to the base, whose build both revisions share.
@@ -83,6 +94,7 @@ OWN_CHECKS_ECO := own-scan-iex_cluster own-scan-iex own-reset-x-rtl own-reset-x-
 own-checks-eco: eco-rtl
 	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_ECO)" OWN_DIR=$(BUILD)/own_checks/eco \
 	  OWN_LAYOUT_DIR_iex_cluster=$(ECO_LAYOUT) OWN_LAYOUT_DIR_iex=$(ECO_TOP) \
+	  OWN_SIGNOFF_DIR_iex_cluster=$(BUILD)/signoff/iex_cluster-eco \
 	  OWN_RTL_SOURCES="$(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_SOURCES))"
 
 # Every level of both revisions from its sources to GDS, then the sign-off command on each level and the

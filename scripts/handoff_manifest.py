@@ -130,6 +130,8 @@ def main():
                         help="a level that a revision takes unchanged from another revision")
     parser.add_argument("--runs", action="append", default=[], help="folder of sign-off runs")
     parser.add_argument("--own-checks", nargs=2, action="append", default=[], metavar=("REVISION", "LOG"))
+    parser.add_argument("--extra", nargs=3, action="append", default=[], metavar=("NAME", "SOURCE", "WHAT"),
+                        help="a file for every revision, copied under common/")
     args = parser.parse_args()
     runs = args.runs or ["build/signoff"]
     own_logs = dict(args.own_checks)
@@ -138,6 +140,7 @@ def main():
     missing = [source for revision, level, folder, config, script in args.level
                for _, source, _ in level_files(level, folder) if not os.path.isfile(source)]
     missing += [config for _, _, _, config, _ in args.level if not os.path.isfile(config)]
+    missing += [source for _, source, _ in args.extra if not os.path.isfile(source)]
     if missing:
         for source in missing:
             log(f"FAIL: {source} is missing")
@@ -202,6 +205,16 @@ def main():
         log(f"linking {revision}/{level} to {source_revision}/{level}")
         lines += ["#", f"# {revision}/{level} is a link to {source_revision}/{level}: both revisions rest on the same",
                   f"# {level} build, so its files are listed once, under {source_revision}."]
+
+    # files for every revision
+    if args.extra:
+        lines += ["#", "# common: files for both revisions"]
+        os.makedirs(os.path.join(args.out, "common"))
+    for name, source, what in args.extra:
+        copy = os.path.join(args.out, "common", name)
+        shutil.copyfile(source, copy)
+        log(f"copying common/{name} from {source}")
+        lines += [f"#   {name}: {what}, from {source}", f"{sha256(copy)}  common/{name}"]
 
     # summary
     lines += ["#", "# summary"]
