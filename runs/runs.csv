@@ -41,3 +41,4 @@ R1,60bd9b9,iex_cluster-eco,release (whole),100.2,0,8.0,0,0,3303,19212,SIGNOFF PA
 R1,60bd9b9,iex,release (whole),134.0,0,11.5,0,0,1067,2658,SIGNOFF FAIL on ir alone (tool row); 30 checks pass incl. levels; power 241.0 mW; own checks 15 of 15
 R1,60bd9b9,iex-eco,release (whole),134.1,0,11.5,0,0,1067,2658,SIGNOFF FAIL on ir alone (tool row); 29 checks pass incl. levels; own checks 11 of 11
 R1,60bd9b9,iex,sign-off (whole),134.0,0,11.5,0,0,1067,2658,without the release bars: SIGNOFF OPEN on ir alone (30 checks pass)
+F1,a605c2f,iex_network,proof,,,,,,411,2451,pool bound proved on the RTL by k-induction (network 25 s, cluster's holdback 11 s); fails one slot lower; slots 17 and 18 of the four pools: 2451 cells and 411 um2 (area and cells of the unused slots)

@@ -56,6 +56,10 @@ step test-own-checks make --no-print-directory test-own-scan test-own-reset-x te
 step interface-bench make --no-print-directory interface-bench
 step test-interface-checker make --no-print-directory test-interface-checker
 
+# the bound on the result pools, proved on the RTL, and the proof seen to fail one slot lower
+step pool-bound make --no-print-directory pool-bound
+step test-pool-bound make --no-print-directory test-pool-bound
+
 # constraints of every level before routing
 step early-cluster signoff_step build/ci/early_cluster.log signoff/iex_cluster.toml --early build/iex_cluster/placed.def
 step synth-network make --no-print-directory synth-iex_network
