@@ -237,8 +237,9 @@ part of the specification and the interface specification.
      - Stress run and the random runs. Directed run, reallocation part: an
        entry revived by a consumer that a flush kills, with the tag
        reallocated 0 to 2 cycles after that global report, the first cycles
-       that rule 7 permits. The bench's rename in the random runs does not
-       hold back such reallocations itself.
+       that rule 7 permits. The bench's rename keeps rule 7 in every run, and
+       the interface checker in every bench run fails a reallocation that
+       breaks it (run B4).
    * - D7
      - The AHB-Lite slave answered ERROR to a transfer in the first cycle after
        ``ahb_hresetn`` rose, raised HREADYOUT one edge after the third edge of

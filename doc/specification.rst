@@ -233,6 +233,14 @@ bounds the live entries, so an arriving result always finds a free slot. No
 entry is evicted in the cycle in which a flush acts or in the one after it,
 because the registered counts do not yet leave out the killed entries.
 
+With ten live entries, the arrival included, and seven evicted ones, an
+arriving result finds at most 16 slots taken, so slot 16 is the deepest that an
+arrival can be written to and slots 17 and 18 never hold an entry. This bound
+is proved on the RTL by k-induction (run F1, ``make pool-bound``), from the
+cluster's holdback alone and with every other input free. The two slots of
+each pool, 2,451 cells and 411 um2 of the network, are a candidate for a later
+stepping, which would size each pool for ten live entries (17 slots).
+
 Eviction and revival
 ~~~~~~~~~~~~~~~~~~~~
 

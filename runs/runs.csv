@@ -42,3 +42,8 @@ R1,60bd9b9,iex,release (whole),134.0,0,11.5,0,0,1067,2658,SIGNOFF FAIL on ir alo
 R1,60bd9b9,iex-eco,release (whole),134.1,0,11.5,0,0,1067,2658,SIGNOFF FAIL on ir alone (tool row); 29 checks pass incl. levels; own checks 11 of 11
 R1,60bd9b9,iex,sign-off (whole),134.0,0,11.5,0,0,1067,2658,without the release bars: SIGNOFF OPEN on ir alone (30 checks pass)
 F1,a605c2f,iex_network,proof,,,,,,411,2451,pool bound proved on the RTL by k-induction (network 25 s, cluster's holdback 11 s); fails one slot lower; slots 17 and 18 of the four pools: 2451 cells and 411 um2 (area and cells of the unused slots)
+S2,c43f39e,iex_cluster,detailed route,96.2,0,6.6,0,0,5066,22687,26 spare groups (208 cells); sign-off logic/layout/decks/timing pass: setup +104.2 hold +7.2
+S2,c43f39e,iex_network,detailed route,17.8,0,3.7,0,0,8814,61195,71 spare groups (568 cells); extraction left hold -7.4 ps at in_data_q[139]; route-stage hold fix took 2 buffers to +3.7
+S2,c43f39e,iex,detailed route,130.4,0,10.6,0,0,57218,8917,8 spare groups (64 cells); sign-off logic/layout/decks/timing pass but ir (tool row 4.65/4.70%)
+B4,ad9f34e,iex,bench,,,,,,,,rename keeps rules 7 and 8; interface checker in every run and seen to fail on rule 7; mutants 29/30 19/20 (network 26/30 16/20; cluster 27/30 20/20)
+I2,b069162,iex,own IR check,,,,,,,,partition pin currents on R1 layouts: 1.76% VDD 1.88% VSS with pin shapes (0.87/0.90 at landings; 0.32/0.46 even spread)
