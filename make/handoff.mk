@@ -105,12 +105,14 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 1
 
 # One sign-off run a configuration, which gives its own verdict; a failed run is listed and the others go
-# on. A top waits for the runs of its partitions, whose results its levels check reads.
+# on. A top waits for the runs of its partitions, whose results its levels check reads, and the base top's
+# own IR check takes copies of their current files first, for the fault runs.
 signoff-iex: signoff-iex_cluster signoff-iex_network
 signoff-iex_eco: signoff-iex_cluster_eco signoff-iex_network
 
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	@mkdir -p $(BUILD)/own_checks
+	@$(if $(filter iex,$*),$(MAKE) --no-print-directory own-ir-stage)
 	@echo "signoff: $* $(SIGNOFF_ARGS)"
 	@signoff run signoff/$*.toml $(SIGNOFF_ARGS) > $(BUILD)/own_checks/signoff_$*.log 2>&1 \
 	  || echo "signoff/$*.toml" >> $(SIGNOFF_FAILED); tail -1 $(BUILD)/own_checks/signoff_$*.log

@@ -164,12 +164,26 @@ test-own-vt:
 # the same layout wrote it in ir/NET.current.csv, is drawn from the vias of the top that land on that shape.
 # The even spread of each partition's current over its landings is printed beside it for comparison.
 # OWN_SIGNOFF_DIR_<level> points a level at another run, such as the second stepping's.
+# The check reads copies of those runs' reports and current files under $(OWN_DIR)/ir_runs, because the
+# sign-off command's copy of the build for its fault runs leaves the large files of other runs out. A
+# copy is renewed whenever the run's current files are there, and kept otherwise.
 own_signoff_dir = $(or $(OWN_SIGNOFF_DIR_$(1)),$(BUILD)/signoff/$(1))
+own_ir_runs = $(OWN_DIR)/ir_runs
 own_ir_feed = $(OWN_RUN) scripts/ir_feed.py --rc $(KIT_RC_TCL) --rcx $(KIT_RCX_RULES) --max-drop-pct 2.0 \
   $(foreach level,$(call own_partitions,iex),--lef $(call own_level_dir,$(level))/$(level).lef \
-    --run $(level)=$(call own_signoff_dir,$(level)) --layout $(level)=$(call own_layout,$(level),def))
+    --run $(level)=$(own_ir_runs)/$(level) --layout $(level)=$(call own_layout,$(level),def))
 
-own-ir-feed:
+.PHONY: own-ir-stage
+own-ir-stage:
+	@$(foreach level,$(call own_partitions,iex),\
+	  run=$(call own_signoff_dir,$(level)); copy=$(own_ir_runs)/$(level); \
+	  if [ -f $$run/ir/VDD.current.csv ] && [ -f $$run/ir/VSS.current.csv ]; then \
+	    mkdir -p $$copy/ir && cp $$run/report.json $$copy/ && cp $$run/ir/VDD.current.csv $$run/ir/VSS.current.csv $$copy/ir/ \
+	      && echo "own-ir-stage: $(level): current files of $$run copied to $$copy"; \
+	  elif [ -f $$copy/ir/VDD.current.csv ]; then echo "own-ir-stage: $(level): $$run has no current files, $$copy kept"; \
+	  else echo "own-ir-stage: FAIL: $(level): no current files in $$run or $$copy"; exit 1; fi;)
+
+own-ir-feed: own-ir-stage
 	@$(own_ir_feed) --odb $(call own_layout,iex,odb) --pnr "$(PNR)" --work $(OWN_DIR)/ir_feed \
 	  --timeout $(OWN_TIMEOUT)
 
@@ -189,7 +203,7 @@ fault-thin-top-grid:
 # without the rows of one VDD pin shape, and name that shape. The copy of the cluster's run is given after
 # the default run, which it replaces.
 OWN_IR_DROPPED_SHAPE := 6
-test-own-ir-feed:
+test-own-ir-feed: own-ir-stage
 	@echo "test: ir_feed on the top's grid thinned of M7-M8 vias, which must fail"
 	@work=$(OWN_DIR)/test/ir_feed; mkdir -p $$work; \
 	IR_FEED_ODB=$(call own_layout,iex,odb) IR_FEED_DUMP=$$work/supply.dump \
@@ -213,7 +227,7 @@ test-own-ir-feed:
 	  || ! grep -q "FAIL: VDD: .* loaded nodes have no path to an M9 strap" $$work/thinned_0.log; then \
 	  echo "test: ir_feed did not refuse the grid without M7-M8 vias"; exit 1; fi; \
 	echo "test: ir_feed on a cluster run without VDD pin shape $(OWN_IR_DROPPED_SHAPE), which must be refused"; \
-	run=$(call own_signoff_dir,iex_cluster); rows=$$work/pin_rows; \
+	run=$(own_ir_runs)/iex_cluster; rows=$$work/pin_rows; \
 	rm -rf $$rows; mkdir -p $$rows/ir; \
 	ln -s $$(cd $$run && pwd)/report.json $$rows/report.json; \
 	ln -s $$(cd $$run && pwd)/ir/VSS.current.csv $$rows/ir/VSS.current.csv; \

@@ -135,17 +135,17 @@ command = "make own-ir-feed"
 says = "ir_feed: FAIL: VDD: worst drop"
 needs = ["build/iex/final.odb", "build/iex_cluster/final.def", "build/iex_network/final.def",
          "build/iex_cluster/iex_cluster.lef", "build/iex_network/iex_network.lef",
-         "build/signoff/iex_cluster/report.json", "build/signoff/iex_network/report.json",
-         "build/signoff/iex_cluster/ir/VDD.current.csv", "build/signoff/iex_cluster/ir/VSS.current.csv",
-         "build/signoff/iex_network/ir/VDD.current.csv", "build/signoff/iex_network/ir/VSS.current.csv"]
+         "build/own_checks/ir_runs/iex_cluster/report.json", "build/own_checks/ir_runs/iex_network/report.json",
+         "build/own_checks/ir_runs/iex_cluster/ir/VDD.current.csv", "build/own_checks/ir_runs/iex_cluster/ir/VSS.current.csv",
+         "build/own_checks/ir_runs/iex_network/ir/VDD.current.csv", "build/own_checks/ir_runs/iex_network/ir/VSS.current.csv"]
 
 [[fault]]
 name = "missing_pin_row"
-build = "python3 tests/faults/drop_pin_rows.py build/signoff/iex_cluster/ir/VDD.current.csv build/iex_cluster/iex_cluster.lef VDD 6"
+build = "python3 tests/faults/drop_pin_rows.py build/own_checks/ir_runs/iex_cluster/ir/VDD.current.csv build/iex_cluster/iex_cluster.lef VDD 6 && if [ -f build/signoff/iex_cluster/ir/VDD.current.csv ]; then python3 tests/faults/drop_pin_rows.py build/signoff/iex_cluster/ir/VDD.current.csv build/iex_cluster/iex_cluster.lef VDD 6; fi"
 command = "make own-ir-feed"
 says = "has no row on VDD pin shape 6 of 11"
 needs = ["build/iex/final.odb", "build/iex_cluster/final.def", "build/iex_network/final.def",
          "build/iex_cluster/iex_cluster.lef", "build/iex_network/iex_network.lef",
-         "build/signoff/iex_cluster/report.json", "build/signoff/iex_network/report.json",
-         "build/signoff/iex_cluster/ir/VDD.current.csv", "build/signoff/iex_cluster/ir/VSS.current.csv",
-         "build/signoff/iex_network/ir/VDD.current.csv", "build/signoff/iex_network/ir/VSS.current.csv"]
+         "build/own_checks/ir_runs/iex_cluster/report.json", "build/own_checks/ir_runs/iex_network/report.json",
+         "build/own_checks/ir_runs/iex_cluster/ir/VDD.current.csv", "build/own_checks/ir_runs/iex_cluster/ir/VSS.current.csv",
+         "build/own_checks/ir_runs/iex_network/ir/VDD.current.csv", "build/own_checks/ir_runs/iex_network/ir/VSS.current.csv"]
