@@ -2,79 +2,79 @@ name,figure,value
 iex,bench_cycles,3000
 iex,bench_global_per_cycle,2
 iex,bench_results_per_cycle,4
-iex,cell_area_um2,1067.37
+iex,cell_area_um2,1068.89
 iex,core_area_um2,76448.7
 iex,die_area_um2,76448.7
 iex,die_aspect_ratio,1.50048
 iex,excepted_endpoints,188
 iex,exceptions,20
-iex,hold_slack_ns,0.011532
+iex,hold_slack_ns,0.009453
 iex,max_delays_ns,13.5718
 iex,period_ns,1.0718
-iex,power_mw,240.998
-iex,setup_slack_ns,0.134046
+iex,power_mw,241.522
+iex,setup_slack_ns,0.123467
 iex,synth_cells,2658
 iex,timed_endpoints,7225
-iex,wire_length_um,164869
+iex,wire_length_um,165484
 iex-eco,bench_cycles,3000
 iex-eco,bench_global_per_cycle,2
 iex-eco,bench_results_per_cycle,4
-iex-eco,cell_area_um2,1067.37
+iex-eco,cell_area_um2,1068.89
 iex-eco,core_area_um2,76448.7
 iex-eco,die_area_um2,76448.7
 iex-eco,die_aspect_ratio,1.50048
 iex-eco,excepted_endpoints,188
 iex-eco,exceptions,20
-iex-eco,hold_slack_ns,0.011532
+iex-eco,hold_slack_ns,0.009453
 iex-eco,max_delays_ns,13.5718
 iex-eco,period_ns,1.0718
-iex-eco,power_mw,241.014
-iex-eco,setup_slack_ns,0.134066
+iex-eco,power_mw,241.538
+iex-eco,setup_slack_ns,0.123472
 iex-eco,synth_cells,2658
 iex-eco,timed_endpoints,7225
-iex-eco,wire_length_um,164869
+iex-eco,wire_length_um,165484
 iex_cluster,bench_cycles,3000
 iex_cluster,bench_global_per_cycle,2
 iex_cluster,bench_results_per_cycle,4
-iex_cluster,cell_area_um2,3302.33
+iex_cluster,cell_area_um2,3356.55
 iex_cluster,core_area_um2,9331.9
 iex_cluster,die_area_um2,9719.38
 iex_cluster,excepted_endpoints,0
 iex_cluster,exceptions,2
-iex_cluster,hold_slack_ns,0.008006
+iex_cluster,hold_slack_ns,0.007218
 iex_cluster,period_ns,1.0718
-iex_cluster,power_mw,53.0828
-iex_cluster,setup_slack_ns,0.102208
+iex_cluster,power_mw,53.2224
+iex_cluster,setup_slack_ns,0.104182
 iex_cluster,synth_cells,19062
 iex_cluster,timed_endpoints,16518
-iex_cluster,wire_length_um,199023
+iex_cluster,wire_length_um,199843
 iex_cluster-eco,bench_cycles,3000
 iex_cluster-eco,bench_global_per_cycle,2
 iex_cluster-eco,bench_results_per_cycle,4
-iex_cluster-eco,cell_area_um2,3303
+iex_cluster-eco,cell_area_um2,3357.41
 iex_cluster-eco,core_area_um2,9331.9
 iex_cluster-eco,die_area_um2,9719.38
 iex_cluster-eco,excepted_endpoints,0
 iex_cluster-eco,exceptions,2
-iex_cluster-eco,hold_slack_ns,0.008005
+iex_cluster-eco,hold_slack_ns,0.007218
 iex_cluster-eco,period_ns,1.0718
-iex_cluster-eco,power_mw,53.0863
-iex_cluster-eco,setup_slack_ns,0.100119
-iex_cluster-eco,synth_cells,19428
+iex_cluster-eco,power_mw,53.2258
+iex_cluster-eco,setup_slack_ns,0.097412
+iex_cluster-eco,synth_cells,19212
 iex_cluster-eco,timed_endpoints,16522
-iex_cluster-eco,wire_length_um,199199
+iex_cluster-eco,wire_length_um,200037
 iex_network,bench_cycles,3000
 iex_network,bench_global_per_cycle,2
 iex_network,bench_results_per_cycle,4
-iex_network,cell_area_um2,8683.67
+iex_network,cell_area_um2,8764.72
 iex_network,core_area_um2,16558.2
 iex_network,die_area_um2,17199.3
 iex_network,excepted_endpoints,0
 iex_network,exceptions,2
-iex_network,hold_slack_ns,0.002712
+iex_network,hold_slack_ns,0.003893
 iex_network,period_ns,1.0718
-iex_network,power_mw,23.6242
-iex_network,setup_slack_ns,0.027273
+iex_network,power_mw,23.5894
+iex_network,setup_slack_ns,0.017433
 iex_network,synth_cells,52131
 iex_network,timed_endpoints,35490
-iex_network,wire_length_um,461690
+iex_network,wire_length_um,464528
