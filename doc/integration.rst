@@ -9,10 +9,10 @@ buffer takes its completions, and the SoC fabric reaches its configuration and
 counters over AHB-Lite. The interface specification gives every port, rule and
 register, and the specification gives the design behind them.
 
-The figures below name the run that made them. Run R1 built every level of
-both steppings from one clean checkout, ran the sign-off command on each level
-and then the project's own checks on the same layouts. Where R1 did not
-measure a figure, the older run that did is named. Figures that rest on the
+The figures below name the run that made them. Run R2 (release 1.1) built
+every level of both steppings from one clean checkout, ran the sign-off
+command on each level and then the project's own checks on the same layouts.
+Where R2 did not measure a figure, the older run that did is named. Figures that rest on the
 register file's typical-only model are estimates.
 
 
@@ -54,7 +54,7 @@ folder. Your integration reads the top's own LEF and Liberty of the stepping
 that you build (``base/iex`` or ``eco/iex``).
 
 The top's Liberty views carry timing arcs, 1,050 timing groups in each corner
-(run R1), so you can time the block from its views. The kit has one RC corner,
+(run R2), so you can time the block from its views. The kit has one RC corner,
 so each level has one SPEF, which serves all three corners.
 
 The register-file macro has no layout in the kit, so the GDS holds it as an
@@ -96,7 +96,7 @@ Its signals route up to M7, and M8 and M9 carry its power stripes.
      - ``VDD``, ``VSS``
      - M9 stripes
 
-All 557 signal pins lie on their edges and layers (run R1). The
+All 557 signal pins lie on their edges and layers (run R2). The
 specification, section Floorplan, gives the exact places of the partitions and
 the band.
 
@@ -118,8 +118,8 @@ own registers. The tree is balanced on the arrival at the flops of every level.
      - Value
      - Run
    * - ``clk``, mean arrival at the top's registers
-     - 346.2 ps at SS, 209.4 ps at FF
-     - R1
+     - 373.6 ps at SS, 230.3 ps at FF
+     - R2
    * - ``clk``, mean arrival at the 408 port registers
      - 367.6 ps at SS, 277.8 ps at TT, 226.6 ps at FF
      - W1
@@ -127,19 +127,20 @@ own registers. The tree is balanced on the arrival at the flops of every level.
      - 9.0 ps at SS, 7.4 ps at TT, 6.2 ps at FF
      - W1
    * - ``clk``, arrival at every flop of every level
-     - 339.0 to 358.3 ps at SS, 202.3 to 222.5 ps at FF
-     - R1, estimate
+     - 355.3 to 388.3 ps at SS, 213.5 to 240.9 ps at FF
+     - R2, estimate
    * - ``clk``, skew from flop to flop across the levels
-     - 19.3 ps at SS, 20.2 ps at FF
-     - R1, estimate
+     - 33.0 ps at SS, 27.4 ps at FF
+     - R2, estimate
    * - ``ahb_hclk``, arrival at its registers
-     - 57.0 to 60.1 ps at SS, 32.1 to 36.6 ps at FF
-     - R1
+     - 56.6 to 60.9 ps at SS, 31.5 to 37.1 ps at FF
+     - R2
    * - Slew at the top's clock pins
      - at most 28.9 ps at TT
      - W1
 
-The limits are 595 ps of insertion and 100 ps of skew. No run measured the
+The limits are 595 ps of insertion and 100 ps of skew. The latest flop at SS
+is a spare flop of the network (``spare_052_flop_0``), which drives nothing. No run measured the
 typical corner at the top's own registers. The port budgets count from the
 mean clock arrival at the block's registers, not from the clock pin. Balance
 your tree so that your flops at the other end of each port see the clock at
@@ -157,8 +158,8 @@ and 8 ps of hold uncertainty. Minimum delays are 0. Your signals into the block
 must not change before the mean clock arrival, and the block's outputs do not
 change before it either, so your registers may need no more hold than that. The
 slacks are the block's own margin at sign-off (run W1), the worst of each
-group. Run R1 did not break its slacks down by port. Its worst over the whole
-top are +134.0 ps of setup and +11.5 ps of hold.
+group. Run R2 did not break its slacks down by port. Its worst over the whole
+top are +123.5 ps of setup and +9.5 ps of hold.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +278,7 @@ on. The AHB reset alone leaves the core running and its registers as they were.
 The interface specification, section Resets, gives what every port does in
 both cases. With both resets held for their minimum lengths from an unknown
 state, no control output of the RTL or of the top's netlist is unknown after
-reset (run R1).
+reset (run R2).
 
 
 Scan
@@ -302,37 +303,37 @@ the east edge. Each chain stays within one level and one clock domain. In
      - cluster 0 to 3, first chain
      - ``clk``
      - 959
-     - R1
+     - R2
    * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
      - cluster 0 to 3, other chains
      - ``clk``
      - 960
-     - R1
+     - R2
    * - 16, 17, 19, 21, 23
      - network
      - ``clk``
      - 972
-     - R1
+     - R2
    * - 18, 20, 22, 24
      - network
      - ``clk``
      - 973
-     - R1
+     - R2
    * - 25
      - top
      - ``clk``
      - 445
-     - R1
+     - R2
    * - 26
      - top
      - ``clk``
      - 446
-     - R1
+     - R2
    * - 27
      - top
      - ``ahb_hclk``
      - 56
-     - R1
+     - R2
 
 The longest chain takes 973 shift cycles, 9.73 us at 10 ns. Every scan flop
 (``SDFHx1``) has only an inverting output, so a chain of odd length returns
@@ -341,7 +342,81 @@ netlist. The AHB-side chain grew from 53 to 56 flops when the AHB reset fix
 (design review, row D8) added three. In the second stepping the first chain of
 each cluster takes the ECO's flop and grows from 959 to 960 flops. Every chain
 of both steppings shifts in the project's scan shift simulation, through each
-partition and through the whole block (run R1).
+partition and through the whole block (run R2). The spare flops (see Spare
+cells) are on no chain.
+
+
+Spare cells
+-----------
+
+Every level carries groups of spare cells, so that a later change can be made
+in metal alone. A group holds two inverters (``INVx2``), two NAND and two NOR
+gates (``NAND2x1``, ``NOR2x1``), one ``AO22x1`` and one scan flop (``SDFHx1``),
+with a tie-low cell (``TIELOx1``) that holds every input of the group at 0. The
+kit has no two-input multiplexer, so ``AO22x1`` with one of the group's
+inverters on the select serves as one. The groups give about 1% of each level's
+cells at placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 10 10 10 24
+
+   * - Level
+     - Groups
+     - INV
+     - NAND
+     - NOR
+     - MUX
+     - Flop
+     - Spares, share of cells
+   * - Cluster (each)
+     - 26
+     - 52
+     - 52
+     - 52
+     - 26
+     - 26
+     - 208, 1.0%
+   * - Network
+     - 71
+     - 142
+     - 142
+     - 142
+     - 71
+     - 71
+     - 568, 1.0%
+   * - Top's own area
+     - 8
+     - 16
+     - 16
+     - 16
+     - 8
+     - 8
+     - 64, 1.1%
+
+The block holds 1,464 spare cells in 110 groups (run S2). The first half of
+each level's groups, by number, lies over the logic that late changes touch:
+in a cluster groups 0 to 12 over the issue select and the drivers of the
+register files' write enables and addresses, beside the macros' pin edges; in
+the network groups 0 to 35 over the pool heads and the grant; at the top groups
+0 to 3 over the AHB-Lite slave and the report registers. The other half is
+spread by cell density. The hand-off's ``common/spare_cells.csv`` gives every
+group's place in its level's own coordinates, its cells and its flop's clock
+net. The top places the clusters as ``u_cluster0`` (N), ``u_cluster1`` (FN),
+``u_cluster2`` (FS) and ``u_cluster3`` (S), so their groups are mirrored
+accordingly. The
+cells are named ``spare_NNN_KIND_I``, and each group's tie net
+``spare_NNN_low``.
+
+The spare flops are clocked from a leaf of their level's tree beside them, so
+the tree already carries their load. Their D, SI and SE are tied low and QN is
+free, and they are on no scan chain. The cells and their tie nets are marked
+dont-touch in the databases, which repair and resizing respect. To use a
+spare, take its inputs off the group's tie net, connect them and its output in
+metal, and remove the dont-touch mark. A flop that a change uses stays off the
+chains unless the change stitches it in. The second stepping does not use
+spares: its change needs other gates (an ``AO331`` and a flop with its own
+place), and it was made as a new layout stepping by an ECO script.
 
 
 Power
@@ -365,38 +440,77 @@ the 3%, so the core's grid must leave the block that share.
      - VDD
      - VSS
      - Run
-   * - Top, from the stripes to the partition pins
+   * - Top, from the stripes to where the partitions draw current
      - 2%
-     - 0.32%
-     - 0.46%
-     - R1
+     - 1.76%
+     - 1.88%
+     - R2
    * - Cluster
      - 1%
-     - 0.33%
-     - 0.31%
-     - W1
+     - 0.40%
+     - 0.37%
+     - R2
    * - Network
      - 1%
-     - 0.37%
-     - 0.38%
-     - W1
+     - 0.25%
+     - 0.26%
+     - R2
 
 Both analyses hold every M9 stripe at the supply along its whole length. No
 bump pitch or feed from your grid was analysed, so the figures hold only where
-your grid keeps the stripes that close to the supply. The top's worst point is
-3.24 mV on VSS, on M6 at ``u_cluster2``.
+your grid keeps the stripes that close to the supply.
 
-The top's figures come from the project's own IR check, which spreads each
-partition's current evenly over the vias that land on its supply pins. It
-stands in for the sign-off command's check at the top, which draws each
-partition's whole power at one terminal at the partition's centre. Over 80% of
-a partition's current then enters through the landings on that column, 22 of
-a cluster's 165 (run I1), and that check reads 4.6% on VDD and 4.7% on VSS,
-for a load that no partition draws. The block draws about 241 mW on the
-testbench's workload at TT, of which each cluster takes 53.1 mW and the
-network 23.6 mW (run R1). Each register-file macro counts as 2 mW, which is an
-estimate.
+The top's figures come from the project's own IR check. It feeds each
+partition pin shape with the current that the partition's own sign-off run, on
+the same layout, writes through that shape, and judges the drop at every point
+where a partition draws current, out along its M6 pin shapes to the
+partition's own vias. A cluster draws 87% of its current through the six pin
+shapes over its register files, and the worst points lie on such shapes, about
+6 um beyond the top's outermost landing at the ends of ``u_cluster1`` (VDD,
+12.30 mV) and ``u_cluster0`` (VSS, 13.14 mV). At the top's landings the drop
+is 0.87% and 0.90%, and with each partition's current spread evenly over its
+landings it would be 0.32% and 0.46%. The sign-off command's IR check at the
+top draws each partition's whole power at one terminal at the partition's
+centre, so over 80% of a partition's current enters through the landings on
+that column, 22 of a cluster's 165 (runs I1 and R2), and it reads 4.65% on VDD
+and 4.70% on VSS, for a load that no partition draws.
 
+The power figures are the sign-off command's, on the testbench's workload at
+TT, and every IR figure above carries that load. For each register-file macro
+the command takes the macro's own Liberty power on the workload, 5.18 mW, and
+adds the 2 mW that the specification's limits give each macro, 7.18 mW in
+all. For the core's power budget the complex is given both ways:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - Level
+     - Measured
+     - Of which macros
+     - Each macro at 2 mW alone
+   * - Cluster, each
+     - 53.22 mW
+     - 43.08 mW (6 x 7.18)
+     - 22.15 mW
+   * - Network
+     - 23.59 mW
+     - none
+     - 23.59 mW
+   * - Top's own logic
+     - 5.04 mW
+     - none
+     - 5.04 mW
+   * - Complex
+     - 241.5 mW
+     - 172.3 mW (24 macros)
+     - 117.2 mW
+
+The measured figure holds both the macro's Liberty power and the limits'
+2 mW, which the specification set as a macro's whole share. The register
+file's model is a typical-corner stand-in, so both macro figures are
+estimates. The figures come from the sign-off runs of release 1.1 (run R2); the
+second stepping adds 0.02 mW.
 
 AHB-Lite
 --------
@@ -441,26 +555,26 @@ them apart. Keep track of the stepping in your own records of the part.
    * - Cells added or rebuilt on the routed base
      - none
      - 6 added, 2 rebuilt
-     - R1
+     - R2
    * - Flops in its first scan chain
      - 959
      - 960
-     - R1
+     - R2
    * - Setup slack at SS, hold slack at FF
-     - +102.2 ps, +8.0 ps
-     - +100.2 ps, +8.0 ps
-     - R1
+     - +104.2 ps, +7.2 ps
+     - +97.4 ps, +7.2 ps
+     - R2
    * - Power on the workload
-     - 53.08 mW
-     - 53.09 mW
-     - W1
+     - 53.22 mW
+     - 53.23 mW
+     - R2
    * - Sign-off of the cluster
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - W1
+     - R2
 
 The top with the second stepping's cluster is built by ``make eco-route-iex``
-on the same network and the same top logic as the base. Run R1 ran the
+on the same network and the same top logic as the base. Run R2 ran the
 sign-off command on it as on the base top, and the hand-off's ``MANIFEST``
 states for each level of each stepping which sign-off run passed on its files.
 The behaviour differs only for an operation that reads an absent
@@ -474,20 +588,20 @@ on an absent operand describe the change.
 Open items
 ----------
 
-In release 1.0 (runs R1) the cluster, the network and the second stepping's
+In release 1.1 (runs R2) the cluster, the network and the second stepping's
 cluster end in SIGNOFF PASS. Both tops stay open on one item.
 
 * The sign-off command's IR check at the top draws each partition's whole
   power at one terminal at the instance's centre, so over 80% of its current
-  enters through the 22 of 165 landings on that column (run I1), and it reads
-  4.6% on VDD and 4.7% on VSS. The project's own check stands in for it and
-  reads 0.32% and 0.46% (see Power).
-* Rename must wait for the global report of a tag that a consumer in another
-  cluster named in P+2 or earlier before it reallocates the tag (interface
-  specification, rule 7). Rename owns this obligation. The testbench's own
-  rename in the random runs does not enforce it; the directed run covers the
-  case.
+  enters through the 22 of 165 landings on that column (runs I1 and R2), and
+  it reads 4.65% on VDD and 4.70% on VSS. The project's own check, fed with
+  each partition pin shape's current from the partition's own run, stands in
+  for it and reads 1.76% and 1.88% (see Power).
 * The register file has a typical-corner model only, so every timing figure
-  that involves it is an estimate.
+  that involves it is an estimate, and so are the macros' power figures.
+* The interface checker sees no retirement, so it judges rule 7 by the
+  completion of the producer and of every reader. A reallocation after those
+  completions but before the register's next writer retires passes it. It
+  does not judge rules 2 to 6 or 9.
 
 The README lists the same items as the project tracks them.

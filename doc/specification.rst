@@ -52,7 +52,7 @@ Levels and names
      - 52,131 cells, 8,752 flops
      - none
 
-The netlists laid out are those of run R1. The network came out smaller than
+The netlists laid out are those of run R2, the same as in release 1.0. The network came out smaller than
 in its first synthesis once its live entries and evicted entries shared one
 pool for each home cluster (see Result pools and holdback), and grew again by
 the allocation compare in every pool slot (run N2).
@@ -430,7 +430,7 @@ that already select the banks, and the same reads clear the destination's valid
 bit on its way into the execute stage, ahead of the bypass compare. In cycle 2
 the flag sets the exception code and holds the taken and mispredict bits low on
 their way into the result register. On the frozen netlist this takes six new
-cells, one of them a flop, and two rebuilt gates (run R1). The ECO needs no new
+cells, one of them a flop, and two rebuilt gates (run R2). The ECO needs no new
 port and no new macro pin. Macros, pins and the clock tree stay fixed, the new
 flop joins an existing clock leaf and scan chain, and at most 200 cells of the
 partition may be added or moved. Both revisions ship and are signed off against
@@ -463,13 +463,14 @@ derives its outline from its own netlist.
   (6 x 8.36 x 33.6 = 1,685 um2), a utilization of 52% needs about 9,330 um2 of
   core. The height is chosen so that two rows of clusters and the band make a
   die near 3:2. The outline is 160.704 x 60.48 um with a core of
-  158.544 x 58.86 um, used to 52.6% after placement and to 53.7% after
-  routing (run R1).
+  158.544 x 58.86 um, used to 52.8% after placement and to 54.3% after
+  routing, spare cells included (run R2).
 * Network. The cells take 7,954 um2 with scan flops. With 4% more and the taps
   at 50%, the outline takes the least height at which the network is at most
   248 um wide, so that both ends of the band keep room for the top's logic. The
   outline is 221.184 x 77.76 um with a core of 219.024 x 75.60 um, used to
-  50.7% after placement and to 52.7% after routing (run R1).
+  51.1% after placement and to 53.2% after routing, spare cells included
+  (run R2).
 * Die. The die is as wide as two clusters, a channel of about 8.66 um between
   the cluster columns and margins of about 4.3 um on the west and east edges,
   338.688 um in all. The margins carry the clock trunk and the turn of the
@@ -477,7 +478,7 @@ derives its outline from its own netlist.
   The band holds the network with a channel of 11.34 um above and below it,
   100.44 um in all, and the 2.16 um left along the north and south edges hold
   the completion and AHB-Lite pins. Every channel stays within the 12 um
-  limit, as the floorplan check of run R1 confirms.
+  limit, as the floorplan check of run R2 confirms.
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +518,7 @@ The band runs across the full width from y = 62.64 to 163.08 um, and the
 network in its middle leaves 58.752 um at each end. Rows cover the whole die
 and the partitions cut them, so the top's own cells are placed by timing in the
 ends of the band, in the channels and in the margins. The router finished the
-top with no violations (run R1).
+top with no violations (run R2).
 
 .. image:: images/iex_placed.png
    :width: 600
@@ -562,7 +563,7 @@ Pins
      - north for clusters 0 and 1, south for clusters 2 and 3
      - M5
 
-In run R1 every signal pin lies on its edge and layer, 372 in the cluster and
+In run R2 every signal pin lies on its edge and layer, 372 in the cluster and
 718 in the network on M5 and 557 in the top on M4, M6 and M7, and both
 partitions have their supply pins on M6.
 
@@ -650,42 +651,44 @@ The limits share out as follows.
      - Skew (ps)
      - Run
    * - Cluster, pin to flops
-     - 130.3 to 138.9
+     - 127.3 to 140.3
      - 97.7 (C6)
-     - 74.0 to 81.5
-     - 8.6 at SS
-     - R1, estimate
+     - 72.1 to 83.9
+     - 13.0 at SS
+     - R2, estimate
    * - Network, pin to flops
-     - 164.7 to 181.0
+     - 168.3 to 188.5
      - 116.0 (N2)
-     - 96.4 to 111.4
-     - 16.4 at SS
-     - R1
+     - 99.2 to 114.6
+     - 20.2 at SS
+     - R2
    * - Top, port to partition pins
-     - 187.6 to 222.7
+     - 208.6 to 241.3
      -
      -
      -
-     - R1
+     - R2
    * - Flat, port to any flop
-     - 339.0 to 358.3
+     - 355.3 to 388.3
      -
-     - 202.3 to 222.5
-     - 19.3 at SS, 20.2 at FF, flop to flop
-     - R1, estimate
+     - 213.5 to 240.9
+     - 33.0 at SS, 27.4 at FF, flop to flop
+     - R2, estimate
    * - Flat, ``ahb_hclk`` port to its flops
-     - 57.0 to 60.1
+     - 56.6 to 60.9
      -
-     - 32.1 to 36.6
-     - 3.1 at SS, 4.5 at FF
-     - R1
+     - 31.5 to 37.1
+     - 4.3 at SS, 5.6 at FF
+     - R2
 
 The partition rows come from the project's own check of each partition's
 clock from its pin, the top's row from the layout flow's clock report after
 extraction, and the flat rows from the project's own timing of the whole
 complex through every level. These checks do not time the typical corner, so
 that column keeps the figures of earlier runs. At SS the mean arrival at the
-partitions' flops lies 2.2 ps after the mean at the top's registers (run R1). ``ahb_hclk`` enters on the south edge and has its own tree, which
+partitions' flops lies 4.0 ps before the mean at the top's registers (run R2).
+The latest flop at SS, in the network and in the flat timing, is the spare flop
+``spare_052_flop_0`` of the network, which is clocked but drives nothing. ``ahb_hclk`` enters on the south edge and has its own tree, which
 drives only the AHB-side logic.
 
 
@@ -694,8 +697,8 @@ Power grid
 
 The static drop is at most 3% on each rail, 21 mV at the typical 0.7 V. Each
 partition may take 1% (7 mV) of it and the top the rest, since the drops of the
-levels add. Each macro counts as 2 mW (estimate), 12 mW for a cluster and
-48 mW for the complex.
+levels add. The limits give each register-file macro 2 mW, which the sign-off
+command adds to the macro's own Liberty power on the workload (see Results).
 
 A partition has follow-pin rails on M1 and M2 on all rows, and pairs of stripes
 on M5 (vertical) and M6 (horizontal) at a pitch of 5.4 um (20 rows), with its
@@ -715,9 +718,14 @@ set to meet the drop, and the static IR run at each level checks them.
 Most of the top's drop lies in the M7 landings over the partitions, where a
 partition's current runs along a landing to the nearest M8 stripe of its net.
 With M8 at the M9 pitch, a landing could run 15 um to its stripe and the VSS
-drop reached 1.95%. With M8 at half the M9 pitch, the project's own IR check
-reads 0.32% on VDD and 0.46% on VSS at the top, against its 2%. The worst point
-is 3.24 mV on M6 at ``u_cluster2`` (run R1).
+drop reached 1.95% with each partition's current spread evenly over its
+landings. With M8 at half the M9 pitch, the project's own IR check, which feeds
+each partition pin shape with the current that the partition's own run writes
+through it, reads 1.76% on VDD and 1.88% on VSS at the top against its 2%, out
+along the partitions' M6 pin shapes to their vias, and 0.87% and 0.90% at the
+top's landings (run R2). A cluster draws 87% of its current through the six
+pin shapes over its register files, and the worst points lie on those shapes
+beyond the outermost landing at the ends of a cluster.
 
 At the top, the project's own IR check stands in for that of the sign-off
 command. The command's check draws each partition's whole power at one terminal
@@ -739,7 +747,7 @@ Chains stay within one partition and one clock domain and hold at most about
 stitches the chains by location, and in RTL every ``scan_out`` bit is tied low.
 The interface specification, section Clocks, resets and scan, maps the 28
 chains to the bits of ``scan_in`` and ``scan_out``. The table gives the chains
-as stitched in run R1.
+as stitched in run R2.
 
 .. list-table::
    :header-rows: 1
@@ -771,7 +779,7 @@ shift clock of 10 ns. The AHB chain grew from 53 to 56 flops with the AHB
 reset fix (design review, row D8). In the second stepping the cluster chain on
 ``scan_in[0]``, which takes the ECO flop, grows from 959 to 960 flops. Every
 chain of both steppings shifts in the project's scan shift simulation
-(run R1).
+(run R2). The spare flops are on no chain.
 
 
 Threshold voltages
@@ -780,9 +788,9 @@ Threshold voltages
 LVT is the default, and flops and clock buffers are always LVT. SLVT goes only
 on paths that need it, which are the select path to the macro addresses, the
 grant loop, the bank-select and bypass multiplexers and the ALU carry chain.
-SLVT cells are at most 32% of the cells at each level. In run R1 they are 1.0%
-of the cluster's 22,214 logic cells, 8.3% of the network's 60,377 and 4.7% of
-the top's 8,856.
+SLVT cells are at most 32% of the cells at each level. In run R2 they are 0.9%
+of the cluster's 22,687 logic cells, 5.5% of the network's 61,195 and 4.6% of
+the top's 8,917, spare cells included.
 
 
 Timing budgets
@@ -908,7 +916,7 @@ applied by case analysis.
 Results
 -------
 
-The table gives the worst slack of each level in run R1, at SS for setup and
+The table gives the worst slack of each level in run R2, at SS for setup and
 at FF for hold. The routed levels are judged by the sign-off command and the
 whole complex by the project's own flat timing. Figures that rest on the
 register file's typical-only model are estimates.
@@ -921,35 +929,40 @@ register file's typical-only model are estimates.
      - Setup
      - Hold
    * - Cluster, routed
-     - R1
-     - +102.2 ps (estimate)
-     - +8.0 ps (estimate)
+     - R2
+     - +104.2 ps (estimate)
+     - +7.2 ps (estimate)
    * - Cluster of the second stepping, routed
-     - R1
-     - +100.2 ps (estimate)
-     - +8.0 ps (estimate)
+     - R2
+     - +97.4 ps (estimate)
+     - +7.2 ps (estimate)
    * - Network, routed
-     - R1
-     - +27.3 ps
-     - +2.7 ps
+     - R2
+     - +17.4 ps
+     - +3.9 ps
    * - Top, on the partitions' timing views
-     - R1
-     - +134.0 ps
-     - +11.5 ps
+     - R2
+     - +123.5 ps
+     - +9.5 ps
    * - Complex, flat through every level
-     - R1
-     - +36.9 ps (estimate)
-     - +8.1 ps (estimate)
+     - R2
+     - +34.0 ps (estimate)
+     - +4.6 ps (estimate)
 
-In the flat timing the hold slack at SS is +20.2 ps, and in ``shift`` the
-setup slack at SS is +6,416.3 ps with the same hold slack as in ``func``. The
+In the flat timing the hold slack at SS is +22.1 ps, and in ``shift`` the
+setup slack at SS is +6,451.3 ps with the same hold slack as in ``func``. The
 reset simulation from an unknown state leaves no control output unknown, on
-the RTL and on the top's netlist (run R1).
+the RTL and on the top's netlist (run R2).
 
 The testbench's workload run sustains 4.000 results and 2.000 broadcasts a
 cycle over 3,000 cycles, which is the full rate. On that workload at TT a
-cluster draws 53.1 mW and the network 23.6 mW, and the whole complex about
-241 mW (run R1), counting 2 mW for each macro (estimate).
+cluster draws 53.2 mW, the network 23.6 mW and the whole complex 241.5 mW (run
+R2). In these figures each register-file macro takes its own Liberty power on
+the workload, 5.18 mW, plus the 2 mW that the limits give it, 43.1 mW of a
+cluster's 53.2 mW. With each macro at 2 mW alone, a cluster draws 22.2 mW and
+the complex 117.2 mW. Both macro figures rest on the register file's typical
+stand-in model and are estimates. The IR figures of every level carry the
+first load.
 
 
 Model checking

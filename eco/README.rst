@@ -105,28 +105,28 @@ two new ``AND2x2``           taken and mispredict with the inverted   ``result_t
 ============================ ======================================== =====================================
 
 The paths through the changed logic, timed at SS by the router on its own extraction of the frozen and the
-ECO layout (setup slack in ps, from ``eco_paths.rpt``):
+ECO layout of release 1.1 (setup slack in ps, from ``eco_paths.rpt``, run R2):
 
 ================================================== ====== ====== ======
 Path                                               Frozen ECO    Change
 ================================================== ====== ====== ======
-through port A table read, state bit 1             124.2  119.1  -5.1
-through port A table read, not ``LV_BUS1``         125.3  119.1  -6.2
-through port B table read, state bit 1             122.5  115.3  -7.2
-through port B table read, not ``LV_BUS1``         124.1  117.7  -6.4
-to ``exec_absent`` (new)                                  429.6
-to ``exec_dst_valid``                              930.3  430.0  -500.3
-to ``result_exc[0]`` and ``[2]``                   101.0  90.9   -10.1
-to ``result_exc[1]`` and ``[3]``                   767.1  747.8  -19.3
-to ``result_taken``                                227.3  204.0  -23.3
-to ``result_mispredict``                           144.2  120.1  -24.1
-to ``result_dst_valid``                            843.9  843.9  0
+through port A table read, state bit 1             110.0  108.6  -1.4
+through port A table read, not ``LV_BUS1``         119.0  111.3  -7.7
+through port B table read, state bit 1             124.9  120.4  -4.5
+through port B table read, not ``LV_BUS1``         129.1  123.2  -5.9
+to ``exec_absent`` (new)                                  434.5
+to ``exec_dst_valid``                              932.2  443.3  -488.9
+to ``result_exc[0]`` and ``[2]``                   98.3   88.0   -10.3
+to ``result_exc[1]`` and ``[3]``                   764.6  739.1  -25.5
+to ``result_taken``                                212.0  188.5  -23.5
+to ``result_mispredict``                           128.6  104.5  -24.1
+to ``result_dst_valid``                            837.7  837.6  -0.1
 ================================================== ====== ====== ======
 
 The table-read loss is the load of one gate input on each of their outputs, which the bank select also
 drives. The flag enters the last gate of exception bits 0 and 2 as a third term, because a separate OR
 after that gate cost the overflow path 25.8 ps in synthesis. The sign-off command's timing of the ECO
-layout gives +100.2 ps of setup slack at SS (the worst path ends at ``result_exc[2]``) and +8.0 ps of hold.
+layout gives +97.4 ps of setup slack at SS and +7.2 ps of hold (run R2).
 
 Layout ECO
 ----------
@@ -166,15 +166,16 @@ following:
    every other cell locked, route the changed nets incrementally and fill again.
 #. Extract, time both corners and write the netlist and ``eco_paths.rpt``.
 
-``make eco-bounds`` then holds the result to the bounds of the change, against the routed frozen cluster:
+``make eco-bounds`` then holds the result to the bounds of the change, against the routed frozen cluster
+(release 1.1, run R2, on the cluster with its spare cells, which the script leaves alone):
 
 ======================================================= ================================================
 Bound                                                   Result
 ======================================================= ================================================
 cells added, removed, rebuilt or moved, fill aside      6 added, 2 rebuilt, 0 moved: 8 of at most 200
-macros, pins, clock tree                                6 macros, 374 pins, 106 tree cells and 107 clock
+macros, pins, clock tree                                6 macros, 374 pins, 130 tree cells and 131 clock
                                                         nets unchanged, the new flop the only new sink
-new flop on an existing clock leaf                      ``clknet_leaf_27_clk``, which clocked 43 flops
+new flop on an existing clock leaf                      ``clknet_leaf_34_clk``, which clocked 35 flops
 new flop inside an existing scan chain                  ``scan_in[0]`` to ``scan_out[0]``, 959 to 960
                                                         flops (at most 1,000)
 setup slack at SS of the changed paths                  all 13 paths of the table above at or above 0
