@@ -18,6 +18,7 @@ STYLES = [
     ("MACRO", 0x6A3010, 0xD98C4A, 0),
     ("BLOCK", 0x204080, 0x9DB8E0, 0),
     ("PIN", 0x000000, 0x000000, 0),
+    ("SPARE", 0x107020, 0x30C040, 0),
     ("DIE", 0x000000, 0xFFFFFF, 1),
 ]
 
@@ -41,9 +42,10 @@ def main():
     layout.dbu = 1.0 / units
     top = layout.create_cell("picture")
     layers = {name: layout.layer(index + 1, 0) for index, (name, *_) in enumerate(STYLES)}
-    counts = {"CELL": 0, "MACRO": 0, "BLOCK": 0}
+    counts = {"CELL": 0, "MACRO": 0, "BLOCK": 0, "SPARE": 0}
+    spare_margin = round(0.5 * units)
     missing = set()
-    for component in design["components"].values():
+    for name, component in design["components"].items():
         macro = macros.get(component["master"])
         if component["at"] is None:
             continue
@@ -55,7 +57,12 @@ def main():
             kind = "BLOCK"
         elif macro["class"].startswith("BLOCK"):
             kind = "MACRO"
-        top.shapes(layers[kind]).insert(db.Box(*component_box(component, macro, units)))
+        box = db.Box(*component_box(component, macro, units))
+        if kind == "CELL" and name.startswith("spare_"):
+            # spare cells drawn a little larger, so that they show at this scale
+            kind = "SPARE"
+            box = box.enlarged(spare_margin, spare_margin)
+        top.shapes(layers[kind]).insert(box)
         counts[kind] += 1
     for box in design["blockages"]:
         top.shapes(layers["KEEPOUT"]).insert(db.Box(*box))
@@ -70,7 +77,7 @@ def main():
                                               db.Point(x2, y1), db.Point(x1, y1)], border))
     if missing:
         print(f"picture: no LEF for {len(missing)} masters, such as {sorted(missing)[0]}")
-    print(f"picture: {counts['CELL']} cells, {counts['MACRO']} macros, {counts['BLOCK']} partitions, "
+    print(f"picture: {counts['CELL']} cells, {counts['SPARE']} spare cells, {counts['MACRO']} macros, {counts['BLOCK']} partitions, "
           f"{len(design['blockages'])} keep-outs")
 
     # draw
