@@ -78,7 +78,13 @@ handoff_extras = \
 $(BUILD)/spare_cells.csv: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(ECO_LAYOUT)/final.def \
   scripts/spare_cells.py
 	@$(or $(PYTHON_EXE),python3) -B scripts/spare_cells.py $(foreach level,$(LEVELS),--level $(level)=$(BUILD)/$(level)/final.def) \
-	  --level iex_cluster-eco=$(ECO_LAYOUT)/final.def --csv $@
+	  --level iex_cluster-eco=$(ECO_LAYOUT)/final.def --csv $@ --run "layouts of commit $$(git rev-parse --short HEAD)"
+
+# the documents' copy of the spare-cell table
+.PHONY: spare-table
+spare-table: $(BUILD)/spare_cells.csv
+	@cp $< doc/spare_cells.csv
+	@echo "spare-table: doc/spare_cells.csv written from $<"
 
 handoff: views eco-views $(BUILD)/spare_cells.csv
 	@$(or $(PYTHON_EXE),python3) -B scripts/handoff_manifest.py --out $(HANDOFF) $(handoff_levels) \
