@@ -200,6 +200,9 @@ proc spare_insert {percent inst_patterns macro_pin_patterns} {
     }
     incr group
   }
+
+  # supply pins of the new cells onto the grid's nets
+  global_connect
   spare_keep 1
   return $groups
 }
