@@ -394,15 +394,15 @@ cells at placement.
      - 8
      - 64, 1.1%
 
-The block holds 1,464 spare cells in 110 groups (run S2). The first half of
+The block holds 1,464 spare cells in 110 groups (runs S2 and R2). The first half of
 each level's groups, by number, lies over the logic that late changes touch:
 in a cluster groups 0 to 12 over the issue select and the drivers of the
 register files' write enables and addresses, beside the macros' pin edges; in
 the network groups 0 to 35 over the pool heads and the grant; at the top groups
 0 to 3 over the AHB-Lite slave and the report registers. The other half is
-spread by cell density. The hand-off's ``common/spare_cells.csv`` gives every
-group's place in its level's own coordinates, its cells and its flop's clock
-net. The top places the clusters as ``u_cluster0`` (N), ``u_cluster1`` (FN),
+spread by cell density. The hand-off's ``common/spare_cells.csv``, also kept
+as ``doc/spare_cells.csv``, gives every group's place in its level's own
+coordinates, its cells and its flop's clock net. The top places the clusters as ``u_cluster0`` (N), ``u_cluster1`` (FN),
 ``u_cluster2`` (FS) and ``u_cluster3`` (S), so their groups are mirrored
 accordingly. The
 cells are named ``spare_NNN_KIND_I``, and each group's tie net

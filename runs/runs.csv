@@ -47,3 +47,13 @@ S2,c43f39e,iex_network,detailed route,17.8,0,3.7,0,0,8814,61195,71 spare groups 
 S2,c43f39e,iex,detailed route,130.4,0,10.6,0,0,57218,8917,8 spare groups (64 cells); sign-off logic/layout/decks/timing pass but ir (tool row 4.65/4.70%)
 B4,ad9f34e,iex,bench,,,,,,,,rename keeps rules 7 and 8; interface checker in every run and seen to fail on rule 7; mutants 29/30 19/20 (network 26/30 16/20; cluster 27/30 20/20)
 I2,b069162,iex,own IR check,,,,,,,,partition pin currents on R1 layouts: 1.76% VDD 1.88% VSS with pin shapes (0.87/0.90 at landings; 0.32/0.46 even spread)
+W2,a605c2f,iex_cluster,sign-off (whole),104.2,0,7.2,0,0,3357,19062,make signoff --record: SIGNOFF PASS (29 checks); spares in; IR 0.40%
+W2,a605c2f,iex_network,sign-off (whole),17.4,0,3.9,0,0,8765,52131,SIGNOFF PASS (28 checks); IR 0.26%; power 23.59 mW
+W2,a605c2f,iex_cluster-eco,sign-off (whole),97.4,0,7.2,0,0,3357,19212,SIGNOFF PASS (29 checks incl. frozen)
+W2,a605c2f,iex,sign-off (whole),123.5,0,9.5,0,0,1069,2658,FAIL on faults (fault copies lacked the partitions' current files) and OPEN ir; after the fix (75ce5e8) faults 9 of 9 and a whole run without bars: SIGNOFF OPEN on ir alone (30 checks)
+W2,a605c2f,iex-eco,sign-off (whole),123.5,0,9.5,0,0,1069,2658,SIGNOFF OPEN on ir alone (28 checks); power 241.5 mW
+R2,a20f79a,iex_cluster,release (whole),104.2,0,7.2,0,0,3357,19062,SIGNOFF PASS with the release bars: 30 checks; mutants 27 of 30 and 20 of 20
+R2,a20f79a,iex_network,release (whole),17.4,0,3.9,0,0,8765,52131,SIGNOFF PASS with the release bars: 29 checks; mutants 26 of 30 and 16 of 20
+R2,a20f79a,iex_cluster-eco,release (whole),97.4,0,7.2,0,0,3357,19212,SIGNOFF PASS with the release bars: 30 checks incl. frozen
+R2,a20f79a,iex,release (whole),123.5,0,9.5,0,0,1069,2658,SIGNOFF FAIL on ir alone (tool row); 30 checks pass incl. levels and 9 faults; power 241.5 mW; own checks 15 of 15; own IR 1.76/1.88%
+R2,a20f79a,iex-eco,release (whole),123.5,0,9.5,0,0,1069,2658,SIGNOFF FAIL on ir alone (tool row); 29 checks pass incl. levels; own checks 11 of 11
