@@ -684,7 +684,9 @@ bind it into the complex from your integration bench:
    bind iex iex_interface_checker u_interface_checker (.*);
 
 or instantiate it beside ``iex`` with ``.*`` where your nets carry the port
-names. It runs in Verilator with ``--timing`` and in the simulator.
+names. The project's testbench instantiates it, and runs it so in Verilator with
+``--timing`` and in the simulator. The ``bind`` form was run in the simulator
+alone; Verilator only checked it for lint.
 
 Retirement does not appear on the ports, so the checker takes its visible part:
 the producer and every reader of the tag have completed or have been killed.
