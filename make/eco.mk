@@ -86,8 +86,7 @@ $(BUILD)/eco/iex_cluster/synth.v: $(BUILD)/eco/iex_cluster/synth.inputs
 # Layout ECO of the cluster on its frozen routed database, and the top assembled with the result
 ECO_LAYOUT = $(ECO_BUILD)/iex_cluster
 ECO_TOP = $(ECO_BUILD)/iex
-ECO_LAYOUT_SCRIPTS := flow/iex_cluster/eco.tcl flow/iex_cluster/setup.tcl flow/common/route.tcl \
-                      flow/common/clock.tcl flow/common/scan.tcl
+ECO_LAYOUT_SCRIPTS := flow/iex_cluster/eco.tcl flow/iex_cluster/setup.tcl flow/common/route.tcl
 ECO_TOP_SCRIPTS := flow/iex/eco.tcl flow/iex/setup.tcl flow/iex/balance.tcl flow/common/route.tcl \
                    flow/common/clock.tcl
 eco_layout_env = LAYOUT_BASE=$(BUILD)/iex_cluster LAYOUT_RESULTS=$(ECO_LAYOUT) \
@@ -183,30 +182,28 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_LAYOUT)/final.gds $(BUILD)/iex_
 	  --allow-empty '$(REGFILE_MACRO)' -o $@ > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }
 	@grep -E '^gds:' $(@D)/gds.log || true
 
-# Hold the layout ECO to its bounds: cells added or moved, macros, pins, clock tree, the new flop's leaf and
-# chain, and the setup slack of the changed paths.
-ECO_NEW_FLOP := u_operand.exec_absent$$_DFF_P_
+# Hold the layout ECO to its bounds: every cell and filler in place, the spares taken, the nets rerouted,
+# macros, pins and clock tree, the flop's leaf and chain, and the slack of the changed paths.
 eco_bounds = $(PYTHON_EXE) -B scripts/eco_bounds.py --base $(BUILD)/iex_cluster/final.def --eco $(1) \
-  $(addprefix --lef ,$(LAYOUT_LEFS)) --paths $(ECO_LAYOUT)/eco_paths.rpt --flop '$(ECO_NEW_FLOP)' --max-cells 200 \
-  --max-chain 1000
+  $(addprefix --lef ,$(LAYOUT_LEFS)) --paths $(ECO_LAYOUT)/eco_paths.rpt --max-chain 1000
 
 .PHONY: eco-bounds test-eco-bounds
 
 eco-bounds: $(ECO_LAYOUT)/final.odb
-	@$(call eco_bounds,$(ECO_LAYOUT)/final.def)
+	@$(call eco_bounds,$(ECO_LAYOUT)/final.def) --lengths $(ECO_LAYOUT)/eco_nets.csv
 
-# The check must fail on a copy of the ECO layout with 201 more cells moved by one site, on that bound alone.
+# The check must fail on a copy of the ECO layout with one logic cell moved by one site, on that bound alone.
 test-eco-bounds: $(ECO_LAYOUT)/final.odb
-	@echo "test: eco_bounds on the ECO layout with 201 more cells moved, which must fail"
+	@echo "test: eco_bounds on the ECO layout with one cell moved, which must fail"
 	@mkdir -p $(ECO_BUILD)/test
-	@awk 'BEGIN { left = 201 } /^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	@awk 'BEGIN { left = 1 } /^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
 	  inside && left > 0 && $$2 ~ /^_[0-9]+_$$/ && match($$0, /PLACED \( [0-9]+ /) { \
 	    x = substr($$0, RSTART + 9, RLENGTH - 10); sub(/PLACED \( [0-9]+ /, "PLACED ( " x + 54 " "); left-- } \
 	  { print }' $(ECO_LAYOUT)/final.def > $(ECO_BUILD)/test/moved.def
 	@$(call eco_bounds,$(ECO_BUILD)/test/moved.def) > $(ECO_BUILD)/test/bounds.log; \
 	status=$$?; cat $(ECO_BUILD)/test/bounds.log; \
 	if [ $$status -ne 1 ]; then echo "test: eco_bounds ended with $$status, not 1"; exit 1; fi; \
-	grep -q "^eco_bounds: FAIL: cells added .* moved 20[01]" $(ECO_BUILD)/test/bounds.log \
+	grep -q "^eco_bounds: FAIL: .* moved or flipped 1$$" $(ECO_BUILD)/test/bounds.log \
 	  && [ "$$(grep -c '^eco_bounds: FAIL:' $(ECO_BUILD)/test/bounds.log)" = 1 ] \
-	  || { echo "test: eco_bounds did not single out the moved cells"; exit 1; }; \
-	echo "test: eco_bounds failed the moved cells, as it must"
+	  || { echo "test: eco_bounds did not single out the moved cell"; exit 1; }; \
+	echo "test: eco_bounds failed the moved cell, as it must"

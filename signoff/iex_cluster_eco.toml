@@ -9,9 +9,7 @@ gds = "build/eco/iex_cluster/final.gds"
 
 [frozen]
 start = "build/iex_cluster/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_operand.exec_absent$_DFF_P_", "_29538_"]
-reason = "the machine-check flop joins an existing clock leaf, and the last gate of exception bits 0 and 2 is rebuilt with one more input and moves to fit; the inverter into exec_dst_valid is rebuilt as a NOR gate in its own place, which changes no kept item"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 [[mode]]
 name = "func"

@@ -1,15 +1,13 @@
-# Cluster partition machine-check ECO
+# Cluster partition machine-check ECO, in metal from the spare cells
 
 set ::env(LAYOUT_DB) $::env(LAYOUT_BASE)/final.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common route.tcl]
-source [file join [file dirname [info script]] .. common scan.tcl]
 set_routing_layers -signal M2-M6 -clock M4-M6
 file mkdir $results
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set cell_limit 200
 
 # Print setup at the slow corner and hold at both corners.
 proc eco_report_timing {label} {
@@ -21,8 +19,8 @@ proc eco_report_timing {label} {
   }
 }
 
-# Worst setup slack at the slow corner of the paths to a pin or through a net, in ps, or "-" without one
-proc eco_path_slack {kind name} {
+# Worst slack of the paths to a pin or through a net, in ps, or "-" without one
+proc eco_path_slack {kind name side corner} {
   if {$kind == "to"} {
     set objects [get_pins -quiet $name]
   } else {
@@ -31,12 +29,14 @@ proc eco_path_slack {kind name} {
   if {[llength $objects] == 0} {
     return "-"
   }
-  set paths [find_timing_paths -$kind $objects -path_delay max -scenes ss]
+  set paths [find_timing_paths -$kind $objects -path_delay $side -scenes $corner]
   if {[llength $paths] == 0} {
     return "-"
   }
   return [format "%.1f" [get_property [lindex $paths 0] slack]]
 }
+
+
 
 # Liberty function of a cell with one output, as its input pins and a Tcl expression over $pin(NAME)
 proc eco_cell_function {master_name} {
@@ -234,56 +234,6 @@ proc eco_find_tap {label net_name expression place {depth 4}} {
   }
   return $best
 }
-
-# Recreate an instance on another master, with its pins connected as the map says (new pin to old pin, or to
-# a net), at its old place.
-proc eco_rebuild {inst master_name pin_map} {
-  set block [ord::get_db_block]
-  set name [$inst getName]
-  set old_master [[$inst getMaster] getName]
-  lassign [$inst getOrigin] x y
-  set orient [$inst getOrient]
-  set nets [dict create]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] != "NULL"} {
-      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  set master [[ord::get_db] findMaster $master_name]
-  set rebuilt [odb::dbInst_create $block $master $name]
-  dict for {pin source} $pin_map {
-    if {[dict exists $nets $source]} {
-      [$rebuilt findITerm $pin] connect [dict get $nets $source]
-    } else {
-      [$rebuilt findITerm $pin] connect $source
-    }
-  }
-  $rebuilt setOrient $orient
-  $rebuilt setOrigin $x $y
-  $rebuilt setPlacementStatus PLACED
-  puts "eco: $name rebuilt from $old_master as $master_name"
-  return $rebuilt
-}
-
-# new instance, listed in new_cells
-proc eco_new {master_name name} {
-  global new_cells
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
-  lappend new_cells $inst
-  return $inst
-}
-
-proc eco_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] $name]
-}
-
-# Put a new instance at a point in dbu, for the legalizer to finish.
-proc eco_put {inst x y} {
-  $inst setOrigin $x $y
-  $inst setPlacementStatus PLACED
-}
-
 # timing of the frozen layout
 puts "eco: reading the parasitics of the frozen layout"
 read_spef $::env(LAYOUT_BASE)/final.spef
@@ -295,8 +245,6 @@ set exc_registers {{u_alu.result_exc[0]$_DFF_P_} {u_alu.result_exc[1]$_DFF_P_} {
 set dst_register {u_operand.exec_dst_valid$_DFF_P_}
 set taken_register {u_alu.result_taken$_DFF_P_}
 set mispredict_register {u_alu.result_mispredict$_DFF_P_}
-set flop_name {u_operand.exec_absent$_DFF_P_}
-eco_require {[$block findInst $flop_name] == "NULL"} "$flop_name exists already: the database is not the frozen one"
 
 # Find the table reads, each by its function over nets of the frozen netlist one gate up. A source is
 # absent when its state bit 1 is set and the state is not LV_BUS1. The port B state reads the inverted
@@ -353,13 +301,250 @@ foreach net [list $taken_next $mispredict_next] {
 puts "eco: taken from [[eco_driver $taken_next] getName] on [$taken_next getName], mispredict from\
   [[eco_driver $mispredict_next] getName] on [$mispredict_next getName]"
 
+proc eco_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+# centre of an instance, in dbu
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc eco_um {value} {
+  return [format "%.2f" [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+
+# Free spares by kind: every input on the group's tie net, the flop's clock aside, and no output net.
+set free_spares [dict create]
+set spare_groups {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_[0-9]+)_(inv|nand|nor|mux|flop)_[0-9]+$} [$inst getName] -> group kind]} {
+    continue
+  }
+  set tie [$block findNet ${group}_low]
+  eco_require {$tie != "NULL"} "spare group $group has no tie net"
+  set free 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+      set free 0
+    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] != "CLK" && [$iterm getNet] != $tie} {
+      set free 0
+    }
+  }
+  if {$free} {
+    dict lappend free_spares $kind $inst
+  }
+  if {[lsearch -exact $spare_groups $group] < 0} {
+    lappend spare_groups $group
+  }
+}
+puts "eco: [llength $spare_groups] spare groups, free spares [join [lmap kind [dict keys $free_spares] {
+  format "%s %d" $kind [llength [dict get $free_spares $kind]]}] {, }]"
+eco_require {[llength $spare_groups] > 0} "the database holds no spare cells"
+
+# Take the free spare of a kind whose centre lies nearest its anchors in sum, and record its distances.
+set spare_record {}
+proc eco_take {kind label anchors} {
+  global free_spares spare_record
+  eco_require {[dict exists $free_spares $kind] && [llength [dict get $free_spares $kind]]} "no free spare $kind for $label"
+  set best NULL
+  foreach inst [dict get $free_spares $kind] {
+    set centre [eco_centre $inst]
+    set total 0
+    foreach {name place} $anchors {
+      incr total [eco_distance $centre $place]
+    }
+    if {$best == "NULL" || $total < $best_total} {
+      set best $inst
+      set best_total $total
+    }
+  }
+  dict set free_spares $kind [lsearch -all -inline -not -exact [dict get $free_spares $kind] $best]
+  set distances {}
+  foreach {name place} $anchors {
+    lappend distances "$name [eco_um [eco_distance [eco_centre $best] $place]]"
+  }
+  lassign [eco_centre $best] x y
+  puts "eco: $label on [$best getName] ([[$best getMaster] getName]) at [eco_um $x] [eco_um $y], distances in um: [join $distances {, }]"
+  lappend spare_record [list $label [$best getName] [[$best getMaster] getName] [eco_um $x] [eco_um $y] $distances]
+  $best setDoNotTouch 0
+  return $best
+}
+
+# anchor of a net: the centre of its driver
+proc eco_source {net} {
+  return [list [$net getName] [eco_centre [eco_driver $net]]]
+}
+
+proc eco_at {inst} {
+  return [list [$inst getName] [eco_centre $inst]]
+}
+
+# Move a pin to another net, and note both nets for routing.
+set touched {}
+proc eco_connect {iterm net} {
+  global touched
+  set old [$iterm getNet]
+  if {$old != "NULL"} {
+    if {[$old isDoNotTouch]} {
+      $old setDoNotTouch 0
+    }
+    $iterm disconnect
+    lappend touched [$old getName]
+  }
+  $iterm connect $net
+  lappend touched [$net getName]
+}
+
+proc eco_wire {inst pin_map} {
+  foreach {pin net} $pin_map {
+    set iterm [$inst findITerm $pin]
+    eco_require {$iterm != "NULL"} "[$inst getName] has no pin $pin"
+    eco_connect $iterm $net
+  }
+}
+
+# Remember every instance with its master and place, fill included, for the check at the end.
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+}
+set tie_nets [lmap group $spare_groups {$block findNet ${group}_low}]
+
+# Choose the spares: the c1 flag at the table reads, the gate on the destination valid beside its
+# register, the flop and the c2 gates beside the result register.
+set use_imm_inst [eco_find_inst $use_imm]
+set absent_gate [eco_take mux "read_absent (AO22)" [concat [eco_source $a_high] [eco_source $a_not_bus1] \
+  [eco_source $b_high] [eco_source $b_not_bus1] [eco_at $use_imm_inst]]]
+set b_nand [eco_take nand "port B absent, inverted (NAND2)" [concat [eco_source $b_high] [eco_source $b_not_bus1] \
+  [eco_at $absent_gate]]]
+set b_inverter [eco_take inv "port B absent (INV)" [concat [eco_at $b_nand] [eco_at $absent_gate]]]
+set dst_nor [eco_take nor "exec_dst_valid next state (NOR2)" [concat [eco_at [eco_driver [[$dst_gate findITerm A] getNet]]] \
+  [eco_at [eco_find_inst $dst_register]] [eco_at $absent_gate]]]
+set flop [eco_take flop "exec_absent flop (SDFH)" [concat [eco_at $absent_gate] [eco_source $exc_low] \
+  [eco_source $exc_high] [eco_source $taken_next] [eco_source $mispredict_next]]]
+set flag_inverter [eco_take inv "exec_absent true polarity (INV)" [concat [eco_at $flop] [eco_source $exc_low] \
+  [eco_source $exc_high]]]
+set exc_low_gate_new [eco_take mux "result_exc\[0\] and \[2\] with the flag (AO22 as OR)" [concat [eco_source $exc_low] \
+  [eco_at [eco_find_inst [lindex $exc_registers 0]]] [eco_at [eco_find_inst [lindex $exc_registers 2]]] \
+  [eco_at $flag_inverter]]]
+set exc_high_gate_new [eco_take mux "result_exc\[1\] and \[3\] with the flag (AO22 as OR)" [concat [eco_source $exc_high] \
+  [eco_at [eco_find_inst [lindex $exc_registers 1]]] [eco_at [eco_find_inst [lindex $exc_registers 3]]] \
+  [eco_at $flag_inverter]]]
+set mispredict_nand [eco_take nand "result_mispredict gated, inverted (NAND2)" [concat [eco_source $mispredict_next] \
+  [eco_at $flop]]]
+set mispredict_inverter [eco_take inv "result_mispredict gated (INV)" [concat [eco_at $mispredict_nand] \
+  [eco_at [eco_find_inst $mispredict_register]]]]
+set taken_nand [eco_take nand "result_taken gated, inverted (NAND2)" [concat [eco_source $taken_next] [eco_at $flop]]]
+set taken_inverter [eco_take inv "result_taken gated (INV)" [concat [eco_at $taken_nand] \
+  [eco_at [eco_find_inst $taken_register]]]]
+
+# Find the chain position for the flop: before the scan flop whose chain input, taken over by the flop,
+# adds the least wire. Spare flops are on no chain.
+set flop_place [eco_centre $flop]
+set successor NULL
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || [$inst findITerm SI] == "NULL" || [$inst findITerm CLK] == "NULL"} {
+    continue
+  }
+  set chain_net [[$inst findITerm SI] getNet]
+  if {$chain_net == "NULL"} {
+    continue
+  }
+  set driver [eco_driver $chain_net]
+  if {$driver != "NULL"} {
+    set from [eco_centre $driver]
+  } else {
+    set bterm [lindex [$chain_net getBTerms] 0]
+    if {$bterm == ""} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set from [list [$box xMin] [$box yMin]]
+  }
+  set added [expr {[eco_distance $from $flop_place] + [eco_distance $flop_place [eco_centre $inst]] - \
+                   [eco_distance $from [eco_centre $inst]]}]
+  if {$successor == "NULL" || $added < $best_added} {
+    set successor $inst
+    set best_added $added
+  }
+}
+eco_require {$successor != "NULL"} "no scan chain found"
+set chain_net [[$successor findITerm SI] getNet]
+set enable_net [[$successor findITerm SE] getNet]
+
+# Walk a chain back from a net to its scan input port, listing its flops from the end.
+proc eco_chain_back {net} {
+  set flops {}
+  while {1} {
+    set driver [eco_driver $net]
+    if {$driver == "NULL"} {
+      set bterm [lindex [$net getBTerms] 0]
+      eco_require {$bterm != ""} "chain net [$net getName] has neither driver nor port"
+      return [list [$bterm getName] $flops]
+    }
+    if {[$driver findITerm SI] != "NULL"} {
+      lappend flops [$driver getName]
+      set net [[$driver findITerm SI] getNet]
+    } else {
+      set inputs {}
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+      eco_require {[llength $inputs] == 1} "chain passes [$driver getName], which has [llength $inputs] inputs"
+      set net [lindex $inputs 0]
+    }
+  }
+}
+
+# chains by their scan output ports, each with its flops from the end
+proc eco_chains {} {
+  set chains [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] == "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      dict set chains [$bterm getName] [eco_chain_back [$bterm getNet]]
+    }
+  }
+  return $chains
+}
+
+proc eco_chain_of {chains name} {
+  dict for {port chain} $chains {
+    lassign $chain start flops
+    if {[lsearch -exact $flops $name] >= 0} {
+      return [list $start $port $flops]
+    }
+  }
+  return {}
+}
+
+set chains_before [eco_chains]
+lassign [eco_chain_of $chains_before [$successor getName]] chain_start chain_end chain_flops
+eco_require {$chain_start != ""} "[$successor getName] is on no chain that ends at a scan output"
+set predecessor [eco_driver $chain_net]
+puts [format "eco: flop joins chain %s to %s (%d flops) before %s, after %s, adding %s um of chain: clock %s, scan enable %s" \
+  $chain_start $chain_end [llength $chain_flops] [$successor getName] \
+  [expr {$predecessor == "NULL" ? "the port" : [$predecessor getName]}] [eco_um $best_added] \
+  [[[$flop findITerm CLK] getNet] getName] [$enable_net getName]]
+eco_require {[[[$flop findITerm CLK] getNet] getSigType] == "CLOCK"} "the spare flop is on no clock net"
+
 # Time the paths through the logic that changes, on the frozen layout.
 set path_checks [list \
   "port A state bit 1" through [$a_high getName] \
   "port A not LV_BUS1" through [$a_not_bus1 getName] \
   "port B state bit 1" through [$b_high getName] \
   "port B not LV_BUS1" through [$b_not_bus1 getName] \
-  "exec_absent" to $flop_name/D \
+  "inverted read_use_imm" through [$use_imm_inverted getName] \
+  "exec_absent" to [$flop getName]/D \
+  "exec_absent scan input" to [$flop getName]/SI \
+  "chain successor scan input" to [$successor getName]/SI \
   "exec_dst_valid" to $dst_register/D \
   "result_exc\[0\]" to [lindex $exc_registers 0]/D \
   "result_exc\[1\]" to [lindex $exc_registers 1]/D \
@@ -368,235 +553,109 @@ set path_checks [list \
   "result_taken" to $taken_register/D \
   "result_mispredict" to $mispredict_register/D \
   "result_dst_valid" to {u_alu.result_dst_valid$_DFF_P_/D}]
+set path_corners {max ss min ss min ff}
 set base_slacks {}
 foreach {label kind name} $path_checks {
-  lappend base_slacks [eco_path_slack $kind $name]
+  set slacks {}
+  foreach {side corner} $path_corners {
+    lappend slacks [eco_path_slack $kind $name $side $corner]
+  }
+  lappend base_slacks $slacks
 }
-
-# Remember every placed cell, so that moves can be counted and the unchanged cells locked.
-set start_places [dict create]
-set start_status [dict create]
-foreach inst [$block getInsts] {
-  dict set start_places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
-  dict set start_status [$inst getName] [$inst getPlacementStatus]
-}
-
-# Place the flop halfway from the absent gate to the exception registers, and the OR beside its driver.
-lassign [[eco_find_inst [lindex $exc_registers 0]] getOrigin] x3 y3
-set flop_place [list [expr {([lindex $gate_place 0] + $x3) / 2}] [expr {([lindex $gate_place 1] + $y3) / 2}]]
-set or_place [$exc_high_gate getOrigin]
-
-# Take the clock leaf, the scan enable and the chain from the flop nearest that place, which must have a
-# successor in its chain.
-set flop_master [scan_twin [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]]
-set neighbour ""
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] != $flop_master} {
-    continue
-  }
-  set output [[$inst findITerm QN] getNet]
-  if {$output == "NULL" || [[$inst findITerm SI] getNet] == "NULL"} {
-    continue
-  }
-  set successors {}
-  foreach iterm [$output getITerms] {
-    if {[[$iterm getMTerm] getName] == "SI"} {
-      lappend successors $iterm
-    }
-  }
-  if {[llength $successors] != 1} {
-    continue
-  }
-  lassign [$inst getOrigin] x y
-  set distance [expr {abs($x - [lindex $flop_place 0]) + abs($y - [lindex $flop_place 1])}]
-  if {$neighbour == "" || $distance < $best_distance} {
-    set neighbour $inst
-    set best_distance $distance
-    set successor [lindex $successors 0]
-  }
-}
-set clock_net [[$neighbour findITerm CLK] getNet]
-set enable_net [[$neighbour findITerm SE] getNet]
-set chain_net [[$neighbour findITerm QN] getNet]
-puts [format "eco: flop joins %s, %.1f um away: clock %s, scan enable %s, chain before %s" [$neighbour getName] \
-  [expr {double($best_distance) / $dbu}] [$clock_net getName] [$enable_net getName] [[$successor getInst] getName]]
-eco_require {[$clock_net getSigType] == "CLOCK"} "[$clock_net getName] is not a clock net"
-
-# Remove the fillers where the new and rebuilt cells go, so that the legalizer finds room there.
-set window_x [expr {6 * $dbu}]
-set window_y [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set fillers_removed 0
-set taken_place [[eco_find_inst $taken_register] getOrigin]
-set mispredict_place [[eco_find_inst $mispredict_register] getOrigin]
-foreach place [list $gate_place $flop_place $or_place [$exc_low_gate getOrigin] [$dst_gate getOrigin] $taken_place \
-                 $mispredict_place] {
-  lassign $place x y
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] != "CORE_SPACER"} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {[$box xMax] > $x - $window_x && [$box xMin] < $x + $window_x && [$box yMax] > $y - $window_y && [$box yMin] < $y + $window_y} {
-      odb::dbInst_destroy $inst
-      incr fillers_removed
-    }
-  }
-}
-puts "eco: $fillers_removed fillers removed"
 
 # Track the edits for the global router.
 global_route -start_incremental
 
-# absent flag, registered at the end of c1
-set new_cells {}
+# absent flag in c1: A absent, or B absent without an immediate
 set absent_next [eco_net u_operand.exec_absent_next]
+set b_absent_inverted [eco_net u_operand.read_absent_b_inverted]
+set b_absent [eco_net u_operand.read_absent_b]
+eco_wire $b_nand [list A $b_high B $b_not_bus1 Y $b_absent_inverted]
+eco_wire $b_inverter [list A $b_absent_inverted Y $b_absent]
+eco_wire $absent_gate [list A1 $a_high A2 $a_not_bus1 B1 $b_absent B2 $use_imm_inverted Y $absent_next]
+
+# Drop the destination with the flag: the old inverter stays in place with its output open.
+set dst_valid_next [eco_net u_operand.exec_dst_valid_next]
+eco_wire $dst_nor [list A [[$dst_gate findITerm A] getNet] B $absent_next Y $dst_valid_next]
+eco_connect [[eco_find_inst $dst_register] findITerm D] $dst_valid_next
+eco_require {[llength [$dst_next getITerms]] == 1} "[$dst_next getName] still has loads"
+[$dst_gate findITerm Y] disconnect
+odb::dbNet_destroy $dst_next
+puts "eco: [$dst_gate getName] stays in place with its output open"
+
+# flag register in the chain, on the clock leaf it has
 set absent_inverted [eco_net u_operand.exec_absent_inverted]
 set absent [eco_net u_operand.exec_absent]
+eco_wire $flop [list D $absent_next SE $enable_net SI $chain_net QN $absent_inverted]
+eco_connect [$successor findITerm SI] $absent_inverted
+eco_wire $flag_inverter [list A $absent_inverted Y $absent]
+
+# machine-check code: every exception bit ORed with the flag
+set exc_low_next [eco_net u_alu.result_exc_low_next]
 set exc_high_next [eco_net u_alu.result_exc_high_next]
-set taken_gated [eco_net u_alu.result_taken_next]
-set mispredict_gated [eco_net u_alu.result_mispredict_next]
-
-set gate [eco_new AO32x1_ASAP7_75t_L u_operand.exec_absent_gate]
-foreach {pin net} [list A1 $b_high A2 $b_not_bus1 A3 $use_imm_inverted B1 $a_high B2 $a_not_bus1 Y $absent_next] {
-  [$gate findITerm $pin] connect $net
-}
-eco_put $gate {*}$gate_place
-
-set flop [eco_new [$flop_master getName] $flop_name]
-foreach {pin net} [list CLK $clock_net D $absent_next SE $enable_net SI $chain_net QN $absent_inverted] {
-  [$flop findITerm $pin] connect $net
-}
-$successor disconnect
-$successor connect $absent_inverted
-eco_put $flop {*}$flop_place
-
-set inverter [eco_new INVx1_ASAP7_75t_L u_operand.exec_absent_inverter]
-[$inverter findITerm A] connect $absent_inverted
-[$inverter findITerm Y] connect $absent
-eco_put $inverter [expr {[lindex $flop_place 0] + [$flop_master getWidth]}] [lindex $flop_place 1]
-
-# machine-check code on exception bits 1 and 3
-set or_gate [eco_new OR2x2_ASAP7_75t_L u_alu.result_exc_high_gate]
-[$or_gate findITerm A] connect $exc_high
-[$or_gate findITerm B] connect $absent
-[$or_gate findITerm Y] connect $exc_high_next
-foreach register [list [lindex $exc_registers 1] [lindex $exc_registers 3]] {
-  set iterm [[eco_find_inst $register] findITerm D]
-  $iterm disconnect
-  $iterm connect $exc_high_next
-}
-eco_put $or_gate {*}$or_place
-
-# taken and mispredict forced low with the flag, at the inputs of their registers
-foreach {gate_name register input output place} [list u_alu.result_taken_gate $taken_register $taken_next $taken_gated \
-                                                   $taken_place u_alu.result_mispredict_gate $mispredict_register \
-                                                   $mispredict_next $mispredict_gated $mispredict_place] {
-  set and_gate [eco_new AND2x2_ASAP7_75t_L $gate_name]
-  [$and_gate findITerm A] connect $input
-  [$and_gate findITerm B] connect $absent_inverted
-  [$and_gate findITerm Y] connect $output
-  set iterm [[eco_find_inst $register] findITerm D]
-  $iterm disconnect
-  $iterm connect $output
-  eco_put $and_gate {*}$place
+eco_wire $exc_low_gate_new [list A1 $exc_low A2 $exc_low B1 $absent B2 $absent Y $exc_low_next]
+eco_wire $exc_high_gate_new [list A1 $exc_high A2 $exc_high B1 $absent B2 $absent Y $exc_high_next]
+foreach register $exc_registers net [list $exc_low_next $exc_high_next $exc_low_next $exc_high_next] {
+  eco_connect [[eco_find_inst $register] findITerm D] $net
 }
 
-# Rebuild the last gate of bits 0 and 2 with the flag as a third term, at the threshold it had, and the
-# destination-valid inverter as a NOR with the flag's next state, so that the destination is dropped
-# ahead of the bypass compare.
-set threshold [lindex [split [[$exc_low_gate getMaster] getName] _] end]
-set exc_low_gate [eco_rebuild $exc_low_gate AO331x1_ASAP7_75t_$threshold \
-  [list A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B2 C $absent Y Y]]
-eco_require {[eco_function_is $exc_low_gate {($A1 && $A2 && $A3) || ($B1 && $B2 && $B3) || $C}]} \
-  "[$exc_low_gate getName] is not an AO331"
-set threshold [lindex [split [[$dst_gate getMaster] getName] _] end]
-set dst_gate [eco_rebuild $dst_gate NOR2x1_ASAP7_75t_$threshold [list A A B $absent_next Y Y]]
-eco_require {[eco_function_is $dst_gate {!($A || $B)}]} "[$dst_gate getName] is not a NOR2"
-set rebuilt_cells [list $exc_low_gate $dst_gate]
+# taken and mispredict forced low with the flag
+foreach {register input nand inverter name} [list $taken_register $taken_next $taken_nand $taken_inverter u_alu.result_taken \
+                                              $mispredict_register $mispredict_next $mispredict_nand $mispredict_inverter \
+                                              u_alu.result_mispredict] {
+  set inverted [eco_net ${name}_gated_inverted]
+  set gated [eco_net ${name}_next]
+  eco_wire $nand [list A $input B $absent_inverted Y $inverted]
+  eco_wire $inverter [list A $inverted Y $gated]
+  eco_connect [[eco_find_inst $register] findITerm D] $gated
+}
 global_connect
 
-# Legalize the new and rebuilt cells with every other cell locked, then give the others their status back.
-set changed_names [lmap inst [concat $new_cells $rebuilt_cells] {$inst getName}]
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $changed_names [$inst getName]] < 0 && [$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_status $name] && [lsearch -exact $changed_names $name] < 0} {
-    $inst setPlacementStatus [dict get $start_status $name]
-  }
-}
-check_placement
-foreach inst [concat $new_cells $rebuilt_cells] {
-  lassign [$inst getOrigin] x y
-  puts [format "eco: %s (%s) at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+# Keep the unused spares' tie nets out of repair again.
+foreach net $tie_nets {
+  $net setDoNotTouch 1
 }
 
-# Take the wires off every net whose pins changed or moved, and route those nets again.
-set touched {}
-foreach inst [concat $new_cells $rebuilt_cells] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
-      lappend touched $net
-    }
+# Take the wires off every net that gained or lost a pin, and route those nets again.
+set touched_nets {}
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net == "NULL" || [$net isSpecial]} {
+    continue
   }
-}
-if {[lsearch -exact $touched $exc_high] < 0} {
-  lappend touched $exc_high
-}
-foreach net $touched {
+  lappend touched_nets $net
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $touched] nets to route: [lsort [lmap net $touched {$net getName}]]"
+puts "eco: [llength $touched_nets] nets to route: [lsort [lmap net $touched_nets {$net getName}]]"
 global_route -end_incremental -verbose
-
-# Fill the rows again with the cells of the routing stage.
-set fillers {}
-foreach threshold {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$threshold
-  }
-}
-filler_placement -prefix ECO_FILLER_ $fillers
-global_connect
-check_placement
-
-# detailed route
 detailed_route -output_drc $results/eco_drc.rpt
 check_antennas -report_file $results/eco_antennas.rpt
 set violations [route_report_violations $results/eco_drc.rpt]
 
-# Count the change: new cells, rebuilt cells and start cells that moved or went, fillers aside.
-set moved {}
-set removed {}
-foreach {name record} $start_places {
-  lassign $record master x y
-  if {[string match {*FILLER*} $master] || [string match {DECAP*} $master]} {
-    continue
-  }
-  if {[lsearch -exact $changed_names $name] >= 0} {
-    continue
-  }
-  set inst [$block findInst $name]
-  if {$inst == "NULL"} {
-    lappend removed $name
-  } elseif {[$inst getOrigin] != [list $x $y] || [[$inst getMaster] getName] != $master} {
-    lappend moved $name
+# Check that no instance, fill included, was added, removed, moved, flipped or swapped.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_places $name]} {
+    lappend changed "$name added"
+  } elseif {[dict get $start_places $name] != [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]} {
+    lappend changed "$name changed"
   }
 }
-set count [expr {[llength $new_cells] + [llength $rebuilt_cells] + [llength $moved] + [llength $removed]}]
-puts "eco: cells added [llength $new_cells], rebuilt [llength $rebuilt_cells], moved [llength $moved], removed [llength $removed]: $count of at most $cell_limit"
-if {[llength $moved] || [llength $removed]} {
-  puts "eco: moved or removed: [lsort [concat $moved $removed]]"
+if {[llength [$block getInsts]] != [dict size $start_places]} {
+  lappend changed "[expr {[dict size $start_places] - [llength [$block getInsts]]}] instances fewer"
 }
-eco_require {$count <= $cell_limit} "the change takes $count cells, over the limit of $cell_limit"
+puts "eco: instances [llength [$block getInsts]], of which changed: [llength $changed]"
+eco_require {[llength $changed] == 0} "cells changed: [lrange $changed 0 9]"
+
+# chain after the change
+set chains_after [eco_chains]
+lassign [eco_chain_of $chains_after [$flop getName]] start end flops
+eco_require {$start == $chain_start && $end == $chain_end && [llength $flops] == [llength $chain_flops] + 1} \
+  "the flop is not inside chain $chain_start to $chain_end"
+puts "eco: chain $start to $end now holds [llength $flops] flops, [llength $chain_flops] before"
 
 # Write the database before extraction, which drops the router's patches.
 write_def $results/final.def
@@ -605,16 +664,26 @@ write_db $results/final.odb
 
 # timing on extracted wires
 route_extract $results/final.spef $::env(LAYOUT_RCX)
-clock_report_insertion clk {ss ff}
-report_checks -to [get_pins [list $flop_name/D $flop_name/SI]] -path_delay min -corner ff -format end
+report_checks -to [get_pins [list [$flop getName]/D [$flop getName]/SI [$successor getName]/SI]] -path_delay min -corner ff -format end
 
 # Compare the paths through the changed logic with the frozen layout, and record them for the bounds.
 set handle [open $results/eco_paths.rpt w]
-puts $handle "# setup slack at ss in ps, frozen layout and ECO, of the paths through the changed logic"
+puts $handle "# slack in ps of the paths through the changed logic, frozen layout and ECO: check corner frozen eco label"
 foreach {label kind name} $path_checks base $base_slacks {
-  set slack [eco_path_slack $kind $name]
-  puts [format "eco: path %-20s %-7s %-40s setup at ss %7s ps, frozen %7s ps" $label $kind $name $slack $base]
-  puts $handle [format "path %7s %7s %s" $base $slack $label]
+  foreach {side corner} $path_corners frozen $base {
+    set slack [eco_path_slack $kind $name $side $corner]
+    set check [expr {$side == "max" ? "setup" : "hold"}]
+    puts [format "eco: path %-28s %-7s %-5s at %s %7s ps, frozen %7s ps" $label $kind $check $corner $slack $frozen]
+    puts $handle [format "path %s %s %7s %7s %s" $check $corner $frozen $slack $label]
+  }
+}
+close $handle
+
+# Record the spares taken, with their distances, and the length of each rerouted net.
+set handle [open $results/eco_spares.rpt w]
+puts $handle "# spares taken by the change: function, instance, cell, x and y in um, distances in um"
+foreach row $spare_record {
+  puts $handle [join $row "\t"]
 }
 close $handle
 report_checks -path_delay max -corner ss -group_path_count 3 -format end
@@ -622,8 +691,5 @@ report_checks -path_delay min -corner ff -group_path_count 3 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 eco_report_timing after
 report_worst_slack -max -digits 1
-report_tns -max -digits 1
 report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_design_area
 eco_require {$violations == 0} "$violations routing violations left"
