@@ -382,20 +382,26 @@ def clock_domain(design, macros, drivers, pin_net, inst):
 
 
 def spare_flops(design, pin_net):
-    """Spare scan flops by name, each with whether D, SI and SE sit on a tie-low cell's net and QN drives nothing."""
+    """Spare scan flops by name, each free (D, SI and SE on a tie-low cell's net and QN driving nothing), taken
+    (none of them tied and QN driving loads, so a working scan flop) or neither."""
     spares = {}
     for name, component in design["components"].items():
         if not (SPARE_FLOP.match(name.replace("\\", "")) and component["master"].startswith("SDF")):
             continue
-        tied = True
+        tied = []
         for pin in ("D", "SI", "SE"):
             net = pin_net.get((name, pin))
             drivers = [owner for owner, _ in design["nets"].get(net, [])
                        if owner != name and design["components"].get(owner, {}).get("master", "").startswith("TIELO")]
-            tied = tied and bool(drivers)
+            tied.append(bool(drivers))
         output = pin_net.get((name, "QN"))
         loads = [p for p in design["nets"].get(output, []) if p != (name, "QN")] if output else []
-        spares[name] = tied and not loads
+        if all(tied) and not loads:
+            spares[name] = "free"
+        elif not any(tied) and loads and all(pin_net.get((name, pin)) for pin in ("D", "SI", "SE")):
+            spares[name] = "taken"
+        else:
+            spares[name] = "neither"
     return spares
 
 
@@ -407,15 +413,19 @@ def check_chains(report, design, macros, wanted):
         for owner, pin in pins:
             pin_net[(owner, pin)] = net
     spares = spare_flops(design, pin_net)
-    scan_flops = [n for n, c in design["components"].items() if c["master"].startswith("SDF") and n not in spares]
+    scan_flops = [n for n, c in design["components"].items()
+                  if c["master"].startswith("SDF") and spares.get(n, "taken") == "taken"]
     chained = sum(len(c[2]) for c in own)
     report.item(len(own) == sum(wanted.values()),
                 f"{len(own)} scan chains traced, {sum(wanted.values())} expected")
     report.item(chained == len(scan_flops), f"{chained} of {len(scan_flops)} scan flops on a chain")
-    on_chain = {f for c in own for f in c[2]} & set(spares)
-    loose = sorted(set(name for name, kept in spares.items() if not kept) | on_chain)
-    report.item(not loose, f"{len(spares)} spare flops left out of the chains (spare cells for changes in metal, "
-                f"with D, SI and SE tied low and no load)" + (f"; not so: {', '.join(loose)}" if loose else ""))
+    free = {name for name, state in spares.items() if state == "free"}
+    taken = sorted(name for name, state in spares.items() if state == "taken")
+    on_chain = {f for c in own for f in c[2]} & free
+    loose = sorted({name for name, state in spares.items() if state == "neither"} | on_chain)
+    report.item(not loose, f"{len(free)} spare flops left out of the chains (spare cells for changes in metal, "
+                f"with D, SI and SE tied low and no load)" + (f"; not so: {', '.join(loose)}" if loose else "")
+                + (f"; taken into the logic and chained as scan flops: {', '.join(taken)}" if taken else ""))
     domains = {}
     for start, end, flops in own:
         clocks = {clock_domain(design, macros, drivers, pin_net, f) for f in flops}
