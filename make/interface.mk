@@ -17,7 +17,7 @@ interface_run = echo "interface: $(INTERFACE_TEST) on the bench in $(1), log in 
     $(call interface_sources,$(1)) $(INTERFACE_TEST) > $(2) 2>&1; \
   status=$$?; grep -E '^(BENCH|SUMMARY (cycles|revived))|interface rule' $(2)
 
-.PHONY: interface-bench test-interface-checker
+.PHONY: interface-bench test-interface-checker test-random-revivals
 
 # The bench passes with exit status 0, BENCH PASS and no failure.
 interface-bench:
@@ -44,3 +44,14 @@ test-interface-checker:
 	grep -q "$(INTERFACE_SAYS)" $(INTERFACE_DIR)/fault.log \
 	  || { echo "test: the checker gave no rule 7 message for the revived tag"; exit 1; }; \
 	echo "test: the checker failed the reallocation before the global report (exit status $$status), as it must"
+
+# A random run without its revival bursts revives nothing, and the bench must fail it for that.
+test-random-revivals: INTERFACE_TEST = +test=random +seed=1 +no_revival_bursts
+test-random-revivals:
+	@echo "test: a random run without revival bursts, which must fail for want of a revived entry"
+	@mkdir -p $(INTERFACE_DIR)
+	@$(call interface_run,.,$(INTERFACE_DIR)/no_revivals.log); \
+	if [ $$status -eq 0 ]; then echo "test: the run without revivals ended with exit status 0"; exit 1; fi; \
+	grep -q 'random: no evicted entry was revived' $(INTERFACE_DIR)/no_revivals.log \
+	  || { echo "test: the bench gave no message for the missing revivals"; exit 1; }; \
+	echo "test: the bench failed the run without revivals (exit status $$status), as it must"

@@ -55,6 +55,7 @@ step test-own-checks make --no-print-directory test-own-scan test-own-reset-x te
 # the interface checker with the bench, and its planted fault
 step interface-bench make --no-print-directory interface-bench
 step test-interface-checker make --no-print-directory test-interface-checker
+step test-random-revivals make --no-print-directory test-random-revivals
 
 # the bound on the result pools, proved on the RTL, and the proof seen to fail one slot lower
 step pool-bound make --no-print-directory pool-bound
