@@ -1,0 +1,63 @@
+# Mask layers of the second stepping against the base
+
+# This file is read after eco.mk, kit.mk and layout.mk. The GDS are taken as they are and never remade
+# here, so that a released build can be compared without touching it.
+MASK_DIR ?= $(ECO_BUILD)/masks
+MASK_BASE_CLUSTER ?= $(BUILD)/iex_cluster/final.gds
+MASK_REVISED_CLUSTER ?= $(ECO_LAYOUT)/final.gds
+MASK_BASE_TOP ?= $(BUILD)/iex/final.gds
+MASK_REVISED_TOP ?= $(ECO_TOP)/final.gds
+MASK_THREADS ?= 4
+MASK_LYP = $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+# The GDS merge writes the DEF's placement blockages on 31/0, a number that the kit leaves free, so that
+# layer is named here as one that is not a mask.
+mask_compare = $(PYTHON_EXE) -B scripts/mask_diff.py compare $(1) $(2) --top $(3) --lyp $(MASK_LYP) \
+  --lyt $(LAYOUT_LYT) --layer 31/0:PLACEMENT_BLK:other --threads $(MASK_THREADS)
+
+# Compare one level ($3) of the base ($1) and the revision ($2), keeping the table, log and status in MASK_DIR
+mask_level = echo "masks: $(3) of $(2) against $(1), log in $(MASK_DIR)/$(3).log"; \
+  ( $(call mask_compare,$(1),$(2),$(3)) --csv $(MASK_DIR)/$(3).csv $(4) 2>&1; echo $$? > $(MASK_DIR)/$(3).status ) \
+  | tee $(MASK_DIR)/$(3).log
+
+.PHONY: mask-diff test-mask-diff
+
+# Both levels are compared even when the first fails, and the target fails if either does.
+mask-diff:
+	@mkdir -p $(MASK_DIR)
+	@rm -f $(addprefix $(MASK_DIR)/,iex_cluster.csv iex_cluster.png iex_cluster.status iex.csv iex.status)
+	@$(call mask_level,$(MASK_BASE_CLUSTER),$(MASK_REVISED_CLUSTER),iex_cluster,--png $(MASK_DIR)/iex_cluster.png --width 600)
+	@$(call mask_level,$(MASK_BASE_TOP),$(MASK_REVISED_TOP),iex)
+	@failed=""; for level in iex_cluster iex; do \
+	  test "$$(cat $(MASK_DIR)/$$level.status)" = 0 || failed="$$failed $$level"; done; \
+	if [ -n "$$failed" ]; then echo "masks: FAIL:$$failed differ below M1 or could not be compared"; exit 1; fi; \
+	echo "masks: PASS: the second stepping differs from the base in metal and via layers only"
+
+# The check must pass on a copy of the base cluster written again by KLayout, and fail, naming base layers,
+# on a copy with one logic cell moved by one placement site (0.054 um).
+MASK_TEST_DIR = $(MASK_DIR)/test
+MASK_TEST_SHIFT := 0.054
+mask_move = $(PYTHON_EXE) -B scripts/mask_diff.py move $(MASK_BASE_CLUSTER) $(1) --top iex_cluster --lyp $(MASK_LYP) \
+  --lyt $(LAYOUT_LYT) --shift $(2)
+
+test-mask-diff:
+	@echo "test: mask_diff on copies of $(MASK_BASE_CLUSTER) in $(MASK_TEST_DIR)"
+	@rm -rf $(MASK_TEST_DIR) && mkdir -p $(MASK_TEST_DIR)
+	@$(call mask_move,$(MASK_TEST_DIR)/copy.gds,0)
+	@$(call mask_move,$(MASK_TEST_DIR)/moved.gds,$(MASK_TEST_SHIFT))
+
+	@echo "test: the copy must pass with no layer differing"
+	@$(call mask_compare,$(MASK_BASE_CLUSTER),$(MASK_TEST_DIR)/copy.gds,iex_cluster) > $(MASK_TEST_DIR)/copy.log 2>&1; \
+	status=$$?; cat $(MASK_TEST_DIR)/copy.log; \
+	if [ $$status -ne 0 ]; then echo "test: mask_diff ended with $$status on the copy, not 0"; exit 1; fi; \
+	grep -q "^mask_diff: layers that differ: none; differing text labels: 0$$" $(MASK_TEST_DIR)/copy.log \
+	  || { echo "test: mask_diff found differences in the copy"; exit 1; }
+
+	@echo "test: the copy with a moved cell must fail on base layers"
+	@$(call mask_compare,$(MASK_BASE_CLUSTER),$(MASK_TEST_DIR)/moved.gds,iex_cluster) > $(MASK_TEST_DIR)/moved.log 2>&1; \
+	status=$$?; cat $(MASK_TEST_DIR)/moved.log; \
+	if [ $$status -ne 1 ]; then echo "test: mask_diff ended with $$status on the moved cell, not 1"; exit 1; fi; \
+	grep -q "^mask_diff: FAIL: base layer " $(MASK_TEST_DIR)/moved.log \
+	  && ! grep -q "^mask_diff: FAIL: layer " $(MASK_TEST_DIR)/moved.log \
+	  || { echo "test: mask_diff did not name a base layer alone"; exit 1; }; \
+	echo "test: mask_diff failed the moved cell on $$(grep -c '^mask_diff: FAIL: base layer ' $(MASK_TEST_DIR)/moved.log) base layers, as it must"
