@@ -49,6 +49,26 @@ def main():
         print(f"gds: reading {gds}")
         layout.read(gds)
 
+    # Drop shapes that a cell got twice. A partition's GDS carries the kit's cells again, and reading adds
+    # their shapes to the cells already read, which leaves every standard cell drawn once per file.
+    duplicates = 0
+    for cell in layout.each_cell():
+        if cell.cell_index() == top.cell_index():
+            continue
+        for layer in layout.layer_indexes():
+            seen = set()
+            repeated = []
+            for shape in cell.shapes(layer).each():
+                key = str(shape)
+                if key in seen:
+                    repeated.append(shape)
+                else:
+                    seen.add(key)
+            for shape in repeated:
+                cell.shapes(layer).erase(shape)
+            duplicates += len(repeated)
+    print(f"gds: {duplicates} repeated shapes dropped from cells read more than once")
+
     # copy the design's tree alone into the output
     merged = db.Layout()
     merged.dbu = layout.dbu
