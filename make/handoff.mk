@@ -86,10 +86,18 @@ spare-table: $(BUILD)/spare_cells.csv
 	@cp $< doc/spare_cells.csv
 	@echo "spare-table: doc/spare_cells.csv written from $<"
 
+# The second stepping's mask list goes with its views, so that a hand-off whose second stepping changes a
+# base layer cannot be made.
+handoff_masks = \
+  --file eco masks/iex_cluster.csv $(MASK_DIR)/iex_cluster.csv "mask layers in which the second stepping's cluster differs from the base's" \
+  --file eco masks/iex.csv $(MASK_DIR)/iex.csv "mask layers in which the second stepping's top differs from the base's" \
+  --file eco masks/iex_cluster.png $(MASK_DIR)/iex_cluster.png "the second stepping's changed wiring over the cluster"
+
 handoff: views eco-views $(BUILD)/spare_cells.csv
+	@$(MAKE) --no-print-directory mask-diff
 	@$(or $(PYTHON_EXE),python3) -B scripts/handoff_manifest.py --out $(HANDOFF) $(handoff_levels) \
 	  --runs $(BUILD)/signoff --own-checks base $(BUILD)/own_checks/signoff_base.log \
-	  --own-checks eco $(BUILD)/own_checks/signoff_eco.log $(handoff_extras)
+	  --own-checks eco $(BUILD)/own_checks/signoff_eco.log $(handoff_extras) $(handoff_masks)
 
 # The project's own checks on the second stepping: the ECO cluster, the top built on it and the patched
 # RTL. The network's checks are left to the base, whose build both revisions share.

@@ -132,6 +132,8 @@ def main():
     parser.add_argument("--own-checks", nargs=2, action="append", default=[], metavar=("REVISION", "LOG"))
     parser.add_argument("--extra", nargs=3, action="append", default=[], metavar=("NAME", "SOURCE", "WHAT"),
                         help="a file for every revision, copied under common/")
+    parser.add_argument("--file", nargs=4, action="append", default=[], metavar=("REVISION", "NAME", "SOURCE", "WHAT"),
+                        help="a file of one revision, copied under its folder as NAME")
     args = parser.parse_args()
     runs = args.runs or ["build/signoff"]
     own_logs = dict(args.own_checks)
@@ -141,6 +143,7 @@ def main():
                for _, source, _ in level_files(level, folder) if not os.path.isfile(source)]
     missing += [config for _, _, _, config, _ in args.level if not os.path.isfile(config)]
     missing += [source for _, source, _ in args.extra if not os.path.isfile(source)]
+    missing += [source for _, _, source, _ in args.file if not os.path.isfile(source)]
     if missing:
         for source in missing:
             log(f"FAIL: {source} is missing")
@@ -205,6 +208,14 @@ def main():
         log(f"linking {revision}/{level} to {source_revision}/{level}")
         lines += ["#", f"# {revision}/{level} is a link to {source_revision}/{level}: both revisions rest on the same",
                   f"# {level} build, so its files are listed once, under {source_revision}."]
+
+    # files of one revision beside its levels
+    for revision, name, source, what in args.file:
+        copy = os.path.join(args.out, revision, name)
+        os.makedirs(os.path.dirname(copy), exist_ok=True)
+        shutil.copyfile(source, copy)
+        log(f"copying {revision}/{name} from {source}")
+        lines += ["#", f"# {revision}/{name}: {what}, from {source}", f"{sha256(copy)}  {revision}/{name}"]
 
     # files for every revision
     if args.extra:
