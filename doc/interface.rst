@@ -724,6 +724,15 @@ The checker does not judge rules 2 to 6 and 9, and it does not check the
 complex. Reports and completions that name a killed tag or identifier are
 ignored, as rename ignores them.
 
+The checker also counts the revived entries that it sees reported global
+(``revivals``, with a ``cover property`` on each global report slot) and the
+reallocations of their tags that rule 7 judged (``revived_reallocations``).
+Every random run of the project's testbench revives entries: each of its six
+phases has a burst of full-rate traffic in which consumers in other clusters
+read values whose entries have left their home's table, and a random run that
+revives none fails. The simulator and Verilator draw different traffic from
+one seed, so their counts differ.
+
 
 Flush
 -----
