@@ -61,3 +61,10 @@ test-mask-diff:
 	  && ! grep -q "^mask_diff: FAIL: layer " $(MASK_TEST_DIR)/moved.log \
 	  || { echo "test: mask_diff did not name a base layer alone"; exit 1; }; \
 	echo "test: mask_diff failed the moved cell on $$(grep -c '^mask_diff: FAIL: base layer ' $(MASK_TEST_DIR)/moved.log) base layers, as it must"
+
+# the documents' copy of the changed wiring over the cluster, a generated picture
+.PHONY: mask-picture
+mask-picture: mask-diff
+	@mkdir -p $(PICTURE_DIR)
+	@cp $(MASK_DIR)/iex_cluster.png $(PICTURE_DIR)/eco_masks.png
+	@echo "masks: $(PICTURE_DIR)/eco_masks.png written from $(MASK_DIR)/iex_cluster.png"

@@ -170,7 +170,7 @@ names them, their versions and which one runs each step. The ASAP7 kit is read f
 | `make eco-rtl`, `make eco-bounds` | the second stepping's patched RTL, and its ECO held to its bounds |
 | `make interface-bench`, `make test-interface-checker` | the directed bench with the interface checker, and the checker failing a bench whose rename breaks rule 7 |
 | `make pool-bound`, `make test-pool-bound` | the proof of the bound on the result pools, and the same proof failing one slot lower |
-| `make layout-pictures` | the pictures in `doc/images` (generated files) |
+| `make layout-pictures`, `make mask-picture` | the pictures in `doc/images` (generated files) |
 | `make model` | the Murphi models of the result-distribution rules (outside CI) |
 
 The second stepping shares the network's build, so `eco/iex_network` in the hand-off is a link to
