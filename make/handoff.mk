@@ -100,10 +100,11 @@ handoff: views eco-views $(BUILD)/spare_cells.csv
 	  --own-checks eco $(BUILD)/own_checks/signoff_eco.log $(handoff_extras) $(handoff_masks)
 
 # The project's own checks on the second stepping: the ECO cluster, the top built on it and the patched
-# RTL. The network's checks are left to the base, whose build both revisions share.
+# RTL, the ECO's equivalence and bounds, and its mask layers against the base's, with the failing cases of
+# the last two. The network's checks are left to the base, whose build both revisions share.
 OWN_CHECKS_ECO := own-scan-iex_cluster own-scan-iex own-reset-x-rtl own-reset-x-netlist own-flat-timing \
   own-floorplan-iex_cluster own-floorplan-iex own-vt-iex_cluster own-vt-iex own-partition-clock-iex_cluster \
-  own-ir-feed
+  own-ir-feed eco-equiv eco-bounds test-eco-bounds mask-diff test-mask-diff
 
 own-checks-eco: eco-rtl
 	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_ECO)" OWN_DIR=$(BUILD)/own_checks/eco \
