@@ -28,8 +28,8 @@ iex-eco,exceptions,20
 iex-eco,hold_slack_ns,0.009453
 iex-eco,max_delays_ns,13.5718
 iex-eco,period_ns,1.0718
-iex-eco,power_mw,241.538
-iex-eco,setup_slack_ns,0.123472
+iex-eco,power_mw,241.534
+iex-eco,setup_slack_ns,0.123487
 iex-eco,synth_cells,2658
 iex-eco,timed_endpoints,7225
 iex-eco,wire_length_um,165484
@@ -51,18 +51,18 @@ iex_cluster,wire_length_um,199843
 iex_cluster-eco,bench_cycles,3000
 iex_cluster-eco,bench_global_per_cycle,2
 iex_cluster-eco,bench_results_per_cycle,4
-iex_cluster-eco,cell_area_um2,3357.41
+iex_cluster-eco,cell_area_um2,3356.55
 iex_cluster-eco,core_area_um2,9331.9
 iex_cluster-eco,die_area_um2,9719.38
 iex_cluster-eco,excepted_endpoints,0
 iex_cluster-eco,exceptions,2
 iex_cluster-eco,hold_slack_ns,0.007218
 iex_cluster-eco,period_ns,1.0718
-iex_cluster-eco,power_mw,53.2258
-iex_cluster-eco,setup_slack_ns,0.097412
+iex_cluster-eco,power_mw,53.2248
+iex_cluster-eco,setup_slack_ns,0.066236
 iex_cluster-eco,synth_cells,19212
 iex_cluster-eco,timed_endpoints,16522
-iex_cluster-eco,wire_length_um,200037
+iex_cluster-eco,wire_length_um,200071
 iex_network,bench_cycles,3000
 iex_network,bench_global_per_cycle,2
 iex_network,bench_results_per_cycle,4
