@@ -339,11 +339,12 @@ The longest chain takes 973 shift cycles, 9.73 us at 10 ns. Every scan flop
 (``SDFHx1``) has only an inverting output, so a chain of odd length returns
 its data inverted, and your pattern tools must read the chains from the
 netlist. The AHB-side chain grew from 53 to 56 flops when the AHB reset fix
-(design review, row D8) added three. In the second stepping the first chain of
-each cluster takes the ECO's flop and grows from 959 to 960 flops. Every chain
-of both steppings shifts in the project's scan shift simulation, through each
-partition and through the whole block (run R2). The spare flops (see Spare
-cells) are on no chain.
+(design review, row D8) added three. In the second stepping the second chain of
+each cluster (chains 1, 5, 9 and 13) takes a spare flop and grows from 960 to
+961 flops, so those chains return their data inverted there and not in the
+base. Every chain of both steppings shifts in the project's scan shift
+simulation, through each partition and through the whole block (run W3). The
+free spare flops (see Spare cells) are on no chain.
 
 
 Spare cells
@@ -414,9 +415,43 @@ free, and they are on no scan chain. The cells and their tie nets are marked
 dont-touch in the databases, which repair and resizing respect. To use a
 spare, take its inputs off the group's tie net, connect them and its output in
 metal, and remove the dont-touch mark. A flop that a change uses stays off the
-chains unless the change stitches it in. The second stepping does not use
-spares: its change needs other gates (an ``AO331`` and a flop with its own
-place), and it was made as a new layout stepping by an ECO script.
+chains unless the change stitches it in.
+
+The second stepping is made from the cluster's spares in metal alone (run
+E3). It takes twelve spares of five groups, and every other cell, filler cells
+included, stays as it is in the base:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - Group
+     - Taken by the second stepping
+     - Left for a later change
+   * - 011
+     - one INV
+     - one INV, two NAND, two NOR, the AO22 and the flop
+   * - 014
+     - one NOR
+     - two INV, two NAND, one NOR, the AO22 and the flop
+   * - 015
+     - one INV, one NAND and the AO22
+     - one INV, one NAND, two NOR and the flop
+   * - 019
+     - the AO22
+     - two INV, two NAND, two NOR and the flop
+   * - 020
+     - two INV, two NAND, the AO22 and the flop
+     - two NOR
+
+Each cluster of the second stepping therefore keeps 196 free spares (48 INV,
+49 NAND, 51 NOR, 23 AO22 and 25 flops) in 25 groups with a free flop, and the
+base keeps all 208. The network and the top's own area are the same in both
+revisions and keep all of theirs. The spare-cell table gives each group's free
+spares by kind and the spares taken (columns ``free_*`` and ``taken``, rows
+``iex_cluster-eco``). Group 020 sits beside the ALU's result register and has
+only its NOR gates left, so a later change there draws on groups 011, 021 and
+023, 10 to 24 um away.
 
 
 Power
@@ -544,6 +579,26 @@ its cluster lacks. Ports, pins, macros, outline and clock tree are the same in
 both, and so is every register, ``IEX_ID`` included, so software cannot tell
 them apart. Keep track of the stepping in your own records of the part.
 
+The second stepping is a change in metal alone: it is built from the base
+cluster's spare cells, with every cell and filler cell in place, so its masks
+differ from the base's in metal and via layers only. Wafers of the base can be
+held before the first metal layer until the second stepping is chosen. The
+hand-off lists the layers that differ, with the count of differing shapes in
+each, for the cluster and for the top (``eco/masks/iex_cluster.csv`` and
+``eco/masks/iex.csv``), and a picture of the changed wiring over the cluster
+(``eco/masks/iex_cluster.png``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Level
+     - Mask layers that differ from the base (run W3)
+   * - Cluster
+     - M2, M3, M4, M5, M6 and V1, V2, V3, V4, V5
+   * - Top
+     - the same layers, in each of the four clusters
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
@@ -552,29 +607,33 @@ them apart. Keep track of the stepping in your own records of the part.
      - Base
      - Second stepping
      - Run
-   * - Cells added or rebuilt on the routed base
+   * - Cells added, removed or moved on the routed base
      - none
-     - 6 added, 2 rebuilt
-     - R2
-   * - Flops in its first scan chain
-     - 959
+     - none; 12 spare cells taken
+     - W3
+   * - Nets rerouted
+     - none
+     - 31
+     - W3
+   * - Flops in its second scan chain
      - 960
-     - R2
+     - 961
+     - W3
    * - Setup slack at SS, hold slack at FF
      - +104.2 ps, +7.2 ps
-     - +97.4 ps, +7.2 ps
-     - R2
+     - +66.2 ps, +7.2 ps
+     - W3
    * - Power on the workload
      - 53.22 mW
      - 53.23 mW
-     - R2
+     - W3
    * - Sign-off of the cluster
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - R2
+     - W3
 
 The top with the second stepping's cluster is built by ``make eco-route-iex``
-on the same network and the same top logic as the base. Run R2 ran the
+on the same network and the same top logic as the base. Run W3 ran the
 sign-off command on it as on the base top, and the hand-off's ``MANIFEST``
 states for each level of each stepping which sign-off run passed on its files.
 The behaviour differs only for an operation that reads an absent
@@ -582,7 +641,9 @@ operand, which rename never causes while it keeps its obligations. Only the
 second stepping then completes that operation with ``cmp_exc`` = 0xF. The
 interface specification, section Second stepping, gives what rename and the
 reorder buffer must then do, and the notes Second-stepping ECO: machine check
-on an absent operand describe the change.
+on an absent operand describe the change. Release 1.1's second stepping added
+six cells to the cluster and changed its base layers; it stays buildable from
+commit a20f79a.
 
 
 Open items

@@ -429,12 +429,13 @@ The operand stage registers one flag at the end of cycle 1 from the table reads
 that already select the banks, and the same reads clear the destination's valid
 bit on its way into the execute stage, ahead of the bypass compare. In cycle 2
 the flag sets the exception code and holds the taken and mispredict bits low on
-their way into the result register. On the frozen netlist this takes six new
-cells, one of them a flop, and two rebuilt gates (run R2). The ECO needs no new
-port and no new macro pin. Macros, pins and the clock tree stay fixed, the new
-flop joins an existing clock leaf and scan chain, and at most 200 cells of the
-partition may be added or moved. Both revisions ship and are signed off against
-the same targets. The interface specification, section Second stepping, gives
+their way into the result register. The change is made in metal alone from
+twelve of the routed base cluster's spare cells, one of them a spare flop (run
+E3), so no cell is added, removed or moved and only metal and via layers
+differ. The ECO needs no new port and no new macro pin. Macros, pins and the
+clock tree stay fixed, the spare flop keeps its clock leaf and joins an
+existing scan chain, and at most 200 cells of the partition may be added or
+moved. Both revisions ship and are signed off against the same targets. The interface specification, section Second stepping, gives
 what rename and the reorder buffer see.
 
 Because the table marks a result local at its select (see Pipeline), correct

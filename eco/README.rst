@@ -83,50 +83,70 @@ Worst slack, estimate (ps)  7.6        3.6
 =========================== ========== ========== ========
 
 Most of the +150 cells are not the change itself, because the new synthesis restructures the issue queue
-and the table. Its netlist can therefore not be the ECO, which is limited to 200 cells. The ECO is the
-same logic patched into the frozen routed netlist: six new cells and two rebuilt ones, +0.86 um2. The
+and the table. Its netlist can therefore not be the ECO. The ECO is the same logic made in metal from the
+spare cells of the routed base cluster: twelve spares of five groups take the function, one gate of the base
+loses its load, and no cell is added, removed, moved or resized. The second stepping's masks therefore
+differ from the base's in metal and via layers alone, and wafers of the base can be held before metal. The
 equivalence checker proves the ECO netlist equal to the patched RTL (``make eco-equiv``), with ``scan_en``
 held at 0, and the sign-off command's equivalence check proves it equal to the patched synthesis.
 
-============================ ======================================== =====================================
-Cell                         Function                                 Where it connects
-============================ ======================================== =====================================
-new ``AO32x1``               table says absent on A, or on B without  four table-read outputs and the
-                             an immediate (``read_absent``)           inverted output of ``read_use_imm``
-new flop                     ``u_operand.exec_absent``, c1 to c2      an existing clock leaf and scan chain
-new ``INVx1``                true polarity of the flag                flop output
-new ``OR2x2``                exception bits 1 and 3                   ``result_exc[1]``, ``result_exc[3]``
-two new ``AND2x2``           taken and mispredict with the inverted   ``result_taken``,
-                             flag                                     ``result_mispredict``
-``AO32x1`` to ``AO331x1``    exception bits 0 and 2, with the flag    ``result_exc[0]``, ``result_exc[2]``
-                             as a third term
-``INVx1`` to ``NOR2x1``      destination valid, cleared by            ``exec_dst_valid``
-                             ``read_absent``
-============================ ======================================== =====================================
+Each spare group holds two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, one ``AO22x1`` and one ``SDFHx1``
+(integration notes, section Spare cells). The change is decomposed into those kinds. An ``AO22`` with both
+inputs of a term on one net serves as an OR of two signals, and a ``NAND2`` with an inverter as an AND:
 
-The paths through the changed logic, timed at SS by the router on its own extraction of the frozen and the
-ECO layout of release 1.1 (setup slack in ps, from ``eco_paths.rpt``, run R2):
+========================= ============================================== ===================================
+Spare                     Function                                       Where it connects
+========================= ============================================== ===================================
+``spare_015_nand_0``      port B absent, inverted                        port B table reads
+``spare_015_inv_1``       port B absent                                  NAND output
+``spare_015_mux_0``       ``read_absent``: A absent, or B absent without port A table reads, port B term and
+                          an immediate                                   inverted output of ``read_use_imm``
+``spare_014_nor_1``       next ``exec_dst_valid``, cleared by            inverted output of
+                          ``read_absent``                                ``read_dst_valid``, ``exec_dst_valid``
+``spare_020_flop_0``      ``exec_absent``, c1 to c2, inverted output     its own clock leaf, chain 1
+``spare_020_inv_0``       ``exec_absent``                                flop output
+``spare_020_mux_0``       exception bits 0 and 2 ORed with the flag      ``result_exc[0]``, ``result_exc[2]``
+``spare_019_mux_0``       exception bits 1 and 3 ORed with the flag      ``result_exc[1]``, ``result_exc[3]``
+``spare_020_nand_0``      mispredict and the inverted flag, inverted     mispredict gate
+``spare_020_inv_1``       gated mispredict                               ``result_mispredict``
+``spare_020_nand_1``      taken and the inverted flag, inverted          taken gate
+``spare_011_inv_0``       gated taken                                    ``result_taken``
+========================= ============================================== ===================================
 
-================================================== ====== ====== ======
-Path                                               Frozen ECO    Change
-================================================== ====== ====== ======
-through port A table read, state bit 1             110.0  108.6  -1.4
-through port A table read, not ``LV_BUS1``         119.0  111.3  -7.7
-through port B table read, state bit 1             124.9  120.4  -4.5
-through port B table read, not ``LV_BUS1``         129.1  123.2  -5.9
-to ``exec_absent`` (new)                                  434.5
-to ``exec_dst_valid``                              932.2  443.3  -488.9
-to ``result_exc[0]`` and ``[2]``                   98.3   88.0   -10.3
-to ``result_exc[1]`` and ``[3]``                   764.6  739.1  -25.5
-to ``result_taken``                                212.0  188.5  -23.5
-to ``result_mispredict``                           128.6  104.5  -24.1
-to ``result_dst_valid``                            837.7  837.6  -0.1
-================================================== ====== ====== ======
+The inverter ``_34531_`` that fed ``exec_dst_valid`` stays in place with its output open. The flop holds
+``exec_absent`` itself, so the flag's inverted polarity comes straight from its ``QN`` output. Each spare was
+chosen by the sum of its distances to the taps and the registers that it drives (run E3 gives every
+distance). The flop went to the group beside the result register, because five of its six loads are there,
+and ``read_absent`` crosses the partition once on the way to it.
 
-The table-read loss is the load of one gate input on each of their outputs, which the bank select also
-drives. The flag enters the last gate of exception bits 0 and 2 as a third term, because a separate OR
-after that gate cost the overflow path 25.8 ps in synthesis. The sign-off command's timing of the ECO
-layout gives +97.4 ps of setup slack at SS and +7.2 ps of hold (run R2).
+The paths through the changed logic, timed by the router on its own extraction of the frozen and the ECO
+layout of release 1.2 (slack in ps, from ``eco_paths.rpt``, run E3). Hold at SS is in the report and is at
+least 46.0 ps on every path:
+
+================================================== ======== ======== ======== ======== ========
+Path                                               Setup SS Setup SS Change   Hold FF  Hold FF
+                                                   frozen   ECO               frozen   ECO
+================================================== ======== ======== ======== ======== ========
+through port A table read, state bit 1             110.0    102.6    -7.4     127.4    92.5
+through port A table read, not ``LV_BUS1``         119.0    102.6    -16.4    131.7    97.8
+through port B table read, state bit 1             124.9    113.4    -11.5    144.2    106.7
+through port B table read, not ``LV_BUS1``         129.1    114.3    -14.8    164.4    125.4
+through inverted ``read_use_imm``                  530.3    469.1    -61.2    14.9     35.7
+to ``exec_absent`` (spare flop)                             374.2                      77.1
+to the spare flop's scan input                              939.4                      18.7
+to the chain successor's scan input                939.3    926.6    -12.7    18.7     21.9
+to ``exec_dst_valid``                              932.2    386.3    -545.9   21.3     30.9
+to ``result_exc[0]`` and ``[2]``                   98.3     55.6     -42.7    54.9     40.4
+to ``result_exc[1]`` and ``[3]``                   764.4    715.4    -49.0    41.3     41.7
+to ``result_taken``                                212.0    166.8    -45.2    56.2     31.0
+to ``result_mispredict``                           128.6    91.0     -37.6    43.3     25.2
+to ``result_dst_valid``                            837.7    837.6    -0.1     43.1     43.2
+================================================== ======== ======== ======== ======== ========
+
+The table reads lose the load of a wire of 9 to 15 um to the spares at the group beside them. The exception
+bits 0 and 2 lose the most, because the ``AO22`` now follows the base's last gate where the release 1.1
+ECO rebuilt that gate with a third term. The cluster's worst path at SS is now that one, at 55.6 ps by the
+router and 66.2 ps by the sign-off command (run E3).
 
 Layout ECO
 ----------
@@ -134,8 +154,8 @@ Layout ECO
 The layout ECO is ``flow/iex_cluster/eco.tcl`` on the routed database of the frozen cluster. It does the
 following:
 
-#. Find the taps and the gates to replace, and check the function and connections of each one before it
-   edits anything. In the frozen netlist they are these instances and their output nets:
+#. Find the taps and the gates whose loads move, and check the function and connections of each one before
+   it edits anything. In the frozen netlist they are these instances and their output nets:
 
    ========================================= ============= ===========
    Item                                      Instance      Net
@@ -152,38 +172,90 @@ following:
    ========================================= ============= ===========
 
    These names come from the synthesized netlist. Layout repair removes or rebuffers some of them: in the
-   routed cluster ``_25861_`` and ``_10625_`` are gone and ``_06115_`` carries the opposite value, and the
-   two "not ``LV_BUS1``" taps are found on the repair buffers' nets. The script therefore finds every table
-   tap by its function over the nets near the named ones and stops if none computes it.
-#. Create the six cells, with the flop as the scan twin of ``DFFHQNx1`` under the name
-   ``u_operand.exec_absent$_DFF_P_``, and replace the two gates by recreating them with their old
-   connections plus the flag, since their pin sets differ.
-#. Connect the flop's clock to the leaf net of the nearest flop, and its scan enable to that neighbour's
-   scan enable net. Insert it into that neighbour's chain: its scan input takes the net of the neighbour's
-   output, and the successor's scan input moves to the new flop's output. The chain grows by one flop.
-#. Place the AO32 beside the port A table reads, the flop between it and the result register, and the other
-   gates beside the registers they drive. Remove the filler cells where they go, legalize incrementally with
-   every other cell locked, route the changed nets incrementally and fill again.
-#. Extract, time both corners and write the netlist and ``eco_paths.rpt``.
+   routed cluster ``_06115_`` is gone and the port B "not ``LV_BUS1``" tap is found on a repair buffer's net
+   (``net1376``). The script therefore finds every table tap by its function over the nets near the named
+   ones and stops if none computes it.
+#. List the free spares: every input on the group's tie net, the flop's clock aside, and no output net.
+   Take each spare of the needed kind whose centre lies nearest its taps and loads in sum, in the order of
+   the table above, and clear its dont-touch mark.
+#. Move each spare's inputs from the tie net to the taps, give its output a new net, and move the register
+   inputs to those nets. The inverter into ``exec_dst_valid`` loses its output net. The flop keeps its clock
+   leaf (``clknet_leaf_43_clk``, 35 flops). Its scan enable joins the chain's, and it enters the chain at
+   the place that adds the least wire: it takes the scan input net of the chain flop after that place, whose
+   scan input then moves to the spare flop's output.
+#. Take the wires off every net that gained or lost a pin (29 nets, tie nets included), route them
+   incrementally with every cell and filler in place, and check that no instance was added, removed, moved,
+   flipped or swapped.
+#. Extract, time both corners and write the netlist, ``eco_paths.rpt`` and ``eco_spares.rpt`` (every spare
+   taken, with its distances).
 
-``make eco-bounds`` then holds the result to the bounds of the change, against the routed frozen cluster
-(release 1.1, run R2, on the cluster with its spare cells, which the script leaves alone):
+``make eco-bounds`` then holds the result to the bounds of a metal-only change, against the routed frozen
+cluster (release 1.2, run E3):
 
 ======================================================= ================================================
 Bound                                                   Result
 ======================================================= ================================================
-cells added, removed, rebuilt or moved, fill aside      6 added, 2 rebuilt, 0 moved: 8 of at most 200
+cells added, removed, resized, swapped or moved,        none of 46,764
+fill included
+spares taken, by kind                                   4 INV, 3 NAND2, 1 NOR2, 3 AO22, 1 scan flop, from
+                                                        groups 011, 014, 015, 019 and 020
+nets rerouted                                           31 (the 29 touched and 2 neighbours), 410.8 um of
+                                                        wire on them; lengths in ``eco_nets.csv``
 macros, pins, clock tree                                6 macros, 374 pins, 130 tree cells and 131 clock
-                                                        nets unchanged, the new flop the only new sink
-new flop on an existing clock leaf                      ``clknet_leaf_34_clk``, which clocked 35 flops
-new flop inside an existing scan chain                  ``scan_in[0]`` to ``scan_out[0]``, 959 to 960
-                                                        flops (at most 1,000)
-setup slack at SS of the changed paths                  all 13 paths of the table above at or above 0
+                                                        nets with their sinks unchanged
+flop on an existing leaf                                ``spare_020_flop_0`` on ``clknet_leaf_43_clk``,
+                                                        as before
+flop inside an existing chain                           ``scan_in[1]`` to ``scan_out[1]``, 960 to 961
+                                                        flops (at most 1,000), between
+                                                        ``u_issue_queue.entry_imm[8][9]`` and
+                                                        ``u_issue_queue.entry_imm[15][9]``
+slack of the changed paths                              setup at SS and hold at SS and FF, all 48 at or
+                                                        above 0
 ======================================================= ================================================
 
-``make test-eco-bounds`` moves 201 more logic cells of the ECO layout by one site and passes only if the
-bounds fail on the cell count alone. The scan shift check passes on the ECO netlist with all four chains
+``make test-eco-bounds`` moves one logic cell of the ECO layout by one site and passes only if the bounds
+fail on the cell bound alone. The sign-off configuration of the second stepping's cluster keeps the base
+layers, the placement, the ports, pins, pin order, outline and clock tree of the frozen cluster in its
+[frozen] table, with no exception. The scan shift check passes on the ECO netlist with all four chains
 (``make own-scan-iex_cluster OWN_LAYOUT_DIR_iex_cluster=build/eco/iex_cluster OWN_DIR=build/eco/own_checks``).
+
+Mask layers
+-----------
+
+``make mask-diff`` (``scripts/mask_diff.py``) compares the GDS of the base and of the second stepping layer
+by layer with KLayout, for the cluster and for the top. It names each layer from the kit's layer
+properties and sorts it as a base layer (everything below M1: well, fin, gate, gate cut, active, select,
+LIG, LISD, V0 and the threshold layers), metal, via, or a layer that is no mask (pins, labels, boundary,
+die area, and the placement blockages that the GDS merge writes on 31/0). It XORs every layer with a
+tiled region operation, over the areas where the two layouts' cells differ, and writes each layer's
+shapes in both streams, differing shapes and area to a table, with a picture of the differences over the
+cluster. It fails when a base layer differs, when a layer has no class, or when a stream can't be read.
+
+For release 1.2 the cluster differs in M2 to M6 and V1 to V5 alone (run E3), and the top in the same
+layers, four times over (run W3):
+
+============ ========= ================ ================
+Layer        GDS       Differing shapes Area (um2)
+============ ========= ================ ================
+M2           20/0      149              0.7279
+V1           21/0      124              0.0402
+V2           25/0      233              0.0755
+M3           30/0      152              1.9939
+V3           35/0      119              0.0514
+M4           40/0      77               2.9009
+V4           45/0      72               0.0415
+M5           50/0      34               2.5423
+V5           55/0      18               0.0138
+M6           60/0      8                2.1361
+============ ========= ================ ================
+
+.. image:: ../doc/images/eco_masks.png
+   :alt: The second stepping's changed wiring over the cluster: metal in blue, vias in green
+
+On release 1.1's builds the check fails on eight base layers (GCut, Active, LIG, LISD, V0, SDT, SLVT and
+LVT), since that ECO added cells. ``make test-mask-diff`` moves one cell of the base cluster by one
+placement site (0.054 um) and sees the check fail on 12 base layers. Release 1.1's second stepping stays
+buildable from commit a20f79a.
 
 Testbench
 ---------
@@ -243,9 +315,15 @@ Target                                Result
                                       reports of the frozen levels
 ``make eco-route-iex_cluster``        the layout ECO, its GDS and its views in
                                       ``build/eco/iex_cluster``
-``make eco-bounds``                   the bounds of the layout ECO, as above
-``make test-eco-bounds``              the bounds check on a layout with 201 more cells moved,
-                                      which must fail
+``make eco-bounds``                   the bounds of the layout ECO, as above, and the wire
+                                      length of each rerouted net in ``eco_nets.csv``
+``make test-eco-bounds``              the bounds check on a layout with one cell moved, which
+                                      must fail
+``make mask-diff``                    the mask layers in which the second stepping's cluster and
+                                      top differ from the base's, with a picture, in
+                                      ``build/eco/masks``; fails on a layer below M1
+``make test-mask-diff``               the mask check on a copy of the base cluster, which must
+                                      pass, and on a copy with one cell moved, which must fail
 ===================================== ========================================================
 
 The tools behind these targets are listed in ``tools/README.rst``.
