@@ -9,10 +9,11 @@ buffer takes its completions, and the SoC fabric reaches its configuration and
 counters over AHB-Lite. The interface specification gives every port, rule and
 register, and the specification gives the design behind them.
 
-The figures below name the run that made them. Run R2 (release 1.1) built
+The figures below name the run that made them. Run R3 (release 1.2) built
 every level of both steppings from one clean checkout, ran the sign-off
 command on each level and then the project's own checks on the same layouts.
-Where R2 did not measure a figure, the older run that did is named. Figures that rest on the
+The base's layouts are those of release 1.1 (run R3) bit for bit. Where R3 did
+not measure a figure, the older run that did is named. Figures that rest on the
 register file's typical-only model are estimates.
 
 
@@ -54,7 +55,7 @@ folder. Your integration reads the top's own LEF and Liberty of the stepping
 that you build (``base/iex`` or ``eco/iex``).
 
 The top's Liberty views carry timing arcs, 1,050 timing groups in each corner
-(run R2), so you can time the block from its views. The kit has one RC corner,
+(run R3), so you can time the block from its views. The kit has one RC corner,
 so each level has one SPEF, which serves all three corners.
 
 The register-file macro has no layout in the kit, so the GDS holds it as an
@@ -96,7 +97,7 @@ Its signals route up to M7, and M8 and M9 carry its power stripes.
      - ``VDD``, ``VSS``
      - M9 stripes
 
-All 557 signal pins lie on their edges and layers (run R2). The
+All 557 signal pins lie on their edges and layers (run R3). The
 specification, section Floorplan, gives the exact places of the partitions and
 the band.
 
@@ -119,7 +120,7 @@ own registers. The tree is balanced on the arrival at the flops of every level.
      - Run
    * - ``clk``, mean arrival at the top's registers
      - 373.6 ps at SS, 230.3 ps at FF
-     - R2
+     - R3
    * - ``clk``, mean arrival at the 408 port registers
      - 367.6 ps at SS, 277.8 ps at TT, 226.6 ps at FF
      - W1
@@ -128,13 +129,13 @@ own registers. The tree is balanced on the arrival at the flops of every level.
      - W1
    * - ``clk``, arrival at every flop of every level
      - 355.3 to 388.3 ps at SS, 213.5 to 240.9 ps at FF
-     - R2, estimate
+     - R3, estimate
    * - ``clk``, skew from flop to flop across the levels
      - 33.0 ps at SS, 27.4 ps at FF
-     - R2, estimate
+     - R3, estimate
    * - ``ahb_hclk``, arrival at its registers
      - 56.6 to 60.9 ps at SS, 31.5 to 37.1 ps at FF
-     - R2
+     - R3
    * - Slew at the top's clock pins
      - at most 28.9 ps at TT
      - W1
@@ -158,7 +159,7 @@ and 8 ps of hold uncertainty. Minimum delays are 0. Your signals into the block
 must not change before the mean clock arrival, and the block's outputs do not
 change before it either, so your registers may need no more hold than that. The
 slacks are the block's own margin at sign-off (run W1), the worst of each
-group. Run R2 did not break its slacks down by port. Its worst over the whole
+group. Run R3 did not break its slacks down by port. Its worst over the whole
 top are +123.5 ps of setup and +9.5 ps of hold.
 
 .. list-table::
@@ -278,7 +279,7 @@ on. The AHB reset alone leaves the core running and its registers as they were.
 The interface specification, section Resets, gives what every port does in
 both cases. With both resets held for their minimum lengths from an unknown
 state, no control output of the RTL or of the top's netlist is unknown after
-reset (run R2).
+reset (run R3).
 
 
 Scan
@@ -303,37 +304,37 @@ the east edge. Each chain stays within one level and one clock domain. In
      - cluster 0 to 3, first chain
      - ``clk``
      - 959
-     - R2
+     - R3
    * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
      - cluster 0 to 3, other chains
      - ``clk``
      - 960
-     - R2
+     - R3
    * - 16, 17, 19, 21, 23
      - network
      - ``clk``
      - 972
-     - R2
+     - R3
    * - 18, 20, 22, 24
      - network
      - ``clk``
      - 973
-     - R2
+     - R3
    * - 25
      - top
      - ``clk``
      - 445
-     - R2
+     - R3
    * - 26
      - top
      - ``clk``
      - 446
-     - R2
+     - R3
    * - 27
      - top
      - ``ahb_hclk``
      - 56
-     - R2
+     - R3
 
 The longest chain takes 973 shift cycles, 9.73 us at 10 ns. Every scan flop
 (``SDFHx1``) has only an inverting output, so a chain of odd length returns
@@ -343,7 +344,7 @@ netlist. The AHB-side chain grew from 53 to 56 flops when the AHB reset fix
 each cluster (chains 1, 5, 9 and 13) takes a spare flop and grows from 960 to
 961 flops, so those chains return their data inverted there and not in the
 base. Every chain of both steppings shifts in the project's scan shift
-simulation, through each partition and through the whole block (run W3). The
+simulation, through each partition and through the whole block (run R3). The
 free spare flops (see Spare cells) are on no chain.
 
 
@@ -395,7 +396,7 @@ cells at placement.
      - 8
      - 64, 1.1%
 
-The block holds 1,464 spare cells in 110 groups (runs S2 and R2). The first half of
+The block holds 1,464 spare cells in 110 groups (runs S2 and R3). The first half of
 each level's groups, by number, lies over the logic that late changes touch:
 in a cluster groups 0 to 12 over the issue select and the drivers of the
 register files' write enables and addresses, beside the macros' pin edges; in
@@ -479,17 +480,17 @@ the 3%, so the core's grid must leave the block that share.
      - 2%
      - 1.76%
      - 1.88%
-     - R2
+     - R3
    * - Cluster
      - 1%
      - 0.40%
      - 0.37%
-     - R2
+     - R3
    * - Network
      - 1%
      - 0.25%
      - 0.26%
-     - R2
+     - R3
 
 Both analyses hold every M9 stripe at the supply along its whole length. No
 bump pitch or feed from your grid was analysed, so the figures hold only where
@@ -507,7 +508,7 @@ is 0.87% and 0.90%, and with each partition's current spread evenly over its
 landings it would be 0.32% and 0.46%. The sign-off command's IR check at the
 top draws each partition's whole power at one terminal at the partition's
 centre, so over 80% of a partition's current enters through the landings on
-that column, 22 of a cluster's 165 (runs I1 and R2), and it reads 4.65% on VDD
+that column, 22 of a cluster's 165 (runs I1, R2 and W3), and it reads 4.65% on VDD
 and 4.70% on VSS, for a load that no partition draws.
 
 The power figures are the sign-off command's, on the testbench's workload at
@@ -544,7 +545,7 @@ all. For the core's power budget the complex is given both ways:
 The measured figure holds both the macro's Liberty power and the limits'
 2 mW, which the specification set as a macro's whole share. The register
 file's model is a typical-corner stand-in, so both macro figures are
-estimates. The figures come from the sign-off runs of release 1.1 (run R2); the
+estimates. The figures come from the sign-off runs of release 1.2 (run R3); the
 second stepping adds 0.02 mW.
 
 AHB-Lite
@@ -593,7 +594,7 @@ each, for the cluster and for the top (``eco/masks/iex_cluster.csv`` and
    :widths: 40 60
 
    * - Level
-     - Mask layers that differ from the base (run W3)
+     - Mask layers that differ from the base (run R3)
    * - Cluster
      - M2, M3, M4, M5, M6 and V1, V2, V3, V4, V5
    * - Top
@@ -610,30 +611,30 @@ each, for the cluster and for the top (``eco/masks/iex_cluster.csv`` and
    * - Cells added, removed or moved on the routed base
      - none
      - none; 12 spare cells taken
-     - W3
+     - R3
    * - Nets rerouted
      - none
      - 31
-     - W3
+     - R3
    * - Flops in its second scan chain
      - 960
      - 961
-     - W3
+     - R3
    * - Setup slack at SS, hold slack at FF
      - +104.2 ps, +7.2 ps
      - +66.2 ps, +7.2 ps
-     - W3
+     - R3
    * - Power on the workload
      - 53.22 mW
      - 53.23 mW
-     - W3
+     - R3
    * - Sign-off of the cluster
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - W3
+     - R3
 
 The top with the second stepping's cluster is built by ``make eco-route-iex``
-on the same network and the same top logic as the base. Run W3 ran the
+on the same network and the same top logic as the base. Run R3 ran the
 sign-off command on it as on the base top, and the hand-off's ``MANIFEST``
 states for each level of each stepping which sign-off run passed on its files.
 The behaviour differs only for an operation that reads an absent
@@ -649,12 +650,12 @@ commit a20f79a.
 Open items
 ----------
 
-In release 1.1 (runs R2) the cluster, the network and the second stepping's
+In release 1.2 (runs R3) the cluster, the network and the second stepping's
 cluster end in SIGNOFF PASS. Both tops stay open on one item.
 
 * The sign-off command's IR check at the top draws each partition's whole
   power at one terminal at the instance's centre, so over 80% of its current
-  enters through the 22 of 165 landings on that column (runs I1 and R2), and
+  enters through the 22 of 165 landings on that column (runs I1, R2 and W3), and
   it reads 4.65% on VDD and 4.70% on VSS. The project's own check, fed with
   each partition pin shape's current from the partition's own run, stands in
   for it and reads 1.76% and 1.88% (see Power).
@@ -665,4 +666,4 @@ cluster end in SIGNOFF PASS. Both tops stay open on one item.
   completions but before the register's next writer retires passes it. It
   does not judge rules 2 to 6 or 9.
 
-The README lists the same items as the project tracks them.
+The README lists these and the project's other open items.

@@ -60,3 +60,8 @@ R2,a20f79a,iex-eco,release (whole),123.5,0,9.5,0,0,1069,2658,SIGNOFF FAIL on ir 
 B5,54bddd7,iex,bench,,,,,,,,every random run revives evicted entries (seeds 1-4: 48-72 in the simulator and 49-88 in Verilator) and fails without; mutants cluster 28/30 20/20 (was 27/30)
 E3,97b5b04,iex_cluster-eco,metal-only ECO,55.6,0,6.6,0,0,3357,19212,12 spares of 5 groups taken in metal; no cell added/removed/moved; 31 nets rerouted; 48 changed-path slacks >= 0; sign-off +66.2 ps setup; masks differ in M2-M6 and V1-V5 only
 W3,94d8593,all,sign-off (whole),66.2,0,7.2,0,0,3357,19212,record run: partitions and the second stepping's cluster SIGNOFF PASS; both tops OPEN on the ir tool row alone; own checks 15/15 and 16/16 incl. eco bounds and mask check
+R3,8462de6,iex_cluster,release (whole),104.2,0,7.2,0,0,3357,19062,SIGNOFF PASS with the release bars: 30 checks; mutants 28 of 30 and 20 of 20
+R3,8462de6,iex_network,release (whole),17.4,0,3.9,0,0,8765,52131,SIGNOFF PASS with the release bars: 29 checks; mutants 26 of 30 and 16 of 20
+R3,8462de6,iex_cluster-eco,release (whole),66.2,0,7.2,0,0,3357,19212,SIGNOFF PASS with the release bars: 30 checks incl. frozen base layers (0 cells changed, 31 nets rerouted)
+R3,8462de6,iex,release (whole),123.5,0,9.5,0,0,1069,2658,SIGNOFF FAIL on ir alone (tool row); 30 checks pass incl. levels and 9 faults; own checks 15 of 15
+R3,8462de6,iex-eco,release (whole),123.5,0,9.5,0,0,1069,2658,SIGNOFF FAIL on ir alone (tool row); 29 checks pass incl. levels; own checks 16 of 16 incl. eco bounds and masks (M2-M6, V1-V5 only)
