@@ -589,16 +589,58 @@ each, for the cluster and for the top (``eco/masks/iex_cluster.csv`` and
 ``eco/masks/iex.csv``), and a picture of the changed wiring over the cluster
 (``eco/masks/iex_cluster.png``):
 
+Mask layers that differ from the base, with the number of differing shapes in
+each (run R3). Every other layer, each one below M1 among them, is the same in
+both revisions:
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 25 25 25 25
 
-   * - Level
-     - Mask layers that differ from the base (run R3)
-   * - Cluster
-     - M2, M3, M4, M5, M6 and V1, V2, V3, V4, V5
-   * - Top
-     - the same layers, in each of the four clusters
+   * - Layer
+     - GDS layer
+     - Cluster
+     - Top
+   * - M2
+     - 20/0
+     - 149
+     - 596
+   * - V1
+     - 21/0
+     - 124
+     - 496
+   * - V2
+     - 25/0
+     - 233
+     - 932
+   * - M3
+     - 30/0
+     - 152
+     - 608
+   * - V3
+     - 35/0
+     - 119
+     - 476
+   * - M4
+     - 40/0
+     - 77
+     - 308
+   * - V4
+     - 45/0
+     - 72
+     - 288
+   * - M5
+     - 50/0
+     - 34
+     - 136
+   * - V5
+     - 55/0
+     - 18
+     - 72
+   * - M6
+     - 60/0
+     - 8
+     - 32
 
 .. list-table::
    :header-rows: 1
