@@ -223,7 +223,7 @@ def place_pins(layout, macros, units):
                 max(py for _, py in corners) - min(py for _, py in corners) != y1 - y0:
             raise InputError(f"{name}: LEF size of {master} does not match the placed box")
         partition = {"name": name, "master": master, "orient": orient, "matrix": matrix, "shift": shift,
-                     "units": units, "pins": {}, "layer": {}}
+                     "units": units, "pins": {}, "layer": {}, "size": macros[master]["size"][0]}
         for net in NETS:
             layer, shapes = pin_shapes(macros, master, net)
             rectangles = []
@@ -407,6 +407,8 @@ class Mesh:
         self.parent = []
         self.keys = {}
         self.edges = []
+        self.kinds = []
+        self.widths = []
 
     def node(self, shape, along, point, layer, owner):
         key = (shape, along)
@@ -481,6 +483,8 @@ def build_mesh(net, layout, partitions, runs, sheet, cut):
         lower = shape_node(mesh, shapes, ends[0], x, y)
         upper = shape_node(mesh, shapes, ends[1], x, y)
         mesh.edges.append((lower, upper, cut[cut_layer] / cuts))
+        mesh.kinds.append(cut_layer)
+        mesh.widths.append(cuts)
         counts["vias"] += 1
         owner, number = shapes[ends[0]][5:7]
         if owner >= 0:
@@ -520,6 +524,8 @@ def build_mesh(net, layout, partitions, runs, sheet, cut):
         nodes.sort()
         for (start, first), (end, second) in zip(nodes, nodes[1:]):
             mesh.edges.append((first, second, sheet[layer] * (end - start) / width))
+            mesh.kinds.append(f"{layer} pin shape" if shapes[shape][5] >= 0 else layer)
+            mesh.widths.append(width)
             segments += 1
     counts["segments"] = segments
     return mesh, {"landings": landings, "risers": risers, "points": points}, counts
@@ -689,6 +695,114 @@ def print_table(results, partitions, units, supply):
     print()
 
 
+PATH_KINDS = ("M6 pin shape", "V6", "M7", "V7", "M8", "V8", "M9")
+
+
+def own_x(partition, point):
+    """x of a top point (database units) in the partition's own coordinates, in um."""
+    (a, b), (c, d) = partition["matrix"]
+    dx, dy = point[0] - partition["shift"][0], point[1] - partition["shift"][1]
+    return (a * dx + c * dy) / partition["units"]
+
+
+def current_path(mesh, root, drop, start):
+    """Drop of each kind of grid piece along the current's path from a load point up to an M9 strap.
+
+    From the point, each step goes to the neighbour that sends it the most current, so the voltage
+    rises at every step and the steps add up to the point's whole drop."""
+    neighbours = {}
+    for (first, second, resistance), kind in zip(mesh.edges, mesh.kinds):
+        first, second = root[first], root[second]
+        if first != second:
+            neighbours.setdefault(first, []).append((second, 1.0 / resistance, kind))
+            neighbours.setdefault(second, []).append((first, 1.0 / resistance, kind))
+    parts, node, landing = {}, root[start], None
+    while mesh.layer[node] != SOURCE_LAYER:
+        upstream = [(conductance * (drop[node] - drop[other]), other, kind)
+                    for other, conductance, kind in neighbours.get(node, []) if drop[other] < drop[node]]
+        if not upstream:
+            raise InputError(f"no current reaches the point at {mesh.position[node]} from above")
+        _, other, kind = max(upstream)
+        parts[kind] = parts.get(kind, 0.0) + drop[node] - drop[other]
+        if kind == "V6" and landing is None:
+            landing = node
+        node = other
+    return parts, landing, node
+
+
+def print_paths(results, partitions, units, supply):
+    """Where the worst drop of each end of each partition is spent, along the current's path."""
+    print(f"\n{'net':4} {'partition':12} {'end':7} {'drop mV':>8} {'drop %':>7} " +
+          " ".join(f"{kind:>12}" for kind in PATH_KINDS) + "  other  point (um)")
+    for net in NETS:
+        mesh, feed, counts, drops = results[net]
+        root = np.array([mesh.find(node) for node in range(len(mesh.position))])
+        drop = drops["pins"]
+        for master in sorted({partition["master"] for partition in partitions}):
+            for end in ("low-x", "high-x"):
+                best = None
+                for index, partition in enumerate(partitions):
+                    if partition["master"] != master:
+                        continue
+                    for points in feed["points"][index]:
+                        for node in points:
+                            x = own_x(partition, mesh.position[node])
+                            half = own_half(partition, x)
+                            if half == end and (best is None or drop[node] > drop[best[0]]):
+                                best = (node, index)
+                if best is None:
+                    continue
+                node, index = best
+                parts, landing, top = current_path(mesh, root, drop, node)
+                total = drop[node]
+                spent = sum(parts.values())
+                if abs(spent - total) > 1e-9 + 1e-6 * total:
+                    raise InputError(f"{net}: the path's parts add up to {spent * 1000:.3f} mV, not {total * 1000:.3f}")
+                other = sum(value for kind, value in parts.items() if kind not in PATH_KINDS)
+                x, y = np.array(mesh.position[node]) / units
+                print(f"{net:4} {master:12} {end:7} {total * 1000:8.2f} {total / supply * 100:6.2f}% " +
+                      " ".join(f"{parts.get(kind, 0.0) * 1000:12.2f}" for kind in PATH_KINDS) +
+                      f"  {other * 1000:5.2f}  ({x:.2f}, {y:.2f}) {partitions[index]['name']}")
+                where = []
+                if landing is not None:
+                    lx, ly = np.array(mesh.position[landing]) / units
+                    where.append(f"rises through V6 at ({lx:.2f}, {ly:.2f})")
+                tx, ty = np.array(mesh.position[top]) / units
+                where.append(f"reaches M9 at ({tx:.2f}, {ty:.2f})")
+                print(f"{'':4} {'':12} {'':7} the path {', '.join(where)} um; M9 is held at the supply")
+    print()
+
+
+def print_currents(results, units):
+    """Largest current in a via of each cut layer (and per cut) and in a wire of each layer (and per um of
+    width), from the solution with the runs' currents, for judging electromigration against a kit's limits.
+    The M9 straps are held at the supply and carry no solved current."""
+    for net in NETS:
+        mesh, feed, counts, drops = results[net]
+        drop = drops["pins"]
+        largest = {}
+        for (first, second, resistance), kind, size in zip(mesh.edges, mesh.kinds, mesh.widths):
+            amps = abs(drop[first] - drop[second]) / resistance
+            per = amps / size if kind.startswith("V") else amps / (size / units)
+            if kind not in largest or per > largest[kind][1]:
+                largest[kind] = (amps, per, size, first)
+        for kind in sorted(largest, key=lambda name: (name[1:2], name[0])):
+            if kind == SOURCE_LAYER:
+                continue
+            amps, per, size, node = largest[kind]
+            x, y = np.array(mesh.position[node]) / units
+            if kind.startswith("V"):
+                text = f"{amps * 1000:.3f} mA through a via of {size} cuts, {per * 1000:.3f} mA a cut"
+            else:
+                text = f"{amps * 1000:.3f} mA along a {size / units:g} um wide wire, {per * 1000:.3f} mA per um of width"
+            log(f"{net}: largest current in {kind}: {text}, at ({x:.2f}, {y:.2f}) um")
+
+
+def own_half(partition, x):
+    size = partition["size"]
+    return "low-x" if x < size / 2 else "high-x"
+
+
 def place_text(mesh, node, partitions, units):
     x, y = np.array(mesh.position[node]) / units
     owner = partitions[mesh.owner[node]]["name"] if mesh.owner[node] >= 0 else "top grid"
@@ -756,6 +870,12 @@ def main():
     # neither run, and it is judged here with the top's.
     units = layout["units"]
     print_table(results, partitions, units, args.supply)
+    print_currents(results, units)
+    try:
+        print_paths(results, partitions, units, args.supply)
+    except InputError as error:
+        log(f"FAIL: {error}")
+        return 2
     limit = args.max_drop_pct / 100.0 * args.supply
     failed = False
     for net in NETS:
