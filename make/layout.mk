@@ -27,7 +27,7 @@ layout_previous_route := clock
 layout_stage_input_db = $(if $(filter floorplan,$(2)),$(call layout_netlist,$(1)),\
                           $(BUILD)/$(1)/$(layout_previous_$(2)).odb) $(call layout_partitions,$(1))
 layout_stage_scripts = $(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(call layout_sources_$(2),$(1)))
-layout_sources_floorplan = flow/$(1)/pdn.tcl flow/$(1)/scan.tcl flow/common/outline.tcl flow/common/scan.tcl
+layout_sources_floorplan = flow/$(1)/pdn.tcl flow/$(1)/pdn_landings.tcl flow/$(1)/scan.tcl flow/common/outline.tcl flow/common/scan.tcl
 layout_sources_place = flow/$(1)/scan.tcl flow/common/scan.tcl flow/common/spares.tcl
 layout_sources_clock = flow/common/clock.tcl flow/common/spares.tcl
 layout_sources_route = flow/common/route.tcl flow/common/clock.tcl
@@ -43,7 +43,7 @@ layout_files = LAYOUT_RESULTS=$(BUILD)/$(1) LAYOUT_NETLIST=$(call layout_netlist
   LAYOUT_RCX=$(KIT_RCX_RULES) LAYOUT_TRACKS=$(LAYOUT_TRACKS) LAYOUT_PARTITIONS="$(call layout_partition_dirs,$(1))"
 
 .PHONY: place route $(foreach stage,floorplan place clock route,$(addprefix $(stage)-,$(LEVELS)))
-.PHONY: layout-always layout-pictures $(addprefix check-floorplan-,$(LEVELS)) test-check-floorplan
+.PHONY: layout-always layout-pictures $(addprefix check-floorplan-,$(LEVELS)) test-check-floorplan test-pdn-landings pdn-tracks
 .PRECIOUS: $(BUILD)/%/floorplan.inputs $(BUILD)/%/place.inputs $(BUILD)/%/clock.inputs $(BUILD)/%/route.inputs
 .PRECIOUS: $(BUILD)/%/floorplan.odb $(BUILD)/%/placed.odb $(BUILD)/%/clock.odb $(BUILD)/%/final.odb
 .PRECIOUS: $(BUILD)/%/final.gds $(BUILD)/%/abstract_sdc/timestamp $(BUILD)/%/views.inputs
@@ -188,3 +188,18 @@ test-check-floorplan:
 	  grep -F "$$finding" $(BUILD)/check_floorplan_bad.log | grep -q FAIL \
 	    || { echo "test: check_floorplan missed: $$finding"; exit 1; }; \
 	done; echo "test: check_floorplan failed the bad floorplan on each planted fault, as it must"
+
+# The top's landing rule refuses partitions whose supply pin shapes it cannot serve alike in every
+# orientation.
+test-pdn-landings:
+	@echo "test: the top's landing rule on partitions with off-centre supply pins and none on M6"
+	@TEST_TECH_LEF=$(KIT_TECH_LEF) TEST_LEF=tests/pdn/partitions.lef TEST_RULE=flow/iex/pdn_landings.tcl \
+	  $(PNR) tests/pdn/landings.tcl > $(BUILD)/test_pdn_landings.log 2>&1; status=$$?; \
+	  grep '^test_pdn_landings' $(BUILD)/test_pdn_landings.log; \
+	  test $$status = 0 || { echo "test: the landing rule took a partition it must refuse, log in $(BUILD)/test_pdn_landings.log"; exit 1; }
+	@echo "test: the landing rule refused both, as it must"
+
+# Share of the M7 tracks over each partition that the top's supply straps take
+pdn-tracks: $(BUILD)/iex/final.def
+	@$(PYTHON_EXE) scripts/pdn_tracks.py $< --lef $(BUILD)/iex_cluster/iex_cluster.lef \
+	  --lef $(BUILD)/iex_network/iex_network.lef

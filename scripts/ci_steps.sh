@@ -47,6 +47,7 @@ step check-placed-cluster make --no-print-directory check-placed-iex_cluster
 step test-check-placed make --no-print-directory test-check-placed
 step check-floorplan-cluster make --no-print-directory check-floorplan-iex_cluster
 step test-check-floorplan make --no-print-directory test-check-floorplan
+step test-pdn-landings make --no-print-directory test-pdn-landings
 step equiv-cluster make --no-print-directory equiv-iex_cluster NETLIST=build/iex_cluster/placed.v
 
 # the own checks' planted faults
