@@ -37,7 +37,7 @@ step tools bash -c 'for tool in make python3 signoff verilator tclsh; do command
   test -x "$PYTHON_EXE" && test -d "$FLOW_HOME/platforms/asap7"'
 mkdir -p build/ci
 
-# lock, design description, testbench, coverage and mutants; open mutant draws stand in signoff/pending
+# lock, design description, testbench, coverage and mutants; an open item would stand in signoff/pending
 step bench signoff_step build/ci/bench.log signoff/iex.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_bench
 
 # the cluster through global placement, with its own checks
