@@ -707,37 +707,44 @@ power pins on M6. Over each macro, M5 stripes at a pitch of 2.16 um land by
 vias on the macro's M4 power rails, so that each macro has several connections
 within its 8.36 um width.
 
-The top gives its own cells the same rails and M5 and M6 stripes. M7 stripes at
-a pitch of 10.8 um land on the partitions' M6 pins and on the top's M6 stripes.
-M8 and M9 carry stripes 1.6 um wide over the whole die, M9 at a pitch of
-21.6 um and M8 at 10.8 um, with the two nets 1.0 um apart, and the power pins
-are the M9 stripes. The vias from M6 to M7 and from M8 to M9 are cut at pitches
-of 0.078 and 0.114 um to keep to the kit's spacing rules. The top is fed
-through its M9 stripes, as the integration notes describe. Stripe widths are
-set to meet the drop, and the static IR run at each level checks them.
+The top gives its own cells the same rails and M5 and M6 stripes, and M7
+stripes at a pitch of 10.8 um over its own area. Over each partition, M7
+landing stripes cover the partition's M6 power pins from end to end: the first
+pair stands wholly on the pins at their near ends, the last wholly on them at
+their far ends, and the pairs between are spread evenly at the largest pitch of
+at most 5.4 um, 31 pairs at 5.240 um on a cluster and 42 at 5.308 um on the
+network. The rule is the same for every instance of a partition, and the pins
+stand at equal distances from both edges, so mirrored instances get the same
+landings. M7 stripes are 0.544 um wide, the kit's widest. M8 and M9 carry
+stripes 1.6 um wide over the whole die, M9 at a pitch of 21.6 um and M8 at
+5.4 um, with the two nets 1.0 um apart, and the power pins are the M9 stripes.
+The vias from M6 to M7 and from M8 to M9 are cut at pitches of 0.078 and
+0.114 um to keep to the kit's spacing rules. The top is fed through its M9
+stripes, as the integration notes describe. Stripe widths and pitches are set
+to meet the drop, and the static IR run at each level checks them.
 
-Most of the top's drop lies in the M7 landings over the partitions, where a
-partition's current runs along a landing to the nearest M8 stripe of its net.
-With M8 at the M9 pitch, a landing could run 15 um to its stripe and the VSS
-drop reached 1.95% with each partition's current spread evenly over its
-landings. With M8 at half the M9 pitch, the project's own IR check, which feeds
-each partition pin shape with the current that the partition's own run writes
-through it, reads 1.76% on VDD and 1.88% on VSS at the top against its 2%, out
-along the partitions' M6 pin shapes to their vias, and 0.87% and 0.90% at the
-top's landings (run R2). A cluster draws 87% of its current through the six
-pin shapes over its register files, and the worst points lie on those shapes
-beyond the outermost landing at the ends of a cluster.
+A cluster draws 87% of its current through the six pin shapes over its
+register files, which stand at the ends and along the upper half of the
+cluster. With landings at a fixed 10.8 um pitch from the instance's edge, the
+register files at one end drew about 1.7 mA a pin shape some 6 um beyond the
+last landing, and half of the top's worst drop ran along the partition's pin
+shapes; the M7 run to the nearest M8 stripe and the M8 run to an M9 stripe made
+most of the rest. The project's own IR check, which feeds each partition pin
+shape with the current that the partition's own run writes through it, read
+1.76% on VDD and 1.88% on VSS against the top's 2% (release 1.2, runs I2 and
+R3). With the landings from end to end and M7 and M8 at 5.4 um it reads 0.44%
+and 0.42%, and the pin shapes' part of the worst drop falls from 6 to 8 mV to
+about 1 mV (run G1).
 
-At the top, the project's own IR check stands in for that of the sign-off
-command. The command's check draws each partition's whole power at one terminal
-at the partition's centre, tied to each of its M6 supply stripes at that point.
-Over 80% of a partition's current then enters the top's grid through the
-landings on the centre column, 22 of a cluster's 165 and 28 of the network's
-294 (run I1), and the check reads 4.6% on VDD and 4.7% on VSS. No partition
-draws its current that way, since its cells take it all over its area through
-its own grid. The project's check spreads each partition's power evenly over
-the vias that land on its supply pins and gives the figures above. Inside the
-partitions the sign-off command's own check applies.
+The sign-off command's check draws each partition's whole power at one terminal
+at the partition's centre, tied to each of its M6 supply stripes at that point,
+so the current enters the top's grid through the landings nearest the centre
+column. With the landings at 10.8 um it read 4.65% on VDD and 4.70% on VSS
+(runs I1 and R3); on the present grid it reads 1.995% and 1.585%, within the
+top's 2%. That figure rests on a landing pair standing 0.34 to 0.40 um from a
+cluster's centre, which the rule above gives: with one pair more, which leaves
+the centre between pairs, it read 2.81% and 2.45% while the own check barely
+moved (run G1). Inside the partitions the sign-off command's own check applies.
 
 
 Scan

@@ -68,3 +68,25 @@ mask-picture: mask-diff
 	@mkdir -p $(PICTURE_DIR)
 	@cp $(MASK_DIR)/iex_cluster.png $(PICTURE_DIR)/eco_masks.png
 	@echo "masks: $(PICTURE_DIR)/eco_masks.png written from $(MASK_DIR)/iex_cluster.png"
+
+# The base top of an earlier release against this one's. A rebuilt top may place its own cells and route
+# its signals again, so every layer may differ; the table says which do. The flat pass serves here, since
+# the hierarchical one marks the whole top when its own cells move. The partitions are compared on their
+# own, hierarchically, and must not differ. Give the earlier release's build folder as MASK_PREVIOUS.
+MASK_PREVIOUS ?=
+.PHONY: mask-diff-previous
+mask-diff-previous:
+	@test -n "$(MASK_PREVIOUS)" || { echo "masks: give MASK_PREVIOUS, the build folder of the earlier release"; exit 1; }
+	@mkdir -p $(MASK_DIR)/previous
+	@for level in iex_cluster iex_network; do \
+	  echo "masks: $$level of $(BUILD) against $(MASK_PREVIOUS), log in $(MASK_DIR)/previous/$$level.log"; \
+	  $(call mask_compare,$(MASK_PREVIOUS)/$$level/final.gds,$(BUILD)/$$level/final.gds,$$level) \
+	    --csv $(MASK_DIR)/previous/$$level.csv > $(MASK_DIR)/previous/$$level.log 2>&1 \
+	    || { tail -3 $(MASK_DIR)/previous/$$level.log; echo "masks: FAIL: $$level differs from $(MASK_PREVIOUS)"; exit 1; }; \
+	  grep '^mask_diff: layers that differ' $(MASK_DIR)/previous/$$level.log; done
+	@echo "masks: iex of $(BUILD) against $(MASK_PREVIOUS), flat, log in $(MASK_DIR)/previous/iex.log"
+	@$(call mask_compare,$(MASK_PREVIOUS)/iex/final.gds,$(BUILD)/iex/final.gds,iex) --flat \
+	  --csv $(MASK_DIR)/previous/iex.csv --png $(MASK_DIR)/previous/iex.png --width 900 \
+	  > $(MASK_DIR)/previous/iex.log 2>&1; status=$$?; \
+	  sed -n '/^layer /,/^mask_diff: layers that differ/p' $(MASK_DIR)/previous/iex.log; \
+	  test $$status -le 1 || { echo "masks: FAIL: the tops could not be compared ($$status)"; exit 1; }
