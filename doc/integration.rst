@@ -478,9 +478,9 @@ the 3%, so the core's grid must leave the block that share.
      - Run
    * - Top, from the stripes to where the partitions draw current
      - 2%
-     - 1.76%
-     - 1.88%
-     - R3
+     - 0.44%
+     - 0.42%
+     - G1
    * - Cluster
      - 1%
      - 0.40%
@@ -501,15 +501,22 @@ partition pin shape with the current that the partition's own sign-off run, on
 the same layout, writes through that shape, and judges the drop at every point
 where a partition draws current, out along its M6 pin shapes to the
 partition's own vias. A cluster draws 87% of its current through the six pin
-shapes over its register files, and the worst points lie on such shapes, about
-6 um beyond the top's outermost landing at the ends of ``u_cluster1`` (VDD,
-12.30 mV) and ``u_cluster0`` (VSS, 13.14 mV). At the top's landings the drop
-is 0.87% and 0.90%, and with each partition's current spread evenly over its
-landings it would be 0.32% and 0.46%. The sign-off command's IR check at the
-top draws each partition's whole power at one terminal at the partition's
-centre, so over 80% of a partition's current enters through the landings on
-that column, 22 of a cluster's 165 (runs I1, R2 and W3), and it reads 4.65% on VDD
-and 4.70% on VSS, for a load that no partition draws.
+shapes over its register files. The top's M7 landings cover each partition's
+pin shapes from end to end at a pitch of at most 5.4 um, and M8 runs at 5.4 um,
+so the worst points lie within a few um of a landing: 3.08 mV on VDD in
+``u_cluster3`` and 2.91 mV on VSS in ``u_cluster0``, of which about 1 mV runs
+along the pin shape and 1 mV along M8 (run G1). The sign-off command's IR
+check at the top, which draws each partition's whole power at one terminal at
+its centre, reads 1.995% on VDD and 1.585% on VSS (run W4). A landing pair
+stands 0.34 to 0.40 um from each cluster's centre; with the centre between
+pairs that check read 2.81% and 2.45% (run G1), so a change of the partition's
+width or of the landing pitch calls for that check again.
+
+The grid's largest currents on this load are 1.14 mA through a landing (28
+V6 cuts, 0.04 mA a cut), 2.3 mA through an M8-M9 via (196 cuts) and 1.6 mA
+along an M8 stripe (1.0 mA per um of width) (run G1). The kit states no
+current-density limits, so electromigration was not judged; check these
+currents against your process's limits.
 
 The power figures are the sign-off command's, on the testbench's workload at
 TT, and every IR figure above carries that load. For each register-file macro
@@ -695,12 +702,8 @@ Open items
 In release 1.2 (runs R3) the cluster, the network and the second stepping's
 cluster end in SIGNOFF PASS. Both tops stay open on one item.
 
-* The sign-off command's IR check at the top draws each partition's whole
-  power at one terminal at the instance's centre, so over 80% of its current
-  enters through the 22 of 165 landings on that column (runs I1, R2 and W3), and
-  it reads 4.65% on VDD and 4.70% on VSS. The project's own check, fed with
-  each partition pin shape's current from the partition's own run, stands in
-  for it and reads 1.76% and 1.88% (see Power).
+* The kit states no current-density limits, so electromigration was not
+  judged; the grid's largest currents are given under Power.
 * The register file has a typical-corner model only, so every timing figure
   that involves it is an estimate, and so are the macros' power figures.
 * The interface checker sees no retirement, so it judges rule 7 by the

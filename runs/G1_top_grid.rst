@@ -210,7 +210,7 @@ Masks
 
 ``make mask-diff-previous MASK_PREVIOUS=`` release 1.2's build folder, on the new layouts (R3's GDS
 against this run's): the cluster and the network are compared hierarchically and differ in no layer;
-the top is compared flat. The table is in run W4's record with the release layouts; the reasons:
+the top is compared flat. The table is in run R4's record, on the release layouts; the reasons:
 
 * M7, M8, V6, V7 and V8 differ through the grid itself: the new landings and their cuts, the M8 straps
   at half the pitch, and their vias. M9 does not differ.

@@ -65,3 +65,10 @@ R3,8462de6,iex_network,release (whole),17.4,0,3.9,0,0,8765,52131,SIGNOFF PASS wi
 R3,8462de6,iex_cluster-eco,release (whole),66.2,0,7.2,0,0,3357,19212,SIGNOFF PASS with the release bars: 30 checks incl. frozen base layers (0 cells changed, 31 nets rerouted)
 R3,8462de6,iex,release (whole),123.5,0,9.5,0,0,1069,2658,SIGNOFF FAIL on ir alone (tool row); 30 checks pass incl. levels and 9 faults; own checks 15 of 15
 R3,8462de6,iex-eco,release (whole),123.5,0,9.5,0,0,1069,2658,SIGNOFF FAIL on ir alone (tool row); 29 checks pass incl. levels; own checks 16 of 16 incl. eco bounds and masks (M2-M6, V1-V5 only)
+G1,7cf9e40,iex,top grid (route),117.5,0,9.2,0,0,,,M7 landings end to end at <=5.4 um and M8 at 5.4 um; own IR 0.44%/0.42% (was 1.76%/1.88%); sign-off IR 1.995%/1.585% (was 4.65%/4.70%); M7 tracks over the partitions 27.4% (was 13.3%); flat setup +34.0 ps, hold +18.0/+5.8 ps
+G1,7cf9e40,iex,variant with one landing set more (not taken),135.1,0,4.9,0,0,,,centre of the cluster between landings: sign-off IR 2.81%/2.45%, own IR 0.46%/0.41%
+W4,48775a5,iex_cluster,whole (record),104.2,0,7.2,0,0,3357,,SIGNOFF PASS: 29 checks; partitions as in release 1.2
+W4,48775a5,iex_network,whole (record),17.4,0,3.9,0,0,8765,,SIGNOFF PASS: 28 checks
+W4,48775a5,iex_cluster-eco,whole (record),66.2,0,7.2,0,0,3357,,SIGNOFF PASS: 29 checks
+W4,48775a5,iex,whole (record),121.7,0,11.9,0,0,1083,2658,SIGNOFF PASS: 30 checks incl. ir (1.995%/1.585%) levels and 9 faults; own checks 15 of 15
+W4,48775a5,iex-eco,whole (record),121.7,0,11.9,0,0,1083,2658,SIGNOFF PASS: 29 checks incl. ir (1.995%/1.585%); own checks 16 of 16 incl. masks M2-M6 V1-V5

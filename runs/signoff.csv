@@ -2,37 +2,37 @@ name,figure,value
 iex,bench_cycles,3000
 iex,bench_global_per_cycle,2
 iex,bench_results_per_cycle,4
-iex,cell_area_um2,1068.89
+iex,cell_area_um2,1082.83
 iex,core_area_um2,76448.7
 iex,die_area_um2,76448.7
 iex,die_aspect_ratio,1.50048
 iex,excepted_endpoints,188
 iex,exceptions,20
-iex,hold_slack_ns,0.009453
+iex,hold_slack_ns,0.011883
 iex,max_delays_ns,13.5718
 iex,period_ns,1.0718
-iex,power_mw,241.522
-iex,setup_slack_ns,0.123467
+iex,power_mw,241.588
+iex,setup_slack_ns,0.121667
 iex,synth_cells,2658
 iex,timed_endpoints,7225
-iex,wire_length_um,165484
+iex,wire_length_um,165424
 iex-eco,bench_cycles,3000
 iex-eco,bench_global_per_cycle,2
 iex-eco,bench_results_per_cycle,4
-iex-eco,cell_area_um2,1068.89
+iex-eco,cell_area_um2,1082.83
 iex-eco,core_area_um2,76448.7
 iex-eco,die_area_um2,76448.7
 iex-eco,die_aspect_ratio,1.50048
 iex-eco,excepted_endpoints,188
 iex-eco,exceptions,20
-iex-eco,hold_slack_ns,0.009453
+iex-eco,hold_slack_ns,0.011883
 iex-eco,max_delays_ns,13.5718
 iex-eco,period_ns,1.0718
-iex-eco,power_mw,241.534
-iex-eco,setup_slack_ns,0.123487
+iex-eco,power_mw,241.601
+iex-eco,setup_slack_ns,0.121688
 iex-eco,synth_cells,2658
 iex-eco,timed_endpoints,7225
-iex-eco,wire_length_um,165484
+iex-eco,wire_length_um,165424
 iex_cluster,bench_cycles,3000
 iex_cluster,bench_global_per_cycle,2
 iex_cluster,bench_results_per_cycle,4

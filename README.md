@@ -13,90 +13,85 @@ machine check (`eco/README.rst`).
 The specification, the interface, the integration notes and the review table are in `doc/`. The run
 table and the records of the runs that decided something are in `runs/`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 8462de6. Every level of both revisions was built from a clean clone of that
-commit and judged whole by the sign-off command with its release bars (`make signoff
-SIGNOFF_ARGS="--release -j 5" SIGNOFF_JOBS=3`), followed by the project's own checks on the same
-layouts: runs R3, recorded in `runs/R3_release.rst`. The figures that the record check compares with
-(`runs/signoff.csv`) come from run W3, `make signoff` with `--record` at commit 94d8593 on the same
-layouts, and every R3 run's record check passed against them. `make handoff` collects the views of both
-revisions with a manifest, the second stepping's mask list, the interface checker and the table of spare
-cells. A clean clone of commit 8462de6 passed CI (`.ci/run`, 20 steps, none failed, in 16 minutes beside
-the release run). Commits after 8462de6 touch only the README, `doc/` and `runs/`.
+Release 1.3 is built from a clean clone of the commit that carries this paragraph, every level of both
+revisions judged whole by the sign-off command with its release bars (`make signoff
+SIGNOFF_ARGS="--release -j 5" SIGNOFF_JOBS=3`), followed by the project's own checks and `make handoff`:
+runs R4, whose results the next commits add. The figures below come from run W4, `make signoff` with
+`--record` at commit 48775a5 on the same layouts, where every level of both revisions ends in SIGNOFF
+PASS (without the release bars) and both revisions pass their own checks.
 
 | Level | Base | Second stepping |
 |---|---|---|
-| `iex_cluster` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks, frozen base layers) |
-| `iex_network` | SIGNOFF PASS (29 checks) | the base network |
-| `iex` | SIGNOFF FAIL on `ir` alone (30 checks pass) | SIGNOFF FAIL on `ir` alone (29 checks pass) |
+| `iex_cluster` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks, frozen base layers) |
+| `iex_network` | SIGNOFF PASS (28 checks) | the base network |
+| `iex` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (29 checks) |
 
-The tops fail the release bars on one item, the IR check, whose model of a hardened partition is a
-'tool:' row in `signoff/pending` (see below). Without the release bars both tops end in SIGNOFF OPEN on
-that row alone (run W3 on the same layouts). Every other check of every level passes, among them the
-tops' check of their levels and each level's planted faults.
+Release 1.2 is commit 8462de6, with its figures in `runs/R3_release.rst`.
 
-### What changed from release 1.1
+### What changed from release 1.2
 
-- The second stepping is now a change in metal only (run E3). Its layout ECO takes twelve of the base
-  cluster's spare cells (four inverters, three NAND and one NOR gate, three `AO22` and one scan flop, from
-  five groups chosen by their distance to the taps and loads), rewires them and the register inputs, and
-  routes the 29 touched nets with every cell and filler cell in place. The spare flop keeps its clock
-  leaf and joins chain 1 of each cluster (960 to 961 flops). No cell is added, removed, moved or resized,
-  and the sign-off configuration's frozen table keeps the base layers, placement, ports, pins, pin order,
-  outline and clock tree with no exception. Every changed path meets setup at SS and hold at SS and FF;
-  the cluster's setup slack falls from +97.4 ps (release 1.1's stepping) to +66.2 ps, on exception bits
-  0 and 2.
-- A mask-layer check (`make mask-diff`) XORs the second stepping's GDS with the base's, layer by layer,
-  for the cluster and the top, and fails on any layer below M1. The cluster and the top differ in M2 to
-  M6 and V1 to V5 alone, so wafers of the base can be held before metal. The check fails release 1.1's
-  stepping on eight base layers and a copy with one cell moved on twelve. The list and a picture of the
-  changed wiring go into the hand-off with the second stepping's views.
-
-  ![The second stepping's changed wiring over the cluster, metal in blue and vias in green](doc/images/eco_masks.png)
-
-- The spare-cell table gives each group's free spares and the spares taken, and the integration notes,
-  section Spare cells, say what remains for a later change in either revision.
-- Every random run of the testbench now revives evicted entries under the interface checker (48 to 88 a
-  run for seeds 1 to 4), and a random run that revives none fails (run B5). Mutants of the cluster rose
-  from 27 to 28 of 30.
-- The GDS merge no longer draws every standard cell of the top once for each GDS that it reads; the
-  masks are the same.
-- The second stepping's own checks now include its equivalence with the patched RTL, its bounds and the
-  mask check, with the failing cases of the last two.
-- Release 1.1's figures stay in `runs/R2_release.rst` and the run table, with commit a20f79a, and its
-  base-layer stepping stays buildable from that commit.
+- The top's power grid has margin (run G1). Its M7 landings now cover every partition's M6 pin shapes
+  from end to end, wholly on the shapes at both ends and evenly between at the largest pitch of at most
+  5.4 um (31 pairs on a cluster, 42 on the network, one rule for every instance), and M8 runs at 5.4 um
+  instead of 10.8. Release 1.2's landings stepped 10.8 um from each instance's edge, so the register
+  files at one end of a cluster drew about 1.7 mA a pin shape some 6 um beyond the last landing, and
+  half of the worst drop ran along the partition's pin shapes. The own IR check, on the same load, falls
+  from 1.76% and 1.88% to 0.44% and 0.42% against the top's 2%; the table of where the drop is spent,
+  before and after, is in the run's record. The partitions' layouts and the second stepping's cluster
+  are those of release 1.2, bit for bit in their DEFs and equal layer by layer in their GDS.
+- The sign-off command's IR check now passes at the top, 1.995% on VDD and 1.585% on VSS (was 4.65%
+  and 4.70%), and the 'tool:' rows `iex:ir` and `iex-eco:ir` are gone, so both tops can end in SIGNOFF
+  PASS. Its figure rests on where the landings fall against its one terminal at a partition's centre:
+  a landing pair of the new rule stands 0.34 to 0.40 um from a cluster's centre, and the same rule with
+  one pair more, which leaves the centre between pairs, read 2.81% and 2.45% (run G1). The margin on VDD
+  is 0.005%.
+- The grid takes 27.4% of the M7 tracks over the partitions (13.3% before, `make pdn-tracks`). The top
+  routes with no overflow and no router violation, and uses 3.5% of M7; flat setup stays at +34.0 ps,
+  flat hold is +18.0 ps at SS and +5.8 ps at FF, and clock insertion and skew are 395.4 and 36.9 ps at
+  SS (run G1).
+- The top was laid out again on the new grid, so its own cells were placed and routed again. Against
+  release 1.2's base top it differs in the top's own area in the base layers that its cells draw (gate,
+  gate cut, active, local interconnect, V0, the Vt and SDT layers), in M1 to M8 and in V1 to V8, and over
+  the partitions in M7, M8 and V6 to V8; the well, fin and select layers and M9 do not differ, and the
+  partitions' GDS are equal layer by layer (`make mask-diff-previous`, flat for the top). Between the two
+  revisions of 1.3 the mask list stays M2 to M6 and V1 to V5, with the same shape counts as in 1.2.
+- The own IR check prints where the worst drop of each end of each partition is spent along the
+  current's path, and the largest current in each via layer and wire layer.
+- Release 1.2's figures stay in `runs/R3_release.rst` and the run table, with commit 8462de6.
 
 ## Targets and results
 
-Figures come from runs R3 at commit 8462de6 (sign-off command and own checks on the same layouts),
-except where another run is named. The base's layouts are those of release 1.1, bit for bit, so its
-figures are R2's again. Register-file timing and power rest on a typical-only model, so those
-figures are estimates.
+Figures come from run W4 at commit 48775a5 (sign-off command and own checks on the same layouts),
+except where another run is named. The partitions' layouts are those of release 1.2, bit for bit, so
+their figures are R3's again; the tops are new on the new grid. Register-file timing and power rest on
+a typical-only model, so those figures are estimates.
 
 | Target | Limit | Base | Second stepping | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0718 ns | cluster +104.2 ps, network +17.4 ps, top +123.5 ps | cluster +66.2 ps, top +123.5 ps | R3 (sign-off) |
-| Hold at SS and FF | 0 ps | cluster +7.2 ps, network +3.9 ps, top +9.5 ps | cluster +7.2 ps, top +9.5 ps | R3 (sign-off) |
-| Flat setup and hold, all levels | 0 ps | setup +34.0 ps at SS, hold +22.1 ps at SS and +4.6 ps at FF | setup +34.0 ps, hold +22.3 ps and +4.5 ps | R3 (own flat timing) |
-| Clock insertion, across levels | 595 ps | 388.3 ps at SS, 240.9 ps at FF | as the base | R3 (own flat timing) |
-| Clock skew, flop to flop across levels | 100 ps | 33.0 ps at SS, 27.4 ps at FF | as the base | R3 (own flat timing) |
-| Partition insertion, pin to flop | 280 ps | latest flop: cluster 140.3 ps, network 188.5 ps at SS | cluster 140.4 ps | R3 (own partition clock check) |
+| Core clock, setup at SS with OCV | 1.0718 ns | cluster +104.2 ps, network +17.4 ps, top +121.7 ps | cluster +66.2 ps, top +121.7 ps | W4 (sign-off) |
+| Hold at SS and FF | 0 ps | cluster +7.2 ps, network +3.9 ps, top +11.9 ps | cluster +7.2 ps, top +11.9 ps | W4 (sign-off) |
+| Flat setup and hold, all levels | 0 ps | setup +34.0 ps at SS, hold +18.0 ps at SS and +5.8 ps at FF | setup +34.0 ps, hold +18.0 ps and +5.5 ps | W4 (own flat timing) |
+| Clock insertion, across levels | 595 ps | 395.4 ps at SS, 240.6 ps at FF | as the base | W4 (own flat timing) |
+| Clock skew, flop to flop across levels | 100 ps | 36.9 ps at SS, 25.5 ps at FF | 36.8 ps and 25.5 ps | W4 (own flat timing) |
+| Partition insertion, pin to flop | 280 ps | latest flop: cluster 140.3 ps, network 188.5 ps at SS | cluster 140.4 ps | W4 (own partition clock check) |
 | Results per cycle, global per cycle | 4, 2 | 4.000, 2.000 | 4.000, 2.000 | R3 (workload run of the testbench) |
 | Die area (goals) | cluster 9,430 to 10,010, network 16,680 to 17,720, top at most 78,740 um2 | 9,719, 17,199, 76,449 um2 | the same outlines | R3 (sign-off goals) |
 | Die aspect (3:2) | 1.49 to 1.51 | 338.688 x 225.720 um, 1.5005 | the same | R3 |
 | Utilization at placement | cluster 52% +/- 2, network 50% +/- 2 | 52.8% (54.3% routed), 51.1% (53.2% routed), spares included | cluster the same | R3 (own floorplan check) |
 | Spare cells | about 1% | 208 a cluster, 568 in the network, 64 at the top: 1,464 in 110 groups | 12 of each cluster's taken, 196 free | S2, E3, R3 |
-| Top channels | 12 um | 11.34 um and 8.66 um | the same | R3 (own floorplan check) |
-| SLVT share | 32% | cluster 0.9%, network 5.5%, top 4.6% | the same | R3 (own Vt check) |
-| Router violations, DRC, LVS | none | none at every level | none | R3 (sign-off) |
-| Power on the workload, as measured | | cluster 53.2 mW (macros 43.1 mW), network 23.6 mW, complex 241.5 mW | cluster 53.2 mW, complex 241.5 mW | R3 (sign-off) |
-| Power with each macro at 2 mW alone | | cluster 22.2 mW, complex 117.2 mW | the same | R3 (from the sign-off figures) |
+| Top channels | 12 um | 11.34 um and 8.66 um | the same | W4 (own floorplan check) |
+| SLVT share | 32% | cluster 0.9%, network 5.5%, top 4.3% | the same | W4 (own Vt check) |
+| Router violations, DRC, LVS | none | none at every level | none | W4 (sign-off) |
+| Power on the workload, as measured | | cluster 53.2 mW (macros 43.1 mW), network 23.6 mW, complex 241.6 mW | cluster 53.2 mW, complex 241.6 mW | W4 (sign-off) |
+| Power with each macro at 2 mW alone | | cluster 22.2 mW, complex 117.3 mW | the same | W4 (from the sign-off figures) |
 | Static IR drop, partitions | 1% | cluster 0.40%, network 0.26% | cluster 0.40% | R3 (sign-off) |
-| Static IR drop, top | 2% | 1.76% VDD, 1.88% VSS with each pin shape's own current (0.87% and 0.90% at the top's landings) | 1.76% and 1.88% | R3 (own IR check) |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | cluster 28 of 30 and 20 of 20, network 26 of 30 and 16 of 20, top 29 of 30 and 19 of 20 | cluster 28 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | R3 (sign-off) |
+| Static IR drop, top | 2% | own check, each pin shape's own current: 0.44% VDD, 0.42% VSS; sign-off command: 1.995% and 1.585% | own 0.44% and 0.42%; sign-off 1.995% and 1.585% | W4 (own IR check, sign-off) |
+| Top grid, M7 tracks over the partitions taken | | 27.4% (13.3% in release 1.2) | the same grid | G1 (`make pdn-tracks`) |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | cluster 28 of 30 and 20 of 20, network 26 of 30 and 16 of 20, top 29 of 30 and 19 of 20 | cluster 28 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | W4 (sign-off) |
 | Second stepping, cells added, removed or moved | 200 | | none (12 spares taken, 31 nets rerouted), base layers frozen | R3 (`make eco-bounds`, sign-off) |
-| Second stepping, mask layers that differ | metal and via only | | M2 to M6, V1 to V5 | R3 (`make mask-diff`) |
+| Second stepping, mask layers that differ | metal and via only | | M2 to M6, V1 to V5 | W4 (`make mask-diff`) |
 
 The power figures are the sign-off command's, on the testbench's workload at TT, and each IR figure
 carries that load. For each register-file macro the command takes the macro's own Liberty power on the
@@ -112,7 +107,12 @@ Closed:
   the interface checker in every run fails a reallocation or reuse that breaks them (seen failing on a
   bench that breaks rule 7, `make test-interface-checker`). Every random run revives evicted entries
   under the checker and fails if it revives none (`make test-random-revivals`).
-- The cluster, the network and the second stepping's cluster end in SIGNOFF PASS with the release bars.
+- Every level of both revisions ends in SIGNOFF PASS (run W4, without the release bars; the release
+  runs R4 follow), the tops among them, with no pending row.
+- The top's grid has margin: the own IR check reads 0.44% and 0.42% against the top's 2%, with every
+  partition pin shape fed with its own current, and the sign-off command's IR check reads 1.995% and
+  1.585% (runs G1 and W4). The grid's rule stands in `flow/iex/pdn.tcl` and refuses a partition it
+  cannot serve alike in every orientation (`make test-pdn-landings`, in CI).
 - Every level carries spare cells, routed to GDS with no router violations, and DRC and LVS pass. Flat
   timing across the hierarchy, clock insertion and skew, the own IR check, the scan shift simulation and
   the reset-from-X simulation pass on the released layouts. Each own check has a planted fault in the
@@ -133,17 +133,16 @@ Closed:
 
 Open:
 
-- The sign-off command's IR check at the top (`signoff/pending`, rows `iex:ir` and `iex-eco:ir`, reason
-  starting with 'tool:'). It draws each hardened partition's whole power at one terminal at the
-  instance's centre, so over 80% of a partition's current enters through the 22 of its 165 pin
-  landings on that column. The evidence of run I1 was read again on the release 1.1 top (run R2) and
-  holds, and so it does on the release 1.2 tops, the second stepping's with its new cluster (run W3):
-  one terminal row a partition, 82% to 87% of its current through those landings, 4.65% on VDD and
-  4.70% on VSS. A cluster in fact draws 87% of its current through the six pin shapes over its
-  register files. The project's own IR check (`make own-ir-feed`, part of `make signoff`), fed with each
-  pin shape's current from the partition's own run, stands in and reads 1.76% and 1.88% against 2%; it
-  fails above 2% on either net. With the release bars the tops therefore end in SIGNOFF FAIL on this row
-  alone, and in SIGNOFF OPEN without them.
+- The sign-off command's IR check passes at the top by 0.005% on VDD (1.995%). Its model draws a
+  partition's whole power at one terminal at its centre, and its figure rests on a landing pair of the
+  grid's rule standing 0.34 to 0.40 um from each cluster's centre: the same rule with one pair more read
+  2.81% and 2.45% (run G1). A change of a partition's width or of the landing pitch calls for that check
+  again; the own IR check, on the current that the partitions draw, reads 0.44% to 0.46% either way.
+- Electromigration is not judged: the kit states no current-density limits (no DCCURRENTDENSITY in its
+  LEFs, none in the design rule manual's text). The largest currents of the new grid on the real load
+  are 1.14 mA through a V6 landing of 28 cuts (0.04 mA a cut), 1.12 mA through an M7-M8 via of 147
+  cuts, 2.28 mA through an M8-M9 via of 196 cuts, and 1.62 mA along an M8 strap (1.0 mA per um of
+  width) (run G1).
 - The register file has only a typical-corner model, so every timing and power figure that involves it is
   an estimate.
 - The interface checker sees no retirement on the ports, so it judges rule 7 by the completion of the
@@ -195,6 +194,8 @@ names them, their versions and which one runs each step. The ASAP7 kit is read f
 | `make mask-diff`, `make test-mask-diff` | the mask layers in which the second stepping differs from the base, for the cluster and the top, failing on a layer below M1, and the check failing on a moved cell |
 | `make interface-bench`, `make test-interface-checker`, `make test-random-revivals` | the directed bench with the interface checker, the checker failing a bench whose rename breaks rule 7, and the bench failing a random run without revivals |
 | `make pool-bound`, `make test-pool-bound` | the proof of the bound on the result pools, and the same proof failing one slot lower |
+| `make pdn-tracks`, `make test-pdn-landings` | the share of the M7 tracks over each partition that the top's grid takes, and the grid's landing rule refusing partitions it cannot serve |
+| `make mask-diff-previous MASK_PREVIOUS=DIR` | the partitions (layer by layer) and the base top (flat) against the build folder of an earlier release |
 | `make layout-pictures`, `make mask-picture` | the pictures in `doc/images` (generated files) |
 | `make model` | the Murphi models of the result-distribution rules (outside CI) |
 
