@@ -9,11 +9,13 @@ buffer takes its completions, and the SoC fabric reaches its configuration and
 counters over AHB-Lite. The interface specification gives every port, rule and
 register, and the specification gives the design behind them.
 
-The figures below name the run that made them. Run R3 (release 1.2) built
+The figures below name the run that made them. Run R4 (release 1.3) built
 every level of both steppings from one clean checkout, ran the sign-off
 command on each level and then the project's own checks on the same layouts.
-The base's layouts are those of release 1.1 (run R3) bit for bit. Where R3 did
-not measure a figure, the older run that did is named. Figures that rest on the
+The partitions' layouts are those of release 1.2 (run R3) bit for bit, and the
+top is new on a new power grid (run G1), so the partitions' figures of R3
+stand and the top's come from R4. Where neither measured a figure, the older
+run that did is named. Figures that rest on the
 register file's typical-only model are estimates.
 
 
@@ -55,7 +57,7 @@ folder. Your integration reads the top's own LEF and Liberty of the stepping
 that you build (``base/iex`` or ``eco/iex``).
 
 The top's Liberty views carry timing arcs, 1,050 timing groups in each corner
-(run R3), so you can time the block from its views. The kit has one RC corner,
+(run R4), so you can time the block from its views. The kit has one RC corner,
 so each level has one SPEF, which serves all three corners.
 
 The register-file macro has no layout in the kit, so the GDS holds it as an
@@ -97,7 +99,7 @@ Its signals route up to M7, and M8 and M9 carry its power stripes.
      - ``VDD``, ``VSS``
      - M9 stripes
 
-All 557 signal pins lie on their edges and layers (run R3). The
+All 557 signal pins lie on their edges and layers (runs R3 and R4). The
 specification, section Floorplan, gives the exact places of the partitions and
 the band.
 
@@ -119,8 +121,8 @@ own registers. The tree is balanced on the arrival at the flops of every level.
      - Value
      - Run
    * - ``clk``, mean arrival at the top's registers
-     - 373.6 ps at SS, 230.3 ps at FF
-     - R3
+     - 387.8 ps at SS, 234.3 ps at FF
+     - R4
    * - ``clk``, mean arrival at the 408 port registers
      - 367.6 ps at SS, 277.8 ps at TT, 226.6 ps at FF
      - W1
@@ -128,20 +130,22 @@ own registers. The tree is balanced on the arrival at the flops of every level.
      - 9.0 ps at SS, 7.4 ps at TT, 6.2 ps at FF
      - W1
    * - ``clk``, arrival at every flop of every level
-     - 355.3 to 388.3 ps at SS, 213.5 to 240.9 ps at FF
-     - R3, estimate
+     - 358.6 to 395.4 ps at SS, 215.1 to 240.6 ps at FF
+     - R4, estimate
    * - ``clk``, skew from flop to flop across the levels
-     - 33.0 ps at SS, 27.4 ps at FF
-     - R3, estimate
+     - 36.9 ps at SS, 25.5 ps at FF
+     - R4, estimate
    * - ``ahb_hclk``, arrival at its registers
-     - 56.6 to 60.9 ps at SS, 31.5 to 37.1 ps at FF
-     - R3
+     - 68.0 to 69.6 ps at SS, 37.9 to 42.4 ps at FF
+     - R4
    * - Slew at the top's clock pins
      - at most 28.9 ps at TT
      - W1
 
 The limits are 595 ps of insertion and 100 ps of skew. The latest flop at SS
-is a spare flop of the network (``spare_052_flop_0``), which drives nothing. No run measured the
+is a register of the top's own logic (``u_broadcast.bus_data[77]``, run R4);
+within the network it is a spare flop (``spare_052_flop_0``), which drives
+nothing. No run measured the
 typical corner at the top's own registers. The port budgets count from the
 mean clock arrival at the block's registers, not from the clock pin. Balance
 your tree so that your flops at the other end of each port see the clock at
@@ -159,8 +163,8 @@ and 8 ps of hold uncertainty. Minimum delays are 0. Your signals into the block
 must not change before the mean clock arrival, and the block's outputs do not
 change before it either, so your registers may need no more hold than that. The
 slacks are the block's own margin at sign-off (run W1), the worst of each
-group. Run R3 did not break its slacks down by port. Its worst over the whole
-top are +123.5 ps of setup and +9.5 ps of hold.
+group. Run R4 did not break its slacks down by port. Its worst over the whole
+top are +121.7 ps of setup and +11.9 ps of hold.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +283,7 @@ on. The AHB reset alone leaves the core running and its registers as they were.
 The interface specification, section Resets, gives what every port does in
 both cases. With both resets held for their minimum lengths from an unknown
 state, no control output of the RTL or of the top's netlist is unknown after
-reset (run R3).
+reset (runs R3 and R4).
 
 
 Scan
@@ -324,17 +328,17 @@ the east edge. Each chain stays within one level and one clock domain. In
      - top
      - ``clk``
      - 445
-     - R3
+     - R4
    * - 26
      - top
      - ``clk``
      - 446
-     - R3
+     - R4
    * - 27
      - top
      - ``ahb_hclk``
      - 56
-     - R3
+     - R4
 
 The longest chain takes 973 shift cycles, 9.73 us at 10 ns. Every scan flop
 (``SDFHx1``) has only an inverting output, so a chain of odd length returns
@@ -344,7 +348,7 @@ netlist. The AHB-side chain grew from 53 to 56 flops when the AHB reset fix
 each cluster (chains 1, 5, 9 and 13) takes a spare flop and grows from 960 to
 961 flops, so those chains return their data inverted there and not in the
 base. Every chain of both steppings shifts in the project's scan shift
-simulation, through each partition and through the whole block (run R3). The
+simulation, through each partition and through the whole block (runs R3 and R4). The
 free spare flops (see Spare cells) are on no chain.
 
 
@@ -507,7 +511,7 @@ so the worst points lie within a few um of a landing: 3.08 mV on VDD in
 ``u_cluster3`` and 2.91 mV on VSS in ``u_cluster0``, of which about 1 mV runs
 along the pin shape and 1 mV along M8 (run G1). The sign-off command's IR
 check at the top, which draws each partition's whole power at one terminal at
-its centre, reads 1.995% on VDD and 1.585% on VSS (run W4). A landing pair
+its centre, reads 1.995% on VDD and 1.585% on VSS (runs W4 and R4). A landing pair
 stands 0.34 to 0.40 um from each cluster's centre; with the centre between
 pairs that check read 2.81% and 2.45% (run G1), so a change of the partition's
 width or of the landing pitch calls for that check again.
@@ -541,19 +545,20 @@ all. For the core's power budget the complex is given both ways:
      - none
      - 23.59 mW
    * - Top's own logic
-     - 5.04 mW
+     - 5.11 mW
      - none
-     - 5.04 mW
+     - 5.11 mW
    * - Complex
-     - 241.5 mW
+     - 241.6 mW
      - 172.3 mW (24 macros)
-     - 117.2 mW
+     - 117.3 mW
 
 The measured figure holds both the macro's Liberty power and the limits'
 2 mW, which the specification set as a macro's whole share. The register
 file's model is a typical-corner stand-in, so both macro figures are
-estimates. The figures come from the sign-off runs of release 1.2 (run R3); the
-second stepping adds 0.02 mW.
+estimates. The partitions' figures come from the sign-off runs of release 1.2
+(run R3), the top's and the complex's from those of release 1.3 (run R4); the
+second stepping adds 0.01 mW.
 
 AHB-Lite
 --------
@@ -597,7 +602,7 @@ each, for the cluster and for the top (``eco/masks/iex_cluster.csv`` and
 (``eco/masks/iex_cluster.png``):
 
 Mask layers that differ from the base, with the number of differing shapes in
-each (run R3). Every other layer, each one below M1 among them, is the same in
+each (runs R3 and R4). Every other layer, each one below M1 among them, is the same in
 both revisions:
 
 .. list-table::
@@ -683,7 +688,7 @@ both revisions:
      - R3
 
 The top with the second stepping's cluster is built by ``make eco-route-iex``
-on the same network and the same top logic as the base. Run R3 ran the
+on the same network and the same top logic as the base. Runs R3 and R4 ran the
 sign-off command on it as on the base top, and the hand-off's ``MANIFEST``
 states for each level of each stepping which sign-off run passed on its files.
 The behaviour differs only for an operation that reads an absent
@@ -699,8 +704,13 @@ commit a20f79a.
 Open items
 ----------
 
-In release 1.2 (runs R3) the cluster, the network and the second stepping's
-cluster end in SIGNOFF PASS. Both tops stay open on one item.
+In release 1.3 (runs R4) every level of both revisions ends in SIGNOFF PASS
+with the release bars. These items stay open:
+
+* The sign-off command's IR check at the top passes by 0.005% on VDD
+  (1.995%), and its figure rests on a landing pair standing 0.34 to 0.40 um
+  from each cluster's centre, where its model draws the cluster's power (see
+  Power).
 
 * The kit states no current-density limits, so electromigration was not
   judged; the grid's largest currents are given under Power.

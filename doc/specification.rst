@@ -688,8 +688,9 @@ extraction, and the flat rows from the project's own timing of the whole
 complex through every level. These checks do not time the typical corner, so
 that column keeps the figures of earlier runs. At SS the mean arrival at the
 partitions' flops lies 4.0 ps before the mean at the top's registers (run R2).
-The latest flop at SS, in the network and in the flat timing, is the spare flop
-``spare_052_flop_0`` of the network, which is clocked but drives nothing. ``ahb_hclk`` enters on the south edge and has its own tree, which
+The latest flop at SS in the network is the spare flop ``spare_052_flop_0``,
+which is clocked but drives nothing; in the flat timing of release 1.3 it is a
+register of the top (run R4). ``ahb_hclk`` enters on the south edge and has its own tree, which
 drives only the AHB-side logic.
 
 

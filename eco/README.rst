@@ -232,7 +232,8 @@ shapes in both streams, differing shapes and area to a table, with a picture of 
 cluster. It fails when a base layer differs, when a layer has no class, or when a stream can't be read.
 
 For release 1.2 the cluster differs in M2 to M6 and V1 to V5 alone (run E3), and the top in the same
-layers, four times over (run W3):
+layers, four times over (run W3). Release 1.3, whose top has a new power grid, keeps the same list with
+the same counts (runs W4 and R4):
 
 ============ ========= ================ ================
 Layer        GDS       Differing shapes Area (um2)

@@ -72,3 +72,8 @@ W4,48775a5,iex_network,whole (record),17.4,0,3.9,0,0,8765,,SIGNOFF PASS: 28 chec
 W4,48775a5,iex_cluster-eco,whole (record),66.2,0,7.2,0,0,3357,,SIGNOFF PASS: 29 checks
 W4,48775a5,iex,whole (record),121.7,0,11.9,0,0,1083,2658,SIGNOFF PASS: 30 checks incl. ir (1.995%/1.585%) levels and 9 faults; own checks 15 of 15
 W4,48775a5,iex-eco,whole (record),121.7,0,11.9,0,0,1083,2658,SIGNOFF PASS: 29 checks incl. ir (1.995%/1.585%); own checks 16 of 16 incl. masks M2-M6 V1-V5
+R4,592a3d5,iex_cluster,release (whole),104.2,0,7.2,0,0,3357,19062,SIGNOFF PASS with the release bars: 30 checks; mutants 28 of 30 and 20 of 20
+R4,592a3d5,iex_network,release (whole),17.4,0,3.9,0,0,8765,52131,SIGNOFF PASS with the release bars: 29 checks; mutants 26 of 30 and 16 of 20
+R4,592a3d5,iex_cluster-eco,release (whole),66.2,0,7.2,0,0,3357,19212,SIGNOFF PASS with the release bars: 30 checks incl. frozen base layers
+R4,592a3d5,iex,release (whole),121.7,0,11.9,0,0,1083,2658,SIGNOFF PASS with the release bars: 31 checks incl. ir (1.995%/1.585%) levels 9 faults record; own checks 15 of 15 (own IR 0.44%/0.42%)
+R4,592a3d5,iex-eco,release (whole),121.7,0,11.9,0,0,1083,2658,SIGNOFF PASS with the release bars: 30 checks incl. ir (1.995%/1.585%); own checks 16 of 16 incl. masks M2-M6 V1-V5

@@ -15,20 +15,25 @@ table and the records of the runs that decided something are in `runs/`.
 
 ## Release 1.3
 
-Release 1.3 is built from a clean clone of the commit that carries this paragraph, every level of both
-revisions judged whole by the sign-off command with its release bars (`make signoff
-SIGNOFF_ARGS="--release -j 5" SIGNOFF_JOBS=3`), followed by the project's own checks and `make handoff`:
-runs R4, whose results the next commits add. The figures below come from run W4, `make signoff` with
-`--record` at commit 48775a5 on the same layouts, where every level of both revisions ends in SIGNOFF
-PASS (without the release bars) and both revisions pass their own checks.
+Release 1.3 is commit 592a3d5. Every level of both revisions was built from a clean clone of that
+commit and judged whole by the sign-off command with its release bars (`make signoff
+SIGNOFF_ARGS="--release -j 5" SIGNOFF_JOBS=3`), followed by the project's own checks on the same
+layouts: runs R4, recorded in `runs/R4_release.rst`. The figures that the record check compares with
+(`runs/signoff.csv`) come from run W4, `make signoff` with `--record` at commit 48775a5 on the same
+layouts, and every R4 run's record check passed against them. `make handoff` collects the views of both
+revisions with a manifest, the second stepping's mask list, the interface checker and the table of spare
+cells, and `make mask-diff-previous` compares the layouts with release 1.2's. A clean clone of commit
+592a3d5 passed CI (`.ci/run`, 21 steps, none failed, in 16 minutes beside the release run). Commits after
+592a3d5 touch only the README, `doc/` and `runs/`.
 
 | Level | Base | Second stepping |
 |---|---|---|
-| `iex_cluster` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks, frozen base layers) |
-| `iex_network` | SIGNOFF PASS (28 checks) | the base network |
-| `iex` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (29 checks) |
+| `iex_cluster` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks, frozen base layers) |
+| `iex_network` | SIGNOFF PASS (29 checks) | the base network |
+| `iex` | SIGNOFF PASS (31 checks) | SIGNOFF PASS (30 checks) |
 
-Release 1.2 is commit 8462de6, with its figures in `runs/R3_release.rst`.
+Every level of both revisions ends in SIGNOFF PASS with the release bars, and no row stands in
+`signoff/pending`. Release 1.2 is commit 8462de6, with its figures in `runs/R3_release.rst`.
 
 ### What changed from release 1.2
 
@@ -55,43 +60,45 @@ Release 1.2 is commit 8462de6, with its figures in `runs/R3_release.rst`.
   release 1.2's base top it differs in the top's own area in the base layers that its cells draw (gate,
   gate cut, active, local interconnect, V0, the Vt and SDT layers), in M1 to M8 and in V1 to V8, and over
   the partitions in M7, M8 and V6 to V8; the well, fin and select layers and M9 do not differ, and the
-  partitions' GDS are equal layer by layer (`make mask-diff-previous`, flat for the top). Between the two
-  revisions of 1.3 the mask list stays M2 to M6 and V1 to V5, with the same shape counts as in 1.2.
+  partitions' GDS are equal layer by layer (`make mask-diff-previous`, flat for the top; table and
+  picture in run R4). Between the two revisions of 1.3 the mask list stays M2 to M6 and V1 to V5, with
+  the same shape counts as in 1.2.
 - The own IR check prints where the worst drop of each end of each partition is spent along the
   current's path, and the largest current in each via layer and wire layer.
 - Release 1.2's figures stay in `runs/R3_release.rst` and the run table, with commit 8462de6.
 
 ## Targets and results
 
-Figures come from run W4 at commit 48775a5 (sign-off command and own checks on the same layouts),
-except where another run is named. The partitions' layouts are those of release 1.2, bit for bit, so
-their figures are R3's again; the tops are new on the new grid. Register-file timing and power rest on
+Figures come from runs R4 at commit 592a3d5 (sign-off command and own checks on the same layouts),
+except where another run is named. Run W4 gave the same figures on the same layouts. The partitions'
+layouts are those of release 1.2, bit for bit, so their figures are R3's again; the tops are new on the
+new grid. Register-file timing and power rest on
 a typical-only model, so those figures are estimates.
 
 | Target | Limit | Base | Second stepping | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0718 ns | cluster +104.2 ps, network +17.4 ps, top +121.7 ps | cluster +66.2 ps, top +121.7 ps | W4 (sign-off) |
-| Hold at SS and FF | 0 ps | cluster +7.2 ps, network +3.9 ps, top +11.9 ps | cluster +7.2 ps, top +11.9 ps | W4 (sign-off) |
-| Flat setup and hold, all levels | 0 ps | setup +34.0 ps at SS, hold +18.0 ps at SS and +5.8 ps at FF | setup +34.0 ps, hold +18.0 ps and +5.5 ps | W4 (own flat timing) |
-| Clock insertion, across levels | 595 ps | 395.4 ps at SS, 240.6 ps at FF | as the base | W4 (own flat timing) |
-| Clock skew, flop to flop across levels | 100 ps | 36.9 ps at SS, 25.5 ps at FF | 36.8 ps and 25.5 ps | W4 (own flat timing) |
-| Partition insertion, pin to flop | 280 ps | latest flop: cluster 140.3 ps, network 188.5 ps at SS | cluster 140.4 ps | W4 (own partition clock check) |
+| Core clock, setup at SS with OCV | 1.0718 ns | cluster +104.2 ps, network +17.4 ps, top +121.7 ps | cluster +66.2 ps, top +121.7 ps | R4 (sign-off) |
+| Hold at SS and FF | 0 ps | cluster +7.2 ps, network +3.9 ps, top +11.9 ps | cluster +7.2 ps, top +11.9 ps | R4 (sign-off) |
+| Flat setup and hold, all levels | 0 ps | setup +34.0 ps at SS, hold +18.0 ps at SS and +5.8 ps at FF | setup +34.0 ps, hold +18.0 ps and +5.5 ps | R4 (own flat timing) |
+| Clock insertion, across levels | 595 ps | 395.4 ps at SS, 240.6 ps at FF | as the base | R4 (own flat timing) |
+| Clock skew, flop to flop across levels | 100 ps | 36.9 ps at SS, 25.5 ps at FF | 36.8 ps and 25.5 ps | R4 (own flat timing) |
+| Partition insertion, pin to flop | 280 ps | latest flop: cluster 140.3 ps, network 188.5 ps at SS | cluster 140.4 ps | R4 (own partition clock check) |
 | Results per cycle, global per cycle | 4, 2 | 4.000, 2.000 | 4.000, 2.000 | R3 (workload run of the testbench) |
 | Die area (goals) | cluster 9,430 to 10,010, network 16,680 to 17,720, top at most 78,740 um2 | 9,719, 17,199, 76,449 um2 | the same outlines | R3 (sign-off goals) |
 | Die aspect (3:2) | 1.49 to 1.51 | 338.688 x 225.720 um, 1.5005 | the same | R3 |
 | Utilization at placement | cluster 52% +/- 2, network 50% +/- 2 | 52.8% (54.3% routed), 51.1% (53.2% routed), spares included | cluster the same | R3 (own floorplan check) |
 | Spare cells | about 1% | 208 a cluster, 568 in the network, 64 at the top: 1,464 in 110 groups | 12 of each cluster's taken, 196 free | S2, E3, R3 |
-| Top channels | 12 um | 11.34 um and 8.66 um | the same | W4 (own floorplan check) |
-| SLVT share | 32% | cluster 0.9%, network 5.5%, top 4.3% | the same | W4 (own Vt check) |
-| Router violations, DRC, LVS | none | none at every level | none | W4 (sign-off) |
-| Power on the workload, as measured | | cluster 53.2 mW (macros 43.1 mW), network 23.6 mW, complex 241.6 mW | cluster 53.2 mW, complex 241.6 mW | W4 (sign-off) |
-| Power with each macro at 2 mW alone | | cluster 22.2 mW, complex 117.3 mW | the same | W4 (from the sign-off figures) |
+| Top channels | 12 um | 11.34 um and 8.66 um | the same | R4 (own floorplan check) |
+| SLVT share | 32% | cluster 0.9%, network 5.5%, top 4.3% | the same | R4 (own Vt check) |
+| Router violations, DRC, LVS | none | none at every level | none | R4 (sign-off) |
+| Power on the workload, as measured | | cluster 53.2 mW (macros 43.1 mW), network 23.6 mW, complex 241.6 mW | cluster 53.2 mW, complex 241.6 mW | R4 (sign-off) |
+| Power with each macro at 2 mW alone | | cluster 22.2 mW, complex 117.3 mW | the same | R4 (from the sign-off figures) |
 | Static IR drop, partitions | 1% | cluster 0.40%, network 0.26% | cluster 0.40% | R3 (sign-off) |
-| Static IR drop, top | 2% | own check, each pin shape's own current: 0.44% VDD, 0.42% VSS; sign-off command: 1.995% and 1.585% | own 0.44% and 0.42%; sign-off 1.995% and 1.585% | W4 (own IR check, sign-off) |
+| Static IR drop, top | 2% | own check, each pin shape's own current: 0.44% VDD, 0.42% VSS; sign-off command: 1.995% and 1.585% | own 0.44% and 0.42%; sign-off 1.995% and 1.585% | R4 (own IR check, sign-off) |
 | Top grid, M7 tracks over the partitions taken | | 27.4% (13.3% in release 1.2) | the same grid | G1 (`make pdn-tracks`) |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | cluster 28 of 30 and 20 of 20, network 26 of 30 and 16 of 20, top 29 of 30 and 19 of 20 | cluster 28 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | W4 (sign-off) |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | cluster 28 of 30 and 20 of 20, network 26 of 30 and 16 of 20, top 29 of 30 and 19 of 20 | cluster 28 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | R4 (sign-off) |
 | Second stepping, cells added, removed or moved | 200 | | none (12 spares taken, 31 nets rerouted), base layers frozen | R3 (`make eco-bounds`, sign-off) |
-| Second stepping, mask layers that differ | metal and via only | | M2 to M6, V1 to V5 | W4 (`make mask-diff`) |
+| Second stepping, mask layers that differ | metal and via only | | M2 to M6, V1 to V5 | R4 (`make mask-diff`) |
 
 The power figures are the sign-off command's, on the testbench's workload at TT, and each IR figure
 carries that load. For each register-file macro the command takes the macro's own Liberty power on the
@@ -107,11 +114,11 @@ Closed:
   the interface checker in every run fails a reallocation or reuse that breaks them (seen failing on a
   bench that breaks rule 7, `make test-interface-checker`). Every random run revives evicted entries
   under the checker and fails if it revives none (`make test-random-revivals`).
-- Every level of both revisions ends in SIGNOFF PASS (run W4, without the release bars; the release
-  runs R4 follow), the tops among them, with no pending row.
+- Every level of both revisions ends in SIGNOFF PASS with the release bars (runs R4), the tops among
+  them, with no pending row.
 - The top's grid has margin: the own IR check reads 0.44% and 0.42% against the top's 2%, with every
   partition pin shape fed with its own current, and the sign-off command's IR check reads 1.995% and
-  1.585% (runs G1 and W4). The grid's rule stands in `flow/iex/pdn.tcl` and refuses a partition it
+  1.585% (runs G1 and R4). The grid's rule stands in `flow/iex/pdn.tcl` and refuses a partition it
   cannot serve alike in every orientation (`make test-pdn-landings`, in CI).
 - Every level carries spare cells, routed to GDS with no router violations, and DRC and LVS pass. Flat
   timing across the hierarchy, clock insertion and skew, the own IR check, the scan shift simulation and
@@ -158,8 +165,8 @@ Open:
 - The pool proof is in two parts (the network under the cluster's holdback, and the cluster's holdback);
   the wiring between them in the top was read, not proved. With identifiers out of program order, which
   rule 1 forbids, a pool can stay without a head; this was seen in a proof trace and not studied further.
-- The latest flop at SS, in the network and across the levels, is a spare flop of the network, which
-  drives nothing; the clock figures above include it.
+- The latest flop at SS within the network is a spare flop, which drives nothing; the network's clock
+  figures include it. Across the levels the latest is now a register of the top (run R4).
 
 ## RTL freeze
 
