@@ -217,13 +217,13 @@ the top is compared flat. The table is in run R4's record, on the release layout
 * Every layer below M7 differs in the top's own area, because the top was laid out again on the new grid
   and its own cells were placed again: 6,369 of the 8,951 cells of the top's placed DEF stand elsewhere
   (the floorplan, which draws the grid, is the only input of the placement that changed; how the
-  grid moved the placer was not studied), and the clock tree, repair and fill followed, with 21,392 cells of the routed DEF gone and 21,752 new. Its signals were
-  routed again on M1 to M7. M6 and V6 also take the top's own grid changes over the channels.
+  grid moved the placer was not studied), and the clock tree, repair and fill followed, with 21,392
+  cells of the routed DEF gone and 21,752 new. Its signals were routed again on M1 to M7.
 
-The grid generator warns (PDN-0110) of 60 M7-M8 crossings at y = 224.17 to 224.20 um without a via: the
-M8 strap along the north edge overlaps the ends of the short M7 pieces in the north margin by 0.028 um,
-too little for a cut. Release 1.2's grid had one such warning (M5-M6), which remains. The sign-off
-command's grid check judges the connection in run W4.
+The grid generator warns of 60 M7-M8 crossings at y = 224.17 to 224.20 um without a via: the M8 strap
+along the north edge overlaps the ends of the short M7 pieces in the north margin by 0.028 um, too
+little for a cut. Release 1.2's grid had one such warning (M5-M6), which remains. The sign-off
+command's grid check passed 7 of 7 items on both tops (runs W4 and R4).
 
 What was not checked
 --------------------
