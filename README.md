@@ -24,7 +24,7 @@ layouts, and every R4 run's record check passed against them. `make handoff` col
 revisions with a manifest, the second stepping's mask list, the interface checker and the table of spare
 cells, and `make mask-diff-previous` compares the layouts with release 1.2's. A clean clone of commit
 592a3d5 passed CI (`.ci/run`, 21 steps, none failed, in 16 minutes beside the release run). Commits after
-592a3d5 touch only the README, `doc/` and `runs/`.
+592a3d5 touch only documents: the README, `doc/`, `runs/` and `tools/README.rst`.
 
 | Level | Base | Second stepping |
 |---|---|---|
