@@ -47,8 +47,8 @@ Every level of both revisions ends in SIGNOFF PASS with the release bars, and no
   before and after, is in the run's record. The partitions' layouts and the second stepping's cluster
   are those of release 1.2, bit for bit in their DEFs and equal layer by layer in their GDS.
 - The sign-off command's IR check now passes at the top, 1.995% on VDD and 1.585% on VSS (was 4.65%
-  and 4.70%), and the 'tool:' rows `iex:ir` and `iex-eco:ir` are gone, so both tops can end in SIGNOFF
-  PASS. Its figure rests on where the landings fall against its one terminal at a partition's centre:
+  and 4.70%), and the 'tool:' rows `iex:ir` and `iex-eco:ir` are gone; both tops end in SIGNOFF PASS
+  with the release bars (runs R4). Its figure rests on where the landings fall against its one terminal at a partition's centre:
   a landing pair of the new rule stands 0.34 to 0.40 um from a cluster's centre, and the same rule with
   one pair more, which leaves the centre between pairs, read 2.81% and 2.45% (run G1). The margin on VDD
   is 0.005%.
