@@ -1,7 +1,10 @@
 # Meionite-IEX build
 
 LEVELS := iex_cluster iex_network iex
-BUILD := build
+# GRADE=1066 builds the base revision's 1066 MHz speed grade from its own constraints, in a folder of its own.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BUILD := build$(if $(GRADE),/grade$(GRADE_SUFFIX))
 
 include tools/tools.mk
 -include make/*.mk

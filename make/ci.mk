@@ -2,7 +2,7 @@
 
 .PHONY: $(addprefix check-placed-,$(LEVELS)) test-check-placed
 
-CHECK_PLACED_SDC ?= constraints/$*_func.sdc
+CHECK_PLACED_SDC ?= $(call synth_sdc,$*)
 
 $(addprefix check-placed-,$(LEVELS)): check-placed-%: $(BUILD)/%/placed.odb
 	@echo "check: placed $* against $(CHECK_PLACED_SDC), its macros and supplies"

@@ -2,7 +2,9 @@
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
-SIGNOFF_CONFIGS := iex_cluster iex_network iex iex_cluster_eco iex_eco
+# The speed grade (GRADE=1066) has three configurations of its own and no second stepping.
+SIGNOFF_CONFIGS := $(if $(GRADE),$(addsuffix $(GRADE_SUFFIX),iex_cluster iex_network iex),\
+  iex_cluster iex_network iex iex_cluster_eco iex_eco)
 
 .PHONY: views eco-views handoff signoff own-checks-eco test $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
@@ -18,7 +20,7 @@ top_view_inputs = $(2)/abstract_sdc/timestamp $(1)/iex_cluster.lef \
 
 top_abstract = \
 	echo "layout: $(1) view of iex in $(3), log in $(3)/abstract_$(1).log"; \
-	( LAYOUT_RESULTS=$(3) LAYOUT_CORNER=$(1) LAYOUT_SDC=$(3)/abstract_sdc/iex_func.sdc \
+	( LAYOUT_RESULTS=$(3) LAYOUT_CORNER=$(1) LAYOUT_SDC=$(3)/abstract_sdc/$(notdir $(call synth_sdc,iex)) \
 	  LAYOUT_LEFS="$(call top_view_lefs,$(4))" LAYOUT_LIBS="$(call top_view_libs,$(2),$(4),$(1))" \
 	  LAYOUT_RC=$(KIT_RC_TCL) LAYOUT_RCX=$(KIT_RCX_RULES) $(PNR) flow/common/abstract.tcl 2>&1; \
 	  echo $$? > $(3)/abstract_$(1).status ) > $(3)/abstract_$(1).log; \
@@ -122,27 +124,29 @@ SIGNOFF_JOBS ?= 1
 # One sign-off run a configuration, which gives its own verdict; a failed run is listed and the others go
 # on. A top waits for the runs of its partitions, whose results its levels check reads, and the base top's
 # own IR check takes copies of their current files first, for the fault runs.
-signoff-iex: signoff-iex_cluster signoff-iex_network
+signoff-iex$(GRADE_SUFFIX): signoff-iex_cluster$(GRADE_SUFFIX) signoff-iex_network$(GRADE_SUFFIX)
 signoff-iex_eco: signoff-iex_cluster_eco signoff-iex_network
 
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	@mkdir -p $(BUILD)/own_checks
-	@$(if $(filter iex,$*),$(MAKE) --no-print-directory own-ir-stage)
+	@$(if $(filter iex$(GRADE_SUFFIX),$*),$(MAKE) --no-print-directory own-ir-stage)
 	@echo "signoff: $* $(SIGNOFF_ARGS)"
 	@signoff run signoff/$*.toml $(SIGNOFF_ARGS) > $(BUILD)/own_checks/signoff_$*.log 2>&1 \
 	  || echo "signoff/$*.toml" >> $(SIGNOFF_FAILED); tail -1 $(BUILD)/own_checks/signoff_$*.log
 
-signoff: views eco-views eco-bench eco-synth
+signoff_runs = $(if $(GRADE),grade$(GRADE_SUFFIX):own-checks,base:own-checks eco:own-checks-eco)
+
+signoff: views $(if $(GRADE),,eco-views eco-bench eco-synth)
 	@mkdir -p $(BUILD)/own_checks && rm -f $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_CONFIGS))
-	@for run in base:own-checks eco:own-checks-eco; do \
+	@for run in $(signoff_runs); do \
 	  revision=$${run%%:*}; \
 	  { $(MAKE) --no-print-directory $${run#*:}; echo $$? > $(BUILD)/own_checks/signoff_$$revision.status; } 2>&1 \
 	    | tee $(BUILD)/own_checks/signoff_$$revision.log; \
 	  test "$$(cat $(BUILD)/own_checks/signoff_$$revision.status)" = 0 || echo "$${run#*:}" >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
-	@echo "signoff: no run failed (each gives its verdict), and both revisions passed their own checks"
+	@echo "signoff: no run failed (each gives its verdict), and $(if $(GRADE),the grade,both revisions) passed $(if $(GRADE),its,their) own checks"
 
 # The test command of CI.
 test:

@@ -12,7 +12,7 @@ PICTURE_DIR := doc/images
 
 # what differs between levels
 layout_netlist = $(BUILD)/$(1)/synth.v
-layout_sdc = constraints/$(1)_func.sdc constraints/iex_common.sdc $(SDC_HELPER_DIR)/sdc.tcl
+layout_sdc = $(call synth_sdc,$(1)) constraints/iex_common.sdc $(SDC_HELPER_DIR)/sdc.tcl
 layout_partitions = $(if $(filter iex,$(1)),$(foreach level,iex_cluster iex_network,\
                       $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_slow.lib \
                       $(BUILD)/$(level)/$(level)_fast.lib))
@@ -40,7 +40,7 @@ layout_env = LAYOUT_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" $(call layout_files,$(1))
 layout_files = LAYOUT_RESULTS=$(BUILD)/$(1) LAYOUT_NETLIST=$(call layout_netlist,$(1)) \
   LAYOUT_SDC=$(firstword $(call layout_sdc,$(1))) LAYOUT_LEFS="$(LAYOUT_LEFS)" \
   LAYOUT_LIBS_SS="$(LAYOUT_LIBS_SS)" LAYOUT_LIBS_FF="$(LAYOUT_LIBS_FF)" LAYOUT_RC=$(KIT_RC_TCL) \
-  LAYOUT_RCX=$(KIT_RCX_RULES) LAYOUT_TRACKS=$(LAYOUT_TRACKS) LAYOUT_PARTITIONS="$(call layout_partition_dirs,$(1))"
+  LAYOUT_RCX=$(KIT_RCX_RULES) LAYOUT_TRACKS=$(LAYOUT_TRACKS) LAYOUT_PARTITIONS="$(call layout_partition_dirs,$(1))"$(if $(GRADE), LAYOUT_GRADE=$(GRADE))
 
 .PHONY: place route $(foreach stage,floorplan place clock route,$(addprefix $(stage)-,$(LEVELS)))
 .PHONY: layout-always layout-pictures $(addprefix check-floorplan-,$(LEVELS)) test-check-floorplan test-pdn-landings pdn-tracks
@@ -122,19 +122,19 @@ $(BUILD)/iex/final.gds: $(call layout_partition_gds,iex)
 # changes only with their content, as a stage's does.
 $(BUILD)/%/views.inputs: $(BUILD)/%/final.odb layout-always
 	@{ $(PNR_VERSION); echo "pnr $(PNR)"; \
-	   sha256sum $(BUILD)/$*/final.odb constraints/$*_func.sdc constraints/iex_common.sdc flow/common/abstract.tcl \
+	   sha256sum $(BUILD)/$*/final.odb $(call synth_sdc,$*) constraints/iex_common.sdc flow/common/abstract.tcl \
 	     $(call layout_partitions,$*) $(LAYOUT_KIT_FILES) $(KIT_LIBS_TT); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: view inputs of $* changed"; fi
 
 $(BUILD)/%/abstract_sdc/timestamp: $(BUILD)/%/views.inputs
 	@mkdir -p $(@D)
-	@for file in constraints/$*_func.sdc constraints/iex_common.sdc; do \
+	@for file in $(call synth_sdc,$*) constraints/iex_common.sdc; do \
 	  sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 	@touch $@
 
 layout_abstract = \
 	echo "layout: $(2) view of $(1), log in $(BUILD)/$(1)/abstract_$(2).log"; \
-	( LAYOUT_RESULTS=$(BUILD)/$(1) LAYOUT_CORNER=$(2) LAYOUT_SDC=$(BUILD)/$(1)/abstract_sdc/$(1)_func.sdc \
+	( LAYOUT_RESULTS=$(BUILD)/$(1) LAYOUT_CORNER=$(2) LAYOUT_SDC=$(BUILD)/$(1)/abstract_sdc/$(notdir $(call synth_sdc,$(1))) \
 	  LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_LIBS="$(3)" LAYOUT_RC=$(KIT_RC_TCL) LAYOUT_RCX=$(KIT_RCX_RULES) \
 	  $(PNR) flow/common/abstract.tcl 2>&1; echo $$? > $(BUILD)/$(1)/abstract_$(2).status ) \
 	  > $(BUILD)/$(1)/abstract_$(2).log; \

@@ -109,7 +109,7 @@ test-own-reset-x:
 # clock from its port to every flop through the hierarchy.
 own-flat-timing:
 	@$(OWN_RUN) scripts/flat_timing.py iex $(addprefix --partition ,$(call own_partitions,iex)) \
-	  $(call own_level_dirs,iex $(call own_partitions,iex)) --stage $(OWN_STAGE) --mode func=constraints/iex_func.sdc \
+	  $(call own_level_dirs,iex $(call own_partitions,iex)) --stage $(OWN_STAGE) --mode func=$(call synth_sdc,iex) \
 	  --mode shift=constraints/iex_shift.sdc $(OWN_FLAT_LIBS) $(addprefix --lef ,$(call own_lefs,iex)) \
 	  --rc $(KIT_RC_TCL) --max-insertion 595 --max-skew 100 --pnr "$(PNR)" --work $(OWN_DIR)/flat \
 	  --timeout $(OWN_TIMEOUT)
@@ -117,7 +117,7 @@ own-flat-timing:
 # Insertion of each partition from its clock pin to its flops, within its 280 ps share of the budget
 $(addprefix own-partition-clock-,iex_cluster iex_network): own-partition-clock-%:
 	@$(OWN_RUN) scripts/flat_timing.py $* $(call own_level_dirs,$*) --stage $(OWN_STAGE) \
-	  --mode func=constraints/$*_func.sdc $(OWN_FLAT_LIBS) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  --mode func=$(call synth_sdc,$*) $(OWN_FLAT_LIBS) $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  --rc $(KIT_RC_TCL) --judge clock --max-insertion 280 --pnr "$(PNR)" --work $(OWN_DIR)/partition_clock \
 	  --timeout $(OWN_TIMEOUT)
 
@@ -167,7 +167,7 @@ test-own-vt:
 # The check reads copies of those runs' reports and current files under $(OWN_DIR)/ir_runs, because the
 # sign-off command's copy of the build for its fault runs leaves the large files of other runs out. A
 # copy is renewed whenever the run's current files are there, and kept otherwise.
-own_signoff_dir = $(or $(OWN_SIGNOFF_DIR_$(1)),$(BUILD)/signoff/$(1))
+own_signoff_dir = $(or $(OWN_SIGNOFF_DIR_$(1)),build/signoff/$(1)$(if $(GRADE),-$(GRADE)))
 own_ir_runs = $(OWN_DIR)/ir_runs
 own_ir_feed = $(OWN_RUN) scripts/ir_feed.py --rc $(KIT_RC_TCL) --rcx $(KIT_RCX_RULES) --max-drop-pct 2.0 \
   $(foreach level,$(call own_partitions,iex),--lef $(call own_level_dir,$(level))/$(level).lef \

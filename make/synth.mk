@@ -11,7 +11,7 @@ SYNTH_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(REGFILE_LEF)
 # what differs between levels
 synth_macro_libs = $(if $(filter iex_cluster,$(1)),$(REGFILE_LIB))
 synth_blackboxes = $(if $(filter iex,$(1)),iex_cluster iex_network)
-synth_sdc = constraints/$(1)_func.sdc
+synth_sdc = constraints/$(1)$(GRADE_SUFFIX)_func.sdc
 
 SYNTH_COMMON_INPUTS := $(RTL_LIST) $(RTL_SOURCES) tools/synth.tcl tools/tools.mk make/kit.mk make/synth.mk \
                        constraints/iex_common.sdc $(SDC_HELPER_DIR)/sdc.tcl \

@@ -1,5 +1,6 @@
 #!/bin/bash
-# CI steps: bench, the cluster through placement, equivalence and early sign-off of every level
+# CI steps: bench, the cluster through placement, equivalence and early sign-off of every level and of the
+# speed grade's levels
 
 cd "$(dirname "$0")/.."
 export THREADS=${THREADS:-8}
@@ -68,6 +69,12 @@ step synth-network make --no-print-directory synth-iex_network
 step early-network signoff_step build/ci/early_network.log signoff/iex_network.toml --early build/iex_network/synth.v
 step synth-top make --no-print-directory synth-iex
 step early-top signoff_step build/ci/early_top.log signoff/iex.toml --early build/iex/synth.v
+
+# the 1066 MHz speed grade: every level synthesized with the grade's constraints, and judged early
+step synth-grade make --no-print-directory synth GRADE=1066
+step early-grade-cluster signoff_step build/ci/early_grade_cluster.log signoff/iex_cluster_1066.toml --early build/grade_1066/iex_cluster/synth.v
+step early-grade-network signoff_step build/ci/early_grade_network.log signoff/iex_network_1066.toml --early build/grade_1066/iex_network/synth.v
+step early-grade-top signoff_step build/ci/early_grade_top.log signoff/iex_1066.toml --early build/grade_1066/iex/synth.v
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

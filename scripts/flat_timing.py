@@ -82,6 +82,7 @@ def main():
     parser.add_argument("--pnr", required=True, help="command that runs an OpenROAD script")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--paths", type=int, help="write the worst path to each of this many endpoints")
     args = parser.parse_args()
     judged = set(args.judge.split(","))
     args.level_dirs = dict(item.split("=", 1) for item in args.level_dir)
@@ -138,6 +139,9 @@ def main():
                            "FLAT_NETLISTS": " ".join(views[level][0] for level in args.partition + [args.level]),
                            "FLAT_TOP": args.level, "FLAT_SPEFS": " ".join(spefs), "FLAT_SDC": sdc,
                            "FLAT_TREES": "1" if trees else "0"}
+            if args.paths:
+                environment["FLAT_PATHS"] = str(args.paths)
+                environment["FLAT_PATHS_FILE"] = os.path.join(args.work, f"{args.level}_{mode_name}_{corner}.paths")
             log(f"{session}: timing, log in {log_path}")
             start = time.time()
             status = run(args.pnr.split() + [os.path.join(SCRIPTS, "flat_timing.tcl")], environment, log_path,
@@ -169,6 +173,16 @@ def main():
                 log(f"FAIL: {failures[-1]}")
                 continue
             row = [session, f"{setup:.1f}", f"{hold:.1f}"]
+            if args.paths:
+                try:
+                    tns = float(values["setup_tns"][0][0])
+                    misses = int(values["setup_misses"][0][0])
+                except (KeyError, IndexError, ValueError):
+                    failures.append(f"{session}: no setup TNS or count of misses in the log")
+                    log(f"FAIL: {failures[-1]}")
+                    continue
+                log(f"{session}: setup TNS {tns:.1f} ps over {misses} endpoints; worst path to each of up to "
+                    f"{args.paths} endpoints in {environment['FLAT_PATHS_FILE']}")
             if "slack" in judged:
                 if corner in args.setup_corner and setup < 0:
                     failures.append(f"{session}: setup WNS {setup:.1f} ps")

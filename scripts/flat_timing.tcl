@@ -41,6 +41,15 @@ report_checks -path_delay max -fields {slew capacitance fanout}
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay min
 
+# With FLAT_PATHS set, the worst path to each of up to that many endpoints goes to FLAT_PATHS_FILE, for the
+# classes of a timing gap, with the count of setup misses.
+if {[info exists ::env(FLAT_PATHS)]} {
+  puts [format "flat: value setup_tns %.1f" [total_negative_slack -max]]
+  puts "flat: value setup_misses [sta::endpoint_violation_count max]"
+  report_checks -path_delay max -group_path_count $::env(FLAT_PATHS) -endpoint_path_count 1 \
+    -fields {fanout} -digits 1 > $::env(FLAT_PATHS_FILE)
+}
+
 # Measure each clock at every flop clock pin, midway between early and late arrival as the port budgets do,
 # and group the pins by the partition instance that holds them. Clock pins of macros and other sequential
 # cells that are no flops are reported apart.

@@ -1,0 +1,85 @@
+{
+ "top": "iex_network",
+ "files": [
+  "rtl/iex_pkg.sv",
+  "rtl/iex_tag_table.sv",
+  "rtl/iex_result_queue.sv",
+  "rtl/iex_grant.sv",
+  "rtl/iex_network_report.sv",
+  "rtl/iex_network.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.9381,
+   "target_ns": 0.9381
+  }
+ ],
+ "reset": {
+  "port": "rst",
+  "active": "high",
+  "sync": true
+ },
+ "bench": {
+  "top": "iex_tb",
+  "files": [
+   "rtl/iex_pkg.sv",
+   "rtl/iex_sync.sv",
+   "rtl/iex_test_mux.sv",
+   "rtl/iex_regfile.sv",
+   "rtl/iex_select.sv",
+   "rtl/iex_issue_queue.sv",
+   "rtl/iex_live_table.sv",
+   "rtl/iex_operand.sv",
+   "rtl/iex_alu.sv",
+   "rtl/iex_reset_sweep.sv",
+   "rtl/iex_cluster.sv",
+   "rtl/iex_reset_core.sv",
+   "rtl/iex_reset_ahb.sv",
+   "rtl/iex_dispatch.sv",
+   "rtl/iex_broadcast.sv",
+   "rtl/iex_completion.sv",
+   "rtl/iex_report_register.sv",
+   "rtl/iex_ahb_slave.sv",
+   "rtl/iex_config.sv",
+   "rtl/iex_counters.sv",
+   "rtl/iex.sv",
+   "model/iex_model.sv",
+   "tb/iex_interface_checker.sv",
+   "tb/iex_tb.sv"
+  ],
+  "inc": [
+   "tb",
+   "tests/cases"
+  ],
+  "plusargs": [
+   "+test=workload",
+   "+test=stress",
+   "+test=directed",
+   "+test=resets +verilator+rand+reset+2",
+   "+test=ahb",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=random +seed=3",
+   "+test=random +seed=4"
+  ],
+  "seconds": 40,
+  "instance": "dut.u_network"
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/iex_model.sv",
+ "macros": [],
+ "platform": "asap7",
+ "flow": {
+  "config": "make/layout.mk",
+  "sdc": [
+   "constraints/iex_network_1066_func.sdc"
+  ]
+ },
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,92 @@
+# iex at the 1066 MHz speed grade: the base revision's design, laid out again for the grade's clock in
+# its own build folder (make GRADE=1066). -D build=DIR times another build with the grade's limits.
+include = "signoff/iex_1066.limits.toml"
+name = "iex-1066"
+design = "designs/iex_1066.json"
+patience = 3
+
+[vars]
+build = "build/grade_1066"
+
+[files]
+synth = "$build/iex/synth.v"
+def = "$build/iex/final.def"
+gds = "$build/iex/final.gds"
+
+# The grade drops into the base's slot: it keeps the base top's ports, pins, their order and the outline.
+[frozen]
+start = "build/iex/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1066 MHz grade is a drop-in for the 933 MHz base in the core's floorplan"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iex_1066_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iex_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "iex_cluster"
+lef = "$build/iex_cluster/iex_cluster.lef"
+gds = "$build/iex_cluster/final.gds"
+lib = { slow = "$build/iex_cluster/iex_cluster_slow.lib", typical = "$build/iex_cluster/iex_cluster_typical.lib", fast = "$build/iex_cluster/iex_cluster_fast.lib" }
+
+[[macro]]
+name = "iex_network"
+lef = "$build/iex_network/iex_network.lef"
+gds = "$build/iex_network/final.gds"
+lib = { slow = "$build/iex_network/iex_network_slow.lib", typical = "$build/iex_network/iex_network_typical.lib", fast = "$build/iex_network/iex_network_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# AHB-Lite inputs that no register needs
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata"]
+reason = "only CONTROL[1:0] and STATUS[0] are writable, so write data bits 31 to 2 reach no register; HTRANS bit 0 tells BUSY from IDLE and SEQ from NONSEQ, which the slave treats alike"
+
+# clock-domain crossings of the AHB-Lite slave and the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset input is synchronized by two flops in the core domain before it reaches any other register"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+modes = ["func"]
+reason = "the AHB reset input is synchronized by two flops in the AHB domain before it reaches any other register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_config.acknowledge", "u_config.draining"]
+reason = "the four-phase request and acknowledge of the AHB-Lite slave, and the core-in-reset flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_write", "u_ahb_slave.request_wdata", "u_ahb_slave.request_index"]
+reason = "held from before the request rises until the acknowledge returns; the core side takes them when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.answer_rdata"]
+reason = "held from before the acknowledge rises until the request falls; the AHB side takes it when its synchronized acknowledge rises"
