@@ -5,6 +5,7 @@
 # base's layouts against the grade's clock.
 GAP_DIR = $(OWN_DIR)/timing_gap
 GAP_PATHS ?= 4000
+GAP_BELOW ?= 0
 
 .PHONY: timing-gap
 timing-gap:
@@ -20,3 +21,5 @@ timing-gap:
 	  $(addprefix --lib ss:,$(LAYOUT_LIBS_SS)) $(addprefix --lef ,$(call own_lefs,iex)) --rc $(KIT_RC_TCL) \
 	  --judge slack --paths $(GAP_PATHS) --pnr "$(PNR)" --work $(GAP_DIR) --timeout $(OWN_TIMEOUT) \
 	  | grep -E "setup TNS|FAIL|func at ss, "; true
+	@$(OWN_RUN) scripts/timing_gap.py --below $(GAP_BELOW) --csv $(GAP_DIR)/classes.csv \
+	  $(foreach level,iex_cluster iex_network iex,--report $(level)=$(GAP_DIR)/$(level)_func_ss.paths)

@@ -18,9 +18,9 @@ CLASSES = [
     ("macro read to the bank-select and bypass muxes",
      r"u_regfile|u_operand\.(read_[ab]_tag|exec_bypass)", r"u_operand\.exec_operand|u_alu\.result"),
     ("wakeup and select", r"u_issue_queue|u_select", r"u_issue_queue|u_select"),
-    ("demand matching from the dispatch inputs",
-     r"(^|/)disp_|disp_uop_q|in_demanded", r"hit_q|realloc_q|demand_held_q|steer_error|in_demanded_q"),
-    ("global grant", r"g_queue|in_rob_q", r"g_queue|rpt_loc_valid|(^|/)bus_"),
+    ("demand matching from the dispatch inputs", r"^disp_|(^|/)disp_uop_q|(^|/)in_demanded_q",
+     r"hit_q|realloc_q|demand_held_q|steer_error|in_demanded_q|at_limit_q|over_limit_q"),
+    ("global grant", r"g_queue|in_rob_q|queue_newest_q", r"g_queue|rpt_loc_valid|(^|/)bus_"),
     ("top broadcast wires", r"^u_[a-z_]+\.", r"^u_(cluster\d|network)/"),
     ("port budget", r"^[a-z_]+(\[\d+\])?$", r"."),
     ("port budget", r".", r"^[a-z_]+(\[\d+\])?$|^u_(cluster\d|network)/[a-z_]+(\[\d+\])?$"),
@@ -103,6 +103,8 @@ def main():
     parser = argparse.ArgumentParser(description="Sort failing setup paths into classes.")
     parser.add_argument("--report", action="append", required=True, help="LEVEL=FILE of worst paths")
     parser.add_argument("--csv", help="write the table here too")
+    parser.add_argument("--below", type=float, default=0.0,
+                        help="count paths with less slack than this many ps (default 0: failing paths)")
     args = parser.parse_args()
     rows = []
     for item in args.report:
@@ -112,14 +114,15 @@ def main():
         except (OSError, ReadError) as error:
             log(f"FAIL: {error}")
             return 2
-        failing = [p for p in paths if p["slack"] < 0]
-        log(f"{level}: {len(paths)} paths read from {path}, {len(failing)} fail setup")
+        failing = [p for p in paths if p["slack"] < args.below]
+        what = "fail setup" if args.below == 0 else f"have less than {args.below:g} ps of setup slack"
+        log(f"{level}: {len(paths)} paths read from {path}, {len(failing)} {what}")
         classes = {}
         for path_ in failing:
             classes.setdefault(classify(path_["start"], path_["end"]), []).append(path_)
         for name, members in sorted(classes.items(), key=lambda item: min(p["slack"] for p in item[1])):
             worst = min(members, key=lambda p: p["slack"])
-            tns = sum(p["slack"] for p in members)
+            tns = sum(min(p["slack"], 0.0) for p in members)
             rows.append((level, name, len(members), worst["slack"], tns, worst["start"], worst["end"],
                          stage_summary(worst)))
             log(f"{level}: {name}: {len(members)} endpoints, worst {worst['slack']:.1f} ps, TNS {tns:.1f} ps")
