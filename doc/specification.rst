@@ -974,6 +974,202 @@ stand-in model and are estimates. The IR figures of every level carry the
 first load.
 
 
+Speed grade at 1066 MHz
+-----------------------
+
+The speed grade runs the base revision at 1066 MHz, where the core's memory
+controller runs LPDDR5X-8533 and the ratio-synchronous core clock follows its
+command clock. It has the base's function cycle for cycle, its outline, its
+pins and their order, so that it drops into the same slot of the core's
+floorplan. It carries no change of the second stepping. Its levels are
+``iex_cluster-1066``, ``iex_network-1066`` and ``iex-1066``, judged by the
+configurations ``iex_cluster_1066``, ``iex_network_1066`` and ``iex_1066`` in
+the sign-off folder, and built with ``make GRADE=1066`` into a build folder of
+their own.
+
+``clk`` has a period of 938.1 ps, with the base's 32 ps of setup and 8 ps of
+hold uncertainty and the same corners, derates, drivers and loads. The top's
+port budgets keep the base budgets' share of the period. ``ahb_hclk`` and scan
+shift are those of the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside
+   * - ``disp_*`` inputs
+     - 376 ps (40.1%)
+     - 938.1 - 376 - 32 = 530.1 ps to the dispatch register
+   * - ``disp_ready``, ``rpt_*``
+     - 420 ps (44.8%)
+     - 938.1 - 420 - 32 = 486.1 ps from the register to the port
+   * - ``cmp_*``
+     - 473 ps (50.4%)
+     - 938.1 - 473 - 32 = 433.1 ps from the register to the port
+   * - ``ahb_*``
+     - 1.1 ns
+     - 1,368 ps each way, at 400 MHz
+   * - ``scan_*`` in ``shift``
+     - 30% of 10 ns
+     - 6,968 ps
+
+Everything else is as in the base: the layers, at most 32% SLVT cells at each
+level, the channels, at most 595 ps of clock insertion with 280 ps of it in a
+partition, 100 ps of skew split as in Clocking, a static drop of at most 3% on
+each rail with 2% at the top, 1% in a partition and 2 mW a register-file macro,
+the spare cells, the scan chains, and full rate of four results and two
+broadcasts a cycle.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partitions keep the base's shares, except that the network's dispatch
+inputs keep half the period instead of 40%. The top's dispatch register needs
+about 60 ps from clock to output and up to 200 ps of buffered wire to the
+network at SS, which 50% of the grade's period (469 ps) still covers, while
+the network's demand match behind those ports needs the 94 ps that the change
+gives it (run K1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 16 14 28
+
+   * - Ports
+     - Level
+     - Outside
+     - Inside
+     - Inside, the path
+   * - ``disp_*``, ``alloc_*`` in
+     - cluster
+     - 60%, 562.9 ps
+     - 343.2 ps
+     - to registers only
+   * - ``flush_*``, ``bus_*``, ``cluster_id`` in
+     - cluster
+     - 30%, 281.4 ps
+     - 624.7 ps
+     - kill compares and the early wakeup
+   * - ``hold`` in
+     - cluster
+     - 25%, 234.5 ps
+     - 671.6 ps
+     - into select
+   * - ``rst`` in
+     - both
+     - 30%, 281.4 ps
+     - 624.7 ps
+     - to every register
+   * - ``iq_room``, ``sweep_done`` out
+     - cluster
+     - 60%, 562.9 ps
+     - 343.2 ps
+     - from registers
+   * - ``res_*``, ``cmp_*`` out
+     - cluster
+     - 50%, 469.1 ps
+     - 437.0 ps
+     - from the result register
+   * - ``disp_*`` in
+     - network
+     - 50%, 469.1 ps
+     - 437.0 ps
+     - the demand match, to registers
+   * - ``res_*`` in
+     - network
+     - 60%, 562.9 ps
+     - 343.2 ps
+     - to registers through the kill compare
+   * - ``flush_*`` in
+     - network
+     - 30%, 281.4 ps
+     - 624.7 ps
+     - kill compares
+   * - ``rpt_*``, ``steer_error*`` out
+     - network
+     - 60%, 562.9 ps
+     - 343.2 ps
+     - from registers
+   * - ``bus_*`` out
+     - network
+     - 15%, 140.7 ps
+     - 765.4 ps
+     - head registers through the grant
+   * - ``hold`` out
+     - network
+     - 80%, 750.5 ps
+     - 155.6 ps
+     - from its register
+
+This leaves 125.9 ps of wire from a cluster's result outputs to the network
+(906.1 - 437.0 - 343.2) and 78.9 ps from the network's ``hold`` to a cluster
+(906.1 - 155.6 - 671.6).
+
+Closing the gap
+~~~~~~~~~~~~~~~
+
+Release 1.3's layouts lack 29.5 ps in the cluster, 87.9 ps in the network,
+12.0 ps at the top and 99.7 ps flat at the grade's period (run K1). The
+released flow, run unchanged from synthesis with the grade's constraints,
+closes the timing of every level (run K2): +40.8 ps in the cluster, +4.2 ps in
+the network, +85.6 ps at the top and +14.1 ps flat. The network's margin there
+rests on its dispatch inputs, whose port paths read +1.1 ps in its own timing
+against the 40% of the period that their budget leaves, while flat, with the
+top's real wires, they have room. The table gives each class of failing path,
+what closes it and where, and what that costs in run K2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 40 28
+
+   * - Class
+     - Worst in K1
+     - Fix and level
+     - Cost
+   * - Bypass mux into the ALU's carry chain, bank select by tag
+     - -37.5 ps
+     - The cluster synthesized and repaired against 938.1 ps: sizing and SLVT
+       on the carry chain and the select
+     - SLVT 1.5% of the cluster's cells (0.9% in the base), cell area
+       +0.1%
+   * - Wakeup and select
+     - -15.7 ps
+     - As above, in the cluster
+     - as above
+   * - Global grant (the queues' age compare into the head registers)
+     - -99.7 ps
+     - The network synthesized and repaired against 938.1 ps, SLVT on the
+       compare chain
+     - SLVT 18.1% of the network's cells (5.5% in the base), cell area +1.5%,
+       and the leakage that the SLVT cells add (see Results of the grade)
+   * - Demand match behind the dispatch inputs
+     - -91.7 ps
+     - Internal part as the grant. The port part by the network's dispatch
+       budget of 50% (Partition budgets), which the top's side meets
+     - None in area; the top's dispatch wires keep 469 ps
+   * - Result inputs of the network
+     - -32.9 ps
+     - Repair in the network against its unchanged 40%
+     - Some SLVT on the kill compare
+   * - Flush broadcast into the clusters
+     - -16.1 ps (flat)
+     - The top repaired against 938.1 ps, buffers on the flush wires
+     - SLVT 4.9% of the top's cells (4.3% in the base), cell area +0.2%
+   * - Hold
+     - none fails
+     - The flow's hold repair at both corners, as in the base
+     - Hold buffers as in the base
+
+No RTL change is planned. A unit changes only where a placed path report
+calls for it, in a file of its own that the equivalence tool proves equal to
+the base unit. Useful skew is not planned, since no level needs it in run K2.
+The change of budget is the one step beyond run K2, to give the network's own
+run margin where the top has it, and it is judged with the network laid out
+again and the top on its new views.
+A cluster's register file keeps its typical-only Liberty with the 10% derate of
+the base.
+
+
 Model checking
 --------------
 
