@@ -34,14 +34,29 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
 
 [[timing.port]]
-name = ["disp_valid", "disp_uop", "res_*"]
+name = ["disp_valid", "disp_uop"]
 modes = ["func"]
-input_pct = [0.0, 60.0]
+input_pct = [0.0, 45.0]
 
 [[timing.port]]
-name = ["flush_*", "rst", "scan_in"]
+name = ["res_*"]
+modes = ["func"]
+input_pct = [0.0, 55.0]
+
+[[timing.port]]
+name = ["flush_*"]
+modes = ["func"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["rst"]
 modes = ["func"]
 input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_pct = [0.0, 65.0]
 
 [[timing.port]]
 name = ["rpt_*", "steer_error*"]
@@ -61,7 +76,7 @@ output_pct = [0.0, 80.0]
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_pct = [0.0, 30.0]
+output_pct = [0.0, 55.0]
 
 [[timing.port]]
 name = ["*"]
