@@ -5,8 +5,11 @@ The plan was reviewed by readers who had only the requirements and the plan
 and who worked concrete cases through it. Each row below holds a fault they
 showed, its failing case and what was done about it. Rows R1 to R11 come from
 the first review and S1 to S6 from the second. Rows D1 to D8 record the changes
-to the architecture that the implementation made after the plan. The fixes are
-part of the specification and the interface specification.
+to the architecture that the implementation made after the plan. Rows G1 to
+G10 come from a review of the 1066 MHz speed grade's plan (specification,
+section Speed grade at 1066 MHz), read once against its budgets with the
+figures of runs K1 and K2 while the first change of budget (run K3) was laid
+out. The fixes are part of the specification and the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +267,90 @@ part of the specification and the interface specification.
        state with no address phase in that span goes to IDLE.
      - Reset-from-X simulation of the RTL and of the top's netlist, resets
        run.
+   * - G1
+     - At the grade's clock the sign-off command's power of each level grows
+       with the frequency, about 11% for the complex, while the top's static
+       drop read 1.995% of its 2% at 933 MHz. The top's drop would then read
+       about 2.2%.
+     - serious
+     - Judge it on the grade's own runs. The grid rule stays the released
+       one. If the command's model reads over 2% while the own IR check on
+       the grade's pin currents holds, the item stays open as a 'tool:' row
+       with its evidence, and no metal is placed for that model alone.
+     - Runs K6 (the grade's whole sign-off, IR of every level) and the own IR
+       check on the grade (``make own-ir-feed GRADE=1066``).
+   * - G2
+     - The top's side of several partition budgets takes more than the share
+       the partition assumes: flush and bus inputs up to 51% against 30%,
+       dispatch and allocation inputs 64% against 60%, completion outputs 62%
+       against 50%, scan ports up to 67% against 30%. No flat path fails only
+       because the clusters use less than their share inside. The base's
+       budgets have the same misses.
+     - serious
+     - The grade's budgets follow the top's measured side with margin on both
+       sides (specification, section Partition budgets of the grade). A new
+       own check times the top flat and holds every partition pin to its
+       budget (``make own-budgets``). The base's budgets stay as released and
+       their misses are listed.
+     - Own budget check on runs K3, K4, K5 and K6, and each partition's own
+       timing at the new shares.
+   * - G3
+     - The plan took the network's dispatch inputs to need 260 ps outside.
+       Flat, they took 418 to 430 ps, so 50% left 39 ps, not about 200.
+     - minor
+     - The specification gives the measured figure, and the share is set from
+       it.
+     - Own budget check (runs K3 to K6).
+   * - G4
+     - Moving the network's dispatch budget moves its thin margin to the
+       result inputs, whose 60% the top's side used only to 42%.
+     - minor
+     - The network's result inputs keep 55% outside, which leaves 79 ps of
+       wire after the clusters' 50%.
+     - Network sign-off timing and ``make timing-gap GRADE=1066 GAP_BELOW=25``
+       (runs K4 to K6).
+   * - G5
+     - Hold buffers sit on the network's setup-critical dispatch inputs,
+       whose minimum input delay is 0, and the latest clock leaves of the
+       complex fall on those input registers, a skew that a new tree need not
+       repeat.
+     - minor
+     - Flat hold at FF on the final layouts stays the judge, with the
+       partitions' minimum input delays left at 0.
+     - Own flat timing at SS and FF and the command's hold at every level
+       (runs K5 and K6).
+   * - G6
+     - The network's spread of clock arrival grew to 32 ps of its 40 ps
+       share, and run K2 measured no partition clock of its own.
+     - note
+     - The grade's own checks include each partition's clock from its pin.
+     - ``make own-partition-clock-iex_network GRADE=1066`` and the cluster's,
+       in the grade's own checks (run K6).
+   * - G7
+     - Two classes of run K1 had no row in the plan, the network's ``bus_data``
+       outputs against their 15% and the minimum period at the partitions'
+       clock pins on the top's views.
+     - minor
+     - Both are in the plan's table.
+     - Sign-off timing of the network and the top (runs K2 to K6).
+   * - G8
+     - The grade puts SLVT cells on the network's demand match, its kill
+       compare and the top's flush buffers, beyond the paths that the base's
+       rule names.
+     - minor
+     - The grade's rule names them, within the same 32% at each level.
+     - ``make own-vt-LEVEL GRADE=1066`` (run K6).
+   * - G9
+     - The top's port budgets of 376, 420 and 473 ps assume that rename and
+       the reorder buffer scale with the period.
+     - note
+     - They are the locked limits of the grade. The integration notes ask
+       the core's integration to confirm them.
+     - Integration notes, section Speed grade.
+   * - G10
+     - The grade's constraints kept the base's comments (107 ps of wire,
+       150 ps of buffered wire within 60%), and run K2 judged timing alone.
+     - note
+     - The comments give the grade's shares with their measured reason, and
+       the grade runs every check.
+     - Run K6.
