@@ -23,3 +23,11 @@ timing-gap:
 	  | grep -E "setup TNS|FAIL|func at ss, "; true
 	@$(OWN_RUN) scripts/timing_gap.py --below $(GAP_BELOW) --csv $(GAP_DIR)/classes.csv \
 	  $(foreach level,iex_cluster iex_network iex,--report $(level)=$(GAP_DIR)/$(level)_func_ss.paths)
+
+# Worst setup slack from and to each port of a partition alone, against its own budgets: the room that the
+# partition leaves for a change of share.
+.PHONY: $(addprefix port-slack-,iex_cluster iex_network)
+$(addprefix port-slack-,iex_cluster iex_network): port-slack-%:
+	@PORT_LIBS="$(LAYOUT_LIBS_SS)" PORT_NETLIST=$(call own_level_dir,$*)/final.v PORT_SPEF=$(call own_level_dir,$*)/final.spef \
+	  PORT_TOP=$* PORT_SDC=$(call synth_sdc,$*) $(PNR) scripts/port_slack.tcl 2>&1 | grep '^port_slack' \
+	  || { echo "port_slack: FAIL: no report for $*"; exit 1; }

@@ -69,18 +69,27 @@ handoff_levels = \
   --level base iex $(BUILD)/iex signoff/iex.toml flow/iex/route.tcl \
   --level eco iex_cluster $(ECO_LAYOUT) signoff/iex_cluster_eco.toml flow/iex_cluster/eco.tcl \
   --level eco iex $(ECO_TOP) signoff/iex_eco.toml flow/iex/eco.tcl \
-  --shared eco iex_network base
+  --shared eco iex_network base \
+  --level grade_1066 iex_cluster $(GRADE_BUILD)/iex_cluster signoff/iex_cluster_1066.toml flow/iex_cluster/route.tcl \
+  --level grade_1066 iex_network $(GRADE_BUILD)/iex_network signoff/iex_network_1066.toml flow/iex_network/route.tcl \
+  --level grade_1066 iex $(GRADE_BUILD)/iex signoff/iex_1066.toml flow/iex/route.tcl \
+  --sdc-suffix grade_1066 _1066
+
+# the speed grade's build, beside the base's
+GRADE_BUILD = build/grade_1066
 
 # The interface checker goes to the core's integration bench, and the spare-cell table to later changes in
 # metal.
 handoff_extras = \
   --extra iex_interface_checker.sv tb/iex_interface_checker.sv "interface checker of rules 7 and 8 for the core's bench" \
-  --extra spare_cells.csv $(BUILD)/spare_cells.csv "spare-cell groups of every routed level, both revisions"
+  --extra spare_cells.csv $(BUILD)/spare_cells.csv "spare-cell groups of every routed level, both revisions and the speed grade"
 
-$(BUILD)/spare_cells.csv: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(ECO_LAYOUT)/final.def \
-  scripts/spare_cells.py
+$(BUILD)/spare_cells.csv: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(GRADE_BUILD)/$(level)/final.def) \
+  $(ECO_LAYOUT)/final.def scripts/spare_cells.py
 	@$(or $(PYTHON_EXE),python3) -B scripts/spare_cells.py $(foreach level,$(LEVELS),--level $(level)=$(BUILD)/$(level)/final.def) \
-	  --level iex_cluster-eco=$(ECO_LAYOUT)/final.def --csv $@ --run "layouts of commit $$(git rev-parse --short HEAD)"
+	  --level iex_cluster-eco=$(ECO_LAYOUT)/final.def \
+	  $(foreach level,$(LEVELS),--level $(level)-1066=$(GRADE_BUILD)/$(level)/final.def) \
+	  --csv $@ --run "layouts of commit $$(git rev-parse --short HEAD)"
 
 # the documents' copy of the spare-cell table
 .PHONY: spare-table
@@ -95,11 +104,17 @@ handoff_masks = \
   --file eco masks/iex.csv $(MASK_DIR)/iex.csv "mask layers in which the second stepping's top differs from the base's" \
   --file eco masks/iex_cluster.png $(MASK_DIR)/iex_cluster.png "the second stepping's changed wiring over the cluster"
 
-handoff: views eco-views $(BUILD)/spare_cells.csv
+handoff: views eco-views grade-views $(BUILD)/spare_cells.csv
 	@$(MAKE) --no-print-directory mask-diff
 	@$(or $(PYTHON_EXE),python3) -B scripts/handoff_manifest.py --out $(HANDOFF) $(handoff_levels) \
 	  --runs $(BUILD)/signoff --own-checks base $(BUILD)/own_checks/signoff_base.log \
-	  --own-checks eco $(BUILD)/own_checks/signoff_eco.log $(handoff_extras) $(handoff_masks)
+	  --own-checks eco $(BUILD)/own_checks/signoff_eco.log \
+	  --own-checks grade_1066 $(GRADE_BUILD)/own_checks/signoff_grade_1066.log $(handoff_extras) $(handoff_masks)
+
+# the speed grade's levels and the top's views, in its own build folder
+.PHONY: grade-views
+grade-views:
+	@$(MAKE) --no-print-directory views GRADE=1066
 
 # The project's own checks on the second stepping: the ECO cluster, the top built on it and the patched
 # RTL, the ECO's equivalence and bounds, and its mask layers against the base's, with the failing cases of

@@ -28,13 +28,14 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def level_files(level, folder):
-    """(name in the hand-off, source, kind) of every file of one level."""
+def level_files(level, folder, suffix=""):
+    """(name in the hand-off, source, kind) of every file of one level; suffix names a grade's own SDC."""
     files = [(f"{level}.gds", f"{folder}/final.gds", "gds"), (f"{level}.lef", f"{folder}/{level}.lef", "view")]
     files += [(f"{level}_{corner}.lib", f"{folder}/{level}_{corner}.lib", "view") for corner in CORNERS]
     files += [(f"{level}.v", f"{folder}/final.v", "layout"), (f"{level}.spef", f"{folder}/final.spef", "layout"),
               (f"{level}.odb", f"{folder}/final.odb", "layout"), (f"{level}.def", f"{folder}/final.def", "layout")]
-    files += [(f"{level}_{mode}.sdc", f"constraints/{level}_{mode}.sdc", "sdc") for mode in ("func", "shift")]
+    files += [(f"{level}_func.sdc", f"constraints/{level}{suffix}_func.sdc", "sdc"),
+              (f"{level}_shift.sdc", f"constraints/{level}_shift.sdc", "sdc")]
     files.append(("iex_common.sdc", "constraints/iex_common.sdc", "sdc"))
     return files
 
@@ -128,6 +129,8 @@ def main():
                         help="a level's build folder, its sign-off configuration and the layout script that wrote it")
     parser.add_argument("--shared", nargs=3, action="append", default=[], metavar=("REVISION", "LEVEL", "FROM"),
                         help="a level that a revision takes unchanged from another revision")
+    parser.add_argument("--sdc-suffix", nargs=2, action="append", default=[], metavar=("REVISION", "SUFFIX"),
+                        help="a revision whose functional SDC files carry this suffix, such as a speed grade's")
     parser.add_argument("--runs", action="append", default=[], help="folder of sign-off runs")
     parser.add_argument("--own-checks", nargs=2, action="append", default=[], metavar=("REVISION", "LOG"))
     parser.add_argument("--extra", nargs=3, action="append", default=[], metavar=("NAME", "SOURCE", "WHAT"),
@@ -137,10 +140,12 @@ def main():
     args = parser.parse_args()
     runs = args.runs or ["build/signoff"]
     own_logs = dict(args.own_checks)
+    suffixes = dict(args.sdc_suffix)
 
     # every source must be there before anything is copied
     missing = [source for revision, level, folder, config, script in args.level
-               for _, source, _ in level_files(level, folder) if not os.path.isfile(source)]
+               for _, source, _ in level_files(level, folder, suffixes.get(revision, ""))
+               if not os.path.isfile(source)]
     missing += [config for _, _, _, config, _ in args.level if not os.path.isfile(config)]
     missing += [source for _, source, _ in args.extra if not os.path.isfile(source)]
     missing += [source for _, _, source, _ in args.file if not os.path.isfile(source)]
@@ -167,7 +172,8 @@ def main():
               "# SPEF, extracted after routing, and it serves the slow, typical and fast corners alike.",
               "# The SDC files source iex_common.sdc from their own folder, and /opt/signoff/sdc.tcl, which is",
               "# installed with the sign-off command and gives at_mean_arrival. The core's integration reads the",
-              "# top's own LEF and Liberty (iex.lef, iex_*.lib) of the revision it builds."]
+              "# top's own LEF and Liberty (iex.lef, iex_*.lib) of the revision it builds. The folder grade_1066 holds",
+              "# the 1066 MHz speed grade of the base revision, with its own functional SDC under the base's name."]
 
     # copy and hash each level
     hashes = {}
@@ -187,7 +193,7 @@ def main():
         lines += [f"#   {line}" for line in record]
         if revision in own_logs:
             lines += [f"#   {line}" for line in own_checks_record(own_logs[revision])]
-        for handed, source, _ in level_files(level, folder):
+        for handed, source, _ in level_files(level, folder, suffixes.get(revision, "")):
             copy = os.path.join(target, handed)
             shutil.copyfile(source, copy)
             digest = sha256(copy)
@@ -219,7 +225,7 @@ def main():
 
     # files for every revision
     if args.extra:
-        lines += ["#", "# common: files for both revisions"]
+        lines += ["#", "# common: files for every revision"]
         os.makedirs(os.path.join(args.out, "common"))
     for name, source, what in args.extra:
         copy = os.path.join(args.out, "common", name)
