@@ -1,5 +1,23 @@
 # The 1066 MHz speed grade of the base revision (make ... GRADE=1066)
 
+# The grade keeps the base's outline at every level. The network's would otherwise follow the area of its
+# own netlist, one placement step wider than the base's; the cluster's and the top's come out the same.
+GRADE_OUTLINE_iex_network := $(if $(GRADE),221.184 77.760)
+
+# The grade's top takes its pins from the base top's routed layout, which must be built first.
+GRADE_PINS_iex := $(if $(GRADE),build/iex/final.def)
+
+# Compare the outline of every routed level with the base's.
+.PHONY: own-grade-outlines
+own-grade-outlines:
+	@failed=0; for level in $(LEVELS); do \
+	  base=$$(grep -m1 '^DIEAREA' $(or $(GRADE_BASE_BUILD),build)/$$level/final.def); \
+	  grade=$$(grep -m1 '^DIEAREA' $(call own_level_dir,$$level)/final.def); \
+	  if [ -z "$$base" ] || [ -z "$$grade" ]; then echo "grade_outlines: FAIL: $$level: no outline read"; failed=1; \
+	  elif [ "$$base" = "$$grade" ]; then echo "grade_outlines: $$level: $$grade, as the base"; \
+	  else echo "grade_outlines: FAIL: $$level: $$grade, the base has $$base"; failed=1; fi; \
+	done; exit $$failed
+
 # Where the grade's setup paths fall short: every level alone and the top flat, timed with the grade's
 # constraints, the worst path to each failing endpoint sorted into classes. With BUILD=build it times the
 # base's layouts against the grade's clock.

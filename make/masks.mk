@@ -90,3 +90,41 @@ mask-diff-previous:
 	  > $(MASK_DIR)/previous/iex.log 2>&1; status=$$?; \
 	  sed -n '/^layer /,/^mask_diff: layers that differ/p' $(MASK_DIR)/previous/iex.log; \
 	  test $$status -le 1 || { echo "masks: FAIL: the tops could not be compared ($$status)"; exit 1; }
+
+# Every level of both revisions against an earlier release's build, which it must equal: the same DEF, byte
+# for byte, and no mask layer that differs (the tops compared flat, with their partitions).
+.PHONY: masks-equal-previous
+masks_equal_levels = iex_cluster:iex_cluster iex_network:iex_network iex:iex eco/iex_cluster:iex_cluster eco/iex:iex
+masks-equal-previous:
+	@test -n "$(MASK_PREVIOUS)" || { echo "masks: give MASK_PREVIOUS, the build folder of the earlier release"; exit 1; }
+	@mkdir -p $(MASK_DIR)/equal; failed=""; \
+	for entry in $(masks_equal_levels); do \
+	  folder=$${entry%%:*}; top=$${entry#*:}; name=$$(echo $$folder | tr / _); differs=""; \
+	  if cmp -s $(MASK_PREVIOUS)/$$folder/final.def $(BUILD)/$$folder/final.def; then \
+	    echo "masks: $$folder: final DEF equal to $(MASK_PREVIOUS)/$$folder/final.def"; \
+	  else echo "masks: FAIL: $$folder: final DEF differs from $(MASK_PREVIOUS)/$$folder/final.def"; differs=1; fi; \
+	  $(call mask_compare,$(MASK_PREVIOUS)/$$folder/final.gds,$(BUILD)/$$folder/final.gds,$$top) \
+	    $$(test $$top = iex && echo --flat) --csv $(MASK_DIR)/equal/$$name.csv > $(MASK_DIR)/equal/$$name.log 2>&1; \
+	  summary=$$(grep '^mask_diff: layers that differ' $(MASK_DIR)/equal/$$name.log); \
+	  echo "masks: $$folder: $${summary#mask_diff: }"; \
+	  case "$$summary" in "mask_diff: layers that differ: none;"*) ;; \
+	    *) echo "masks: FAIL: $$folder: mask layers differ or could not be compared, log in $(MASK_DIR)/equal/$$name.log"; \
+	       differs=1;; esac; \
+	  test -z "$$differs" || failed="$$failed $$folder"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "masks: FAIL:$$failed"; exit 1; fi; \
+	echo "masks: PASS: every level of both revisions equals $(MASK_PREVIOUS), DEF and masks"
+
+# The check must fail on a build whose tops differ and only there, as release 1.2's does from release 1.3's:
+# its partitions and second-stepping cluster are the same, its tops' grids are not.
+.PHONY: test-masks-equal-previous
+test-masks-equal-previous:
+	@test -n "$(MASK_DIFFERENT)" || { echo "masks: give MASK_DIFFERENT, the build folder of release 1.2"; exit 1; }
+	@echo "test: masks-equal-previous against $(MASK_DIFFERENT), which must fail on both tops alone"
+	@mkdir -p $(MASK_DIR)
+	@$(MAKE) --no-print-directory masks-equal-previous MASK_PREVIOUS=$(MASK_DIFFERENT) MASK_DIR=$(MASK_DIR)/test_equal \
+	  > $(MASK_DIR)/test_equal.log 2>&1; status=$$?; cat $(MASK_DIR)/test_equal.log; \
+	test $$status -ne 0 || { echo "test: masks-equal-previous passed a build whose tops differ"; exit 1; }; \
+	grep -q "^masks: FAIL: iex eco/iex$$" $(MASK_DIR)/test_equal.log \
+	  || { echo "test: masks-equal-previous failed other levels than the two tops"; exit 1; }; \
+	echo "test: masks-equal-previous failed both tops and nothing else, as it must"

@@ -101,7 +101,14 @@ set groups [list \
 foreach {side pins span} $groups {
   set_io_pin_constraint -pin_names $pins -region $side:[join $span -]
 }
-place_pins -hor_layers {M4 M6} -ver_layers M7
+
+# A speed grade takes the base's pins as they are, to drop into the same slot.
+if {[info exists ::env(LAYOUT_PINS_FROM)] && $::env(LAYOUT_PINS_FROM) ne ""} {
+  source [file join [file dirname [info script]] pins_from_def.tcl]
+  place_pins_from_def $::env(LAYOUT_PINS_FROM)
+} else {
+  place_pins -hor_layers {M4 M6} -ver_layers M7
+}
 
 # reports
 report_design_area

@@ -36,6 +36,14 @@ while {1} {
 }
 set die_width [snap [expr {$core_width + 2 * $margin}] $x_step]
 set core_width [expr {$die_width - 2 * $margin}]
+
+# A speed grade keeps the base's outline, whatever the area of its own netlist.
+if {[info exists ::env(LAYOUT_OUTLINE)] && $::env(LAYOUT_OUTLINE) ne ""} {
+  lassign $::env(LAYOUT_OUTLINE) die_width die_height
+  set rows [expr {int(($die_height - 2 * $margin) / $row_height + 1e-9)}]
+  set core_height [expr {$rows * $row_height}]
+  set core_width [expr {$die_width - 2 * $margin}]
+}
 puts [format "floorplan: cells %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
   $cell_area $die_width $die_height $core_width $core_height]
 
