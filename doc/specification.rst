@@ -1021,15 +1021,30 @@ each rail with 2% at the top, 1% in a partition and 2 mW a register-file macro,
 the spare cells, the scan chains, and full rate of four results and two
 broadcasts a cycle.
 
+Every level keeps the base's outline. The cluster's and the top's follow from
+the same rules as in the base. The network's would follow the area of its own
+netlist and come out one placement step (1.728 um) wider, so the grade's
+network takes the base's 221.184 by 77.760 um. The top's pins are placed as in
+the base top's routed layout, on the same layers and at the same places, and
+the sign-off command's frozen check holds the grade's top to the base top's
+ports, pins, pin order and outline. A partition's own pins may lie elsewhere
+than in the base, since only the top's are seen from outside.
+
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-The partitions keep the base's shares, except that the network's dispatch
-inputs keep half the period instead of 40%. The top's dispatch register needs
-about 60 ps from clock to output and up to 200 ps of buffered wire to the
-network at SS, which 50% of the grade's period (469 ps) still covers, while
-the network's demand match behind those ports needs the 94 ps that the change
-gives it (run K1).
+Each partition port keeps a share of the period outside, as in the base, but
+the shares follow what the top's side of each path took on the grade's flat
+layouts (runs K3 to K5), with margin on both sides. The top's dispatch register
+stands at the west end of the band, so its inputs reach the far clusters up to
+65% of the period after their mean clock arrival, and the top's completion
+logic ahead of its register takes up to 66% after a cluster's completion
+outputs. The flush and the broadcast bus reach the far clusters at up to 45%
+and, for the bus data, 55%. The scan ports in ``func`` carry the top's 30% and
+then cross the band in buffers. Each share leaves the partition room for its
+own path behind the port, which the partition's own timing shows (``make
+port-slack-LEVEL GRADE=1066``), and the project's own budget check holds the
+top's side to it on the flat layout (``make own-budgets GRADE=1066``).
 
 .. list-table::
    :header-rows: 1
@@ -1042,49 +1057,89 @@ gives it (run K1).
      - Inside, the path
    * - ``disp_*``, ``alloc_*`` in
      - cluster
-     - 60%, 562.9 ps
-     - 343.2 ps
+     - 70%, 656.7 ps
+     - 249.4 ps
      - to registers only
-   * - ``flush_*``, ``bus_*``, ``cluster_id`` in
+   * - ``flush_valid`` in
+     - cluster
+     - 50%, 469.1 ps
+     - 437.1 ps
+     - kill compares
+   * - ``flush_rob`` in
+     - cluster
+     - 38%, 356.5 ps
+     - 549.6 ps
+     - kill compares
+   * - ``bus_valid``, ``bus_tag``, ``bus_home`` in
+     - cluster
+     - 44%, 412.8 ps
+     - 493.3 ps
+     - the early wakeup
+   * - ``bus_data`` in
+     - cluster
+     - 65%, 609.8 ps
+     - 296.3 ps
+     - the register files' write
+   * - ``cluster_id``, ``rst`` in
      - cluster
      - 30%, 281.4 ps
      - 624.7 ps
-     - kill compares and the early wakeup
+     - to every register
    * - ``hold`` in
      - cluster
      - 25%, 234.5 ps
      - 671.6 ps
      - into select
-   * - ``rst`` in
-     - both
-     - 30%, 281.4 ps
-     - 624.7 ps
-     - to every register
+   * - ``scan_in`` in ``func``
+     - cluster
+     - 75%, 703.6 ps
+     - 202.5 ps
+     - to the first flop of each chain
    * - ``iq_room``, ``sweep_done`` out
      - cluster
      - 60%, 562.9 ps
      - 343.2 ps
      - from registers
-   * - ``res_*``, ``cmp_*`` out
+   * - ``res_*`` out
      - cluster
      - 50%, 469.1 ps
-     - 437.0 ps
+     - 437.1 ps
      - from the result register
+   * - ``cmp_*`` out
+     - cluster
+     - 70%, 656.7 ps
+     - 249.4 ps
+     - from the result register
+   * - ``scan_out`` out in ``func``
+     - cluster
+     - 70%, 656.7 ps
+     - 249.4 ps
+     - from the last flop
    * - ``disp_*`` in
      - network
-     - 50%, 469.1 ps
-     - 437.0 ps
+     - 45%, 422.1 ps
+     - 484.0 ps
      - the demand match, to registers
    * - ``res_*`` in
      - network
-     - 60%, 562.9 ps
-     - 343.2 ps
+     - 55%, 516.0 ps
+     - 390.1 ps
      - to registers through the kill compare
    * - ``flush_*`` in
      - network
+     - 25%, 234.5 ps
+     - 671.6 ps
+     - kill compares
+   * - ``rst`` in
+     - network
      - 30%, 281.4 ps
      - 624.7 ps
-     - kill compares
+     - to every register
+   * - ``scan_in`` in ``func``
+     - network
+     - 65%, 609.8 ps
+     - 296.3 ps
+     - to the first flop of each chain
    * - ``rpt_*``, ``steer_error*`` out
      - network
      - 60%, 562.9 ps
@@ -1100,10 +1155,18 @@ gives it (run K1).
      - 80%, 750.5 ps
      - 155.6 ps
      - from its register
+   * - ``scan_out`` out in ``func``
+     - network
+     - 55%, 516.0 ps
+     - 390.1 ps
+     - from the last flop
 
-This leaves 125.9 ps of wire from a cluster's result outputs to the network
-(906.1 - 437.0 - 343.2) and 78.9 ps from the network's ``hold`` to a cluster
-(906.1 - 155.6 - 671.6).
+This leaves 79.0 ps of wire from a cluster's result outputs to the network
+(906.1 - 437.0 - 390.1) and 78.9 ps from the network's ``hold`` to a cluster
+(906.1 - 155.6 - 671.6). The base keeps its own shares (Timing budgets), whose
+top side the same check finds short in 13 of 30 groups on release 1.3's
+layouts. The base's complex meets timing flat and on the partitions' views, so
+those shares only overstate a partition's own margin at its ports.
 
 Closing the gap
 ~~~~~~~~~~~~~~~
@@ -1116,7 +1179,9 @@ the network, +85.6 ps at the top and +14.1 ps flat. The network's margin there
 rests on its dispatch inputs, whose port paths read +1.1 ps in its own timing
 against the 40% of the period that their budget leaves, while flat, with the
 top's real wires, they have room. The table gives each class of failing path,
-what closes it and where, and what that costs in run K2.
+what closes it and where, and what that costs in run K2. The shares of the
+partition budgets then follow the top's measured side (runs K3 to K5, and
+Partition budgets above).
 
 .. list-table::
    :header-rows: 1
@@ -1145,16 +1210,27 @@ what closes it and where, and what that costs in run K2.
    * - Demand match behind the dispatch inputs
      - -91.7 ps
      - Internal part as the grant. The port part by the network's dispatch
-       budget of 50% (Partition budgets), which the top's side meets
-     - None in area; the top's dispatch wires keep 469 ps
+       budget of 45% (Partition budgets), since the top's side took 357 to
+       430 ps of the 563 ps that 60% gave it
+     - None in area; the top's dispatch wires keep 422 ps
    * - Result inputs of the network
      - -32.9 ps
-     - Repair in the network against its unchanged 40%
+     - Repair in the network, whose result inputs keep 45% of the period
+       inside instead of 40%, since the top's side took at most 42%
      - Some SLVT on the kill compare
    * - Flush broadcast into the clusters
      - -16.1 ps (flat)
      - The top repaired against 938.1 ps, buffers on the flush wires
      - SLVT 4.9% of the top's cells (4.3% in the base), cell area +0.2%
+   * - The network's ``bus_data`` outputs
+     - -2.0 ps
+     - The network synthesized and repaired against 938.1 ps, with the 15%
+       of the base
+     - as the grant
+   * - Minimum period at the partitions' clock pins, on the top's views
+     - -99.7 ps
+     - Closed with each partition, whose views carry its own registers
+     - none of its own
    * - Hold
      - none fails
      - The flow's hold repair at both corners, as in the base
@@ -1163,11 +1239,18 @@ what closes it and where, and what that costs in run K2.
 No RTL change is planned. A unit changes only where a placed path report
 calls for it, in a file of its own that the equivalence tool proves equal to
 the base unit. Useful skew is not planned, since no level needs it in run K2.
-The change of budget is the one step beyond run K2, to give the network's own
-run margin where the top has it, and it is judged with the network laid out
-again and the top on its new views.
 A cluster's register file keeps its typical-only Liberty with the 10% derate of
 the base.
+
+SLVT goes where the base puts it and, in the grade, also on the network's
+demand match behind its dispatch inputs, its kill compare on the result inputs
+and the top's flush buffers, within the same 32% at each level.
+
+Because the top is timed on the partitions' views, its repair spends whatever
+room a partition leaves behind its ports, so the top's side of a budget moves
+by up to 30 ps from one layout of the top to the next (runs K3 to K5). The
+shares therefore leave margin on both sides where the partition has room, and
+the budget check is run on every layout of the grade.
 
 
 Model checking

@@ -77,3 +77,20 @@ R4,592a3d5,iex_network,release (whole),17.4,0,3.9,0,0,8765,52131,SIGNOFF PASS wi
 R4,592a3d5,iex_cluster-eco,release (whole),66.2,0,7.2,0,0,3357,19212,SIGNOFF PASS with the release bars: 30 checks incl. frozen base layers
 R4,592a3d5,iex,release (whole),121.7,0,11.9,0,0,1083,2658,SIGNOFF PASS with the release bars: 31 checks incl. ir (1.995%/1.585%) levels 9 faults record; own checks 15 of 15 (own IR 0.44%/0.42%)
 R4,592a3d5,iex-eco,release (whole),121.7,0,11.9,0,0,1083,2658,SIGNOFF PASS with the release bars: 30 checks incl. ir (1.995%/1.585%); own checks 16 of 16 incl. masks M2-M6 V1-V5
+K1,3df5c39,iex_cluster-1066,release 1.3's layout timed at 0.9381 ns (sign-off timing),-29.5,-557.6,7.2,,,,,57 of 8158 endpoints; bypass mux into the ALU carry chain and bank select by tag
+K1,3df5c39,iex_network-1066,release 1.3's layout timed at 0.9381 ns (sign-off timing),-87.9,-8563,3.9,,,,,292 of 17504 endpoints; global grant age compare and demand match; bus_data outputs -2.0
+K1,3df5c39,iex-1066,release 1.3's layout timed at 0.9381 ns (sign-off timing),-12.0,-12.0,11.9,,,,,1 of 3440 endpoints: flush_rob into cluster 2's 30% budget; min period at partition clock pins -99.7
+K1,3df5c39,iex-1066 flat,release 1.3's layouts timed at 0.9381 ns (own flat timing),-99.7,-12052.6,5.8,,,,,507 endpoints; hold +18.0 at SS and +5.8 at FF
+K2,3df5c39,iex_cluster-1066,released flow from synthesis at the grade's constraints (sign-off timing),40.8,0,6.9,0,,5070,,SLVT 1.5%
+K2,3df5c39,iex_network-1066,released flow from synthesis at the grade's constraints (sign-off timing),4.2,0,9.3,0,,8944,,SLVT 18.1%; margin rests on the dispatch inputs' 40% inside
+K2,3df5c39,iex-1066,released flow at the grade's constraints (sign-off timing; flat own),85.6,0,8.6,0,,,,flat +14.1 setup; hold +19.6 SS and +8.2 FF
+K3,uncommitted,iex_network-1066,network dispatch budget 50% (sign-off timing),23.6,0,6.1,0,,8766,,SLVT 13.7%; flat +32.1; 16 of 31 budget groups missed by the top's side
+K4,uncommitted,iex,all grade budgets from K3's measurement (own flat timing and budgets),24.2,0,8.2,,,,,cluster flow +48.5 network flow +6.7; 2 of 57 budget groups missed (cluster 3 flush ROB index and bus valid)
+K5,2a287f9,iex,flush ROB 38% bus control 44% network dispatch 45% (own flat timing and budgets),30.5,0,8.3,,,,,cluster flow +32.0 network flow +20.1 top flow +115.0; 0 of 57 budget groups missed; SLVT 2.8/2.7/4.9%
+K6,e1309b9,iex_cluster-1066,whole sign-off on K5 (record),40.8,0,7.1,0,0,3343,19334,SIGNOFF FAIL on gatesim alone: locked AHB case at 0.9381 ns; power 58.82 mW
+K6,e1309b9,iex_network-1066,whole sign-off on K5 (record),21.9,0,9.6,0,0,8673,52104,SIGNOFF FAIL on gatesim alone (AHB case); die 222.912 um wide against the base's 221.184
+K6,e1309b9,iex-1066,whole sign-off on K5 (stopped),,,,,,,,frozen failed: 436 pins moved and 410 out of order; stopped
+K7,c001eed,iex-1066,network on the base outline and top on the base's pins (sign-off timing and frozen; own flat and budgets),96.5,0,8.9,,,,,frozen pass; flat +29.6 hold +18.7 SS +5.7 FF; 1 of 57 budget groups missed (network scan_out in func by 18.3 ps)
+K8,aae1a2b,iex_cluster-1066,whole sign-off on K7 (record),40.8,0,7.1,0,0,3343,19334,SIGNOFF OPEN: gatesim AHB case listed; 27 passed; power 58.82 mW; IR 0.42%; mutants 27 of 30 and 20 of 20
+K8,aae1a2b,iex_network-1066,whole sign-off on K7 (record),27.1,0,7.4,0,0,8663,52104,SIGNOFF OPEN: gatesim AHB case listed; 26 passed; base outline; power 26.44 mW; IR 0.56%; mutants 26 of 30 and 17 of 20
+K8,aae1a2b,iex-1066,whole sign-off on K7 (record),96.5,0,8.9,0,0,1093,2673,SIGNOFF FAIL before its rows: gatesim AHB case and ir 2.205% VDD (tool); levels open; frozen pass; power 267.6 mW; own checks 17 of 18 (own-budgets: network scan_out in func -18.3 ps); own IR 0.48%/0.46%

@@ -16,6 +16,23 @@ iex,setup_slack_ns,0.121667
 iex,synth_cells,2658
 iex,timed_endpoints,7225
 iex,wire_length_um,165424
+iex-1066,bench_cycles,3000
+iex-1066,bench_global_per_cycle,2
+iex-1066,bench_results_per_cycle,4
+iex-1066,cell_area_um2,1093.03
+iex-1066,core_area_um2,76448.7
+iex-1066,die_area_um2,76448.7
+iex-1066,die_aspect_ratio,1.50048
+iex-1066,excepted_endpoints,188
+iex-1066,exceptions,20
+iex-1066,hold_slack_ns,0.008855
+iex-1066,max_delays_ns,13.4381
+iex-1066,period_ns,0.9381
+iex-1066,power_mw,267.62
+iex-1066,setup_slack_ns,0.096546
+iex-1066,synth_cells,2673
+iex-1066,timed_endpoints,7225
+iex-1066,wire_length_um,166185
 iex-eco,bench_cycles,3000
 iex-eco,bench_global_per_cycle,2
 iex-eco,bench_results_per_cycle,4
@@ -48,6 +65,21 @@ iex_cluster,setup_slack_ns,0.104182
 iex_cluster,synth_cells,19062
 iex_cluster,timed_endpoints,16518
 iex_cluster,wire_length_um,199843
+iex_cluster-1066,bench_cycles,3000
+iex_cluster-1066,bench_global_per_cycle,2
+iex_cluster-1066,bench_results_per_cycle,4
+iex_cluster-1066,cell_area_um2,3343.08
+iex_cluster-1066,core_area_um2,9331.9
+iex_cluster-1066,die_area_um2,9719.38
+iex_cluster-1066,excepted_endpoints,0
+iex_cluster-1066,exceptions,2
+iex_cluster-1066,hold_slack_ns,0.007067
+iex_cluster-1066,period_ns,0.9381
+iex_cluster-1066,power_mw,58.8182
+iex_cluster-1066,setup_slack_ns,0.04083
+iex_cluster-1066,synth_cells,19334
+iex_cluster-1066,timed_endpoints,16518
+iex_cluster-1066,wire_length_um,200146
 iex_cluster-eco,bench_cycles,3000
 iex_cluster-eco,bench_global_per_cycle,2
 iex_cluster-eco,bench_results_per_cycle,4
@@ -78,3 +110,18 @@ iex_network,setup_slack_ns,0.017433
 iex_network,synth_cells,52131
 iex_network,timed_endpoints,35490
 iex_network,wire_length_um,464528
+iex_network-1066,bench_cycles,3000
+iex_network-1066,bench_global_per_cycle,2
+iex_network-1066,bench_results_per_cycle,4
+iex_network-1066,cell_area_um2,8663.13
+iex_network-1066,core_area_um2,16558.2
+iex_network-1066,die_area_um2,17199.3
+iex_network-1066,excepted_endpoints,0
+iex_network-1066,exceptions,2
+iex_network-1066,hold_slack_ns,0.007355
+iex_network-1066,period_ns,0.9381
+iex_network-1066,power_mw,26.4418
+iex_network-1066,setup_slack_ns,0.027109
+iex_network-1066,synth_cells,52104
+iex_network-1066,timed_endpoints,35490
+iex_network-1066,wire_length_um,446659
