@@ -277,8 +277,9 @@ out. The fixes are part of the specification and the interface specification.
        one. If the command's model reads over 2% while the own IR check on
        the grade's pin currents holds, the item stays open as a 'tool:' row
        with its evidence, and no metal is placed for that model alone.
-     - Runs K6 (the grade's whole sign-off, IR of every level) and the own IR
-       check on the grade (``make own-ir-feed GRADE=1066``).
+     - Run K8 (the grade's whole sign-off, IR of every level): the command's
+       model reads 2.205% on VDD at the top, the own IR check 0.48%, so the
+       'tool:' row ``iex-1066:ir`` stands.
    * - G2
      - The top's side of several partition budgets takes more than the share
        the partition assumes: flush and bus inputs up to 51% against 30%,
@@ -292,23 +293,26 @@ out. The fixes are part of the specification and the interface specification.
        own check times the top flat and holds every partition pin to its
        budget (``make own-budgets``). The base's budgets stay as released and
        their misses are listed.
-     - Own budget check on runs K3, K4, K5 and K6, and each partition's own
-       timing at the new shares.
+     - Own budget check on runs K3 to K8 and each partition's own timing at
+       the new shares (``make port-slack-LEVEL GRADE=1066``). Run K8 misses
+       one group of 57, the network's scan outputs in ``func``, by 18.3 ps
+       with 121.4 ps left behind them in the network.
    * - G3
      - The plan took the network's dispatch inputs to need 260 ps outside.
        Flat, they took 418 to 430 ps, so 50% left 39 ps, not about 200.
      - minor
      - The specification gives the measured figure, and the share is set from
        it.
-     - Own budget check (runs K3 to K6).
+     - Own budget check (runs K3 to K8): +10.6 ps at the network's dispatch
+       inputs in run K8.
    * - G4
      - Moving the network's dispatch budget moves its thin margin to the
        result inputs, whose 60% the top's side used only to 42%.
      - minor
      - The network's result inputs keep 55% outside, which leaves 79 ps of
        wire after the clusters' 50%.
-     - Network sign-off timing and ``make timing-gap GRADE=1066 GAP_BELOW=25``
-       (runs K4 to K6).
+     - Network sign-off timing (runs K3 and K8, +27.1 ps) and the network's
+       port slack.
    * - G5
      - Hold buffers sit on the network's setup-critical dispatch inputs,
        whose minimum input delay is 0, and the latest clock leaves of the
@@ -317,29 +321,30 @@ out. The fixes are part of the specification and the interface specification.
      - minor
      - Flat hold at FF on the final layouts stays the judge, with the
        partitions' minimum input delays left at 0.
-     - Own flat timing at SS and FF and the command's hold at every level
-       (runs K5 and K6).
+     - Own flat timing at SS and FF (run K8: +18.7 ps and +5.7 ps) and the
+       command's hold at every level.
    * - G6
      - The network's spread of clock arrival grew to 32 ps of its 40 ps
        share, and run K2 measured no partition clock of its own.
      - note
      - The grade's own checks include each partition's clock from its pin.
      - ``make own-partition-clock-iex_network GRADE=1066`` and the cluster's,
-       in the grade's own checks (run K6).
+       in the grade's own checks (run K8: 175.4 ps and 12.5 ps of spread in
+       the network, 137.7 ps in the cluster).
    * - G7
      - Two classes of run K1 had no row in the plan, the network's ``bus_data``
        outputs against their 15% and the minimum period at the partitions'
        clock pins on the top's views.
      - minor
      - Both are in the plan's table.
-     - Sign-off timing of the network and the top (runs K2 to K6).
+     - Sign-off timing of the network and the top (runs K2 to K8).
    * - G8
      - The grade puts SLVT cells on the network's demand match, its kill
        compare and the top's flush buffers, beyond the paths that the base's
        rule names.
      - minor
      - The grade's rule names them, within the same 32% at each level.
-     - ``make own-vt-LEVEL GRADE=1066`` (run K6).
+     - ``make own-vt-LEVEL GRADE=1066`` (run K8: 2.8%, 5.6% and 4.7%).
    * - G9
      - The top's port budgets of 376, 420 and 473 ps assume that rename and
        the reorder buffer scale with the period.
@@ -353,4 +358,4 @@ out. The fixes are part of the specification and the interface specification.
      - note
      - The comments give the grade's shares with their measured reason, and
        the grade runs every check.
-     - Run K6.
+     - Runs K6 and K8.

@@ -701,6 +701,107 @@ six cells to the cluster and changed its base layers; it stays buildable from
 commit a20f79a.
 
 
+Speed grade at 1066 MHz
+-----------------------
+
+The speed grade is the base revision built for a 1066 MHz core clock (period
+938.1 ps), for cores whose memory controller runs LPDDR5X-8533. It has the
+base's function cycle for cycle, its outline and its pins on the same layers,
+at the same places and in the same order, so it drops into the base's slot of
+your floorplan. The sign-off command's frozen check holds its top to the base
+top's ports, pins, pin order and outline (run K8). Its views are in
+``build/handoff/grade_1066/<level>/``, named as the base's, with its own
+functional SDC under the base's name.
+
+Only the clock and the port budgets change at the pins. ``ahb_hclk``, scan
+shift, the drivers and loads, the supplies and their stripes are the base's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Ports
+     - Base
+     - Grade
+     - Your side at 1066 MHz
+   * - ``disp_*`` inputs
+     - 430 ps
+     - 376 ps
+     - rename's register and wire
+   * - ``disp_ready``, ``rpt_*``
+     - 480 ps
+     - 420 ps
+     - wire and setup of rename's registers
+   * - ``cmp_*``
+     - 540 ps
+     - 473 ps
+     - wire and setup of the reorder buffer's register
+
+These budgets keep the base budgets' share of the period. They assume that
+rename and the reorder buffer close at 1066 MHz with the same share, so
+confirm them against your own timing before you take the grade.
+
+The grade's figures come from its whole sign-off (run K8) and its own checks
+on the same layouts, beside the base's of release 1.3 (runs R4 and R3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base, 933 MHz
+     - Grade, 1066 MHz
+   * - Setup slack at SS: cluster, network, top
+     - +104.2, +17.4, +121.7 ps
+     - +40.8, +27.1, +96.5 ps
+   * - Hold slack: cluster, network, top
+     - +7.2, +3.9, +11.9 ps
+     - +7.1, +7.4, +8.9 ps
+   * - Flat setup at SS, flat hold at SS and FF
+     - +34.0, +18.0, +5.8 ps
+     - +29.6, +18.7, +5.7 ps
+   * - ``clk``, mean arrival at the top's registers
+     - 387.8 ps at SS, 234.3 ps at FF
+     - 386.7 ps at SS, 291.1 ps at TT, 236.3 ps at FF
+   * - ``clk``, insertion and skew across the levels
+     - 395.4 and 36.9 ps at SS
+     - 387.2 and 25.3 ps at SS, 237.2 and 19.5 ps at FF
+   * - Power on the workload at TT: cluster, network, complex
+     - 53.2, 23.6, 241.6 mW
+     - 58.8, 26.4, 267.6 mW
+   * - Leakage at TT: cluster, network, top's own cells
+     - 0.804, 0.105, 0.018 mW
+     - 0.809, 0.104, 0.019 mW
+   * - SLVT share: cluster, network, top
+     - 0.9%, 5.5%, 4.3%
+     - 2.8%, 5.6%, 4.7%
+   * - Static drop at the top, own check (VDD, VSS)
+     - 0.44%, 0.42%
+     - 0.48%, 0.46%
+   * - Static drop at the top, sign-off command (VDD, VSS)
+     - 1.995%, 1.585%
+     - 2.205%, 1.752%
+   * - Static drop in a cluster, in the network
+     - 0.40%, 0.26%
+     - 0.42%, 0.56%
+
+Power grows with the clock, by 10.8% for the complex, almost all of it in
+the register files' Liberty power. The grade's SLVT cells add 0.005 mW of
+leakage to each cluster and none to the network, whose share is the base's,
+so leakage is not a reason to choose between the two. The grade's top uses
+the released grid. On the grade's load the own IR check reads 0.48% of the
+top's 2%, and the sign-off command's model, which draws each partition's
+whole power at its centre, reads 2.205% on VDD; that item stays open with
+the command's 'tool:' row (see Open items).
+
+Two more items are open for the grade. The locked testbench's AHB case needs
+at least one hold cycle after its stress traffic, and at 0.9381 ns it gets
+none from three of the gate-level runs' four start states, in the base's RTL
+as in the grade's netlists, so the grade's gate-level runs fail that case at
+every level. The network's scan outputs miss their functional-mode budget by
+18.3 ps in the project's budget check, with 121.4 ps left behind them in the
+network; scan shifts at 100 MHz, where every level passes.
+
 Open items
 ----------
 
@@ -720,5 +821,9 @@ with the release bars. These items stay open:
   completion of the producer and of every reader. A reallocation after those
   completions but before the register's next writer retires passes it. It
   does not judge rules 2 to 6 or 9.
+
+* For the 1066 MHz grade: the sign-off command's IR model at the top (2.205%
+  on VDD, own check 0.48%), the locked AHB case at gate level, and the
+  network's functional-mode scan output budget (see Speed grade at 1066 MHz).
 
 The README lists these and the project's other open items.

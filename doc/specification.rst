@@ -1253,6 +1253,63 @@ shares therefore leave margin on both sides where the partition has room, and
 the budget check is run on every layout of the grade.
 
 
+Results of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade's layouts of run K7 were judged whole by the sign-off command and by
+the project's own checks (run K8). Every level meets its timing at 938.1 ps,
+and the top keeps the base's ports, pins, pin order and outline by the
+command's frozen check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold
+     - Power at TT
+     - SLVT
+     - Static drop
+   * - Cluster
+     - +40.8 ps
+     - +7.1 ps
+     - 58.8 mW
+     - 2.8%
+     - 0.42%
+   * - Network
+     - +27.1 ps
+     - +7.4 ps
+     - 26.4 mW
+     - 5.6%
+     - 0.56%
+   * - Top, on the partitions' views
+     - +96.5 ps
+     - +8.9 ps
+     - 267.6 mW, the complex
+     - 4.7%
+     - own check 0.48%, the command 2.205%
+   * - Complex, flat through every level
+     - +29.6 ps
+     - +18.7 ps at SS, +5.7 ps at FF
+     -
+     -
+     -
+
+The flat clock reads 387.2 ps of insertion and 25.3 ps of skew at SS, and a
+partition's insertion from its pin is at most 175.4 ps. The workload still
+sustains four results and two broadcasts a cycle. Power grows with the
+frequency by 10.5% in a cluster, 12.1% in the network and 10.8% for the
+complex. The SLVT cells add 0.005 mW of leakage to a cluster and none to the
+network. The top's drop in the command's model, which draws each partition's
+power at its centre, exceeds the top's 2% with the released grid, while the
+own check on the partitions' pin currents reads 0.48%; the grid stays the
+released rule and the item stays open. The locked testbench's AHB case fails
+at gate level at this clock from three of its four start states, in the
+base's RTL as well, and the network's scan outputs miss their functional
+budget by 18.3 ps. No RTL changed for the grade, and the routed netlists of
+every level are proved equal to the base's RTL by the equivalence tool.
+
+
 Model checking
 --------------
 

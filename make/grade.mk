@@ -49,3 +49,11 @@ $(addprefix port-slack-,iex_cluster iex_network): port-slack-%:
 	@PORT_LIBS="$(LAYOUT_LIBS_SS)" PORT_NETLIST=$(call own_level_dir,$*)/final.v PORT_SPEF=$(call own_level_dir,$*)/final.spef \
 	  PORT_TOP=$* PORT_SDC=$(call synth_sdc,$*) $(PNR) scripts/port_slack.tcl 2>&1 | grep '^port_slack' \
 	  || { echo "port_slack: FAIL: no report for $*"; exit 1; }
+
+# the grade's routed top, as the base's picture
+.PHONY: grade-picture
+grade-picture:
+	@test -s build/grade_1066/iex/final.gds || { echo "picture: build the grade first (make views GRADE=1066)"; exit 1; }
+	@mkdir -p $(PICTURE_DIR)
+	$(PYTHON_EXE) scripts/gds_picture.py build/grade_1066/iex/final.gds $(PICTURE_DIR)/iex_1066_routed.png --width 900 --levels 1 \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --layers 20/0,30/0,40/0,50/0,60/0,70/0

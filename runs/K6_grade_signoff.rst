@@ -82,3 +82,40 @@ level passes, so this is a miss of the functional-mode budget of a scan port onl
 listed miss rather than laying the network out again, which would move the top's side of every other
 budget once more (runs K3 to K5). The next least margins are cluster 3's flush ROB index (+6.8 ps) and
 the network's dispatch inputs (+10.6 ps).
+
+Run K8
+------
+
+``make signoff GRADE=1066 SIGNOFF_ARGS="--record -j 5" SIGNOFF_JOBS=3`` at commit aae1a2b on run K7's
+layouts, which the make rebuilt nothing of. The record wrote the figures of all three configurations to
+``runs/signoff.csv``.
+
+================== ============================================================ ==============
+Configuration      Verdict                                                      Setup / hold
+================== ============================================================ ==============
+iex_cluster-1066   SIGNOFF OPEN: 27 passed; open: gatesim (the AHB case, listed)  +40.8 / +7.1
+iex_network-1066   SIGNOFF OPEN: 26 passed; open: gatesim (the AHB case, listed)  +27.1 / +7.4
+iex-1066           SIGNOFF FAIL: 27 passed; failed: gatesim, ir; open: levels     +96.5 / +8.9
+================== ============================================================ ==============
+
+The top's ``ir`` check read::
+
+   fail drop/VDD: 2.205 % (at most 2), 15.4 mV at u_cluster3 (254.04, 33.663)
+   drop/VSS: 1.752 % (at most 2), 12.3 mV at u_cluster1 (254.04, 191.673)
+
+The complex draws 267.6 mW against release 1.3's 241.6 mW, and the command's model draws each
+partition's power at its centre as before (run G1). The own IR check on the grade's pin currents read
+0.48% on VDD and 0.46% on VSS, and its split of the worst drop (pin shape 0.80 to 1.39 mV, M8 1.23 to
+1.40 mV, M7 0.50 to 0.82 mV, each via layer under 0.3 mV) asks for no change of the grid. Following the
+grid rule of the grade, the released grid stays, and ``iex-1066:ir:drop/VDD`` went into
+``signoff/pending`` as a 'tool:' row with that evidence, beside ``iex-1066:gatesim:*/test=ahb``. The
+levels check is open because both partitions' runs are.
+
+Own checks on the same layouts: 17 of 18 passed (scan shift of every chain, reset from X on RTL and
+netlist, flat timing, floorplan targets, Vt mix, each partition's clock, own IR, the grade's outlines).
+``own-budgets`` failed on the network's functional-mode scan outputs (-18.3 ps), as in K7.
+
+Other figures: mutants 27 of 30 and 20 of 20 (cluster), 26 of 30 and 17 of 20 (network), 29 of 30 and
+19 of 20 (top); the workload at 4.000 results and 2.000 broadcasts a cycle; 0 router violations, DRC and
+LVS clean at every level; the network's own drop 0.56% (3.92 mV at a buffer), within its 1% but twice
+release 1.3's 0.26%, which was not looked into further.
