@@ -94,5 +94,6 @@ cluster misses by 30 to 40 ps in the ALU's bypass and carry chain, again at unde
 own logic is not in the gap, apart from the flush broadcast, which spends 330 ps in buffers on its
 way from the dispatch register at the west end to cluster 2.
 
-Not checked here: power, IR and the rest of the sign-off groups, which do not depend on the period on
-an unchanged layout, and paths above 0 ps of slack beyond the 4,000 endpoints of each report.
+Not checked here: power and IR, which grow with the clock and were judged on the grade's own layouts
+(run K8), the rest of the sign-off groups, and paths above 0 ps of slack beyond the 4,000 endpoints of
+each report.
