@@ -94,3 +94,11 @@ K7,c001eed,iex-1066,network on the base outline and top on the base's pins (sign
 K8,aae1a2b,iex_cluster-1066,whole sign-off on K7 (record),40.8,0,7.1,0,0,3343,19334,SIGNOFF OPEN: gatesim AHB case listed; 27 passed; power 58.82 mW; IR 0.42%; mutants 27 of 30 and 20 of 20
 K8,aae1a2b,iex_network-1066,whole sign-off on K7 (record),27.1,0,7.4,0,0,8663,52104,SIGNOFF OPEN: gatesim AHB case listed; 26 passed; base outline; power 26.44 mW; IR 0.56%; mutants 26 of 30 and 17 of 20
 K8,aae1a2b,iex-1066,whole sign-off on K7 (record),96.5,0,8.9,0,0,1093,2673,SIGNOFF FAIL before its rows: gatesim AHB case and ir 2.205% VDD (tool); levels open; frozen pass; power 267.6 mW; own checks 17 of 18 (own-budgets: network scan_out in func -18.3 ps); own IR 0.48%/0.46%
+R5,98e778a,iex_cluster,release (whole),104.2,0,7.2,0,0,3357,19062,SIGNOFF PASS with the release bars: 30 checks; layouts equal to R4 (DEF and masks)
+R5,98e778a,iex_network,release (whole),17.4,0,3.9,0,0,8765,52131,SIGNOFF PASS with the release bars: 29 checks; layouts equal to R4
+R5,98e778a,iex_cluster-eco,release (whole),66.2,0,7.2,0,0,3357,19212,SIGNOFF PASS with the release bars: 30 checks; layouts equal to R4
+R5,98e778a,iex,release (whole),121.7,0,11.9,0,0,1083,2658,SIGNOFF PASS with the release bars: 31 checks; own checks 15 of 15; layouts equal to R4
+R5,98e778a,iex-eco,release (whole),121.7,0,11.9,0,0,1083,2658,SIGNOFF PASS with the release bars: 30 checks; own checks 16 of 16; layouts equal to R4
+R5,98e778a,iex_cluster-1066,release (whole),40.8,0,7.1,0,0,3343,19334,SIGNOFF FAIL with the release bars: 28 passed; gatesim (listed AHB case)
+R5,98e778a,iex_network-1066,release (whole),27.1,0,7.4,0,0,8663,52104,SIGNOFF FAIL with the release bars: 27 passed; gatesim (listed AHB case)
+R5,98e778a,iex-1066,release (whole),96.5,0,8.9,0,0,1093,2673,SIGNOFF FAIL with the release bars: 28 passed; gatesim ir (tool) levels; own checks 17 of 18 (own-budgets)

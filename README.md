@@ -4,73 +4,67 @@ Meionite-IEX is the integer execution complex of an out-of-order core: four clus
 32-entry issue queue, a 64-bit ALU and branch pipe and its own copy of the 128-entry physical register
 file in six 128x64 register-file macros, joined by a network partition that grants two global result
 buses a cycle. It is built in ASAP7 at 933 MHz as the top `iex` with the hardened partitions
-`iex_cluster` (placed four times) and `iex_network`. Two revisions are handed over: the base design and
-the second stepping, in which an operation that reads an operand its cluster lacks completes with a
-machine check (`eco/README.rst`).
+`iex_cluster` (placed four times) and `iex_network`. Three products are handed over: the base design and
+the second stepping at 933 MHz, in which an operation that reads an operand its cluster lacks completes
+with a machine check (`eco/README.rst`), and a 1066 MHz speed grade of the base design with the same
+function, outline and pins (specification, section Speed grade at 1066 MHz).
 
 ![Routed top level](doc/images/iex_routed.png)
+
+![Routed top level of the 1066 MHz grade](doc/images/iex_1066_routed.png)
 
 The specification, the interface, the integration notes and the review table are in `doc/`. The run
 table and the records of the runs that decided something are in `runs/`.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 592a3d5. Every level of both revisions was built from a clean clone of that
-commit and judged whole by the sign-off command with its release bars (`make signoff
-SIGNOFF_ARGS="--release -j 5" SIGNOFF_JOBS=3`), followed by the project's own checks on the same
-layouts: runs R4, recorded in `runs/R4_release.rst`. The figures that the record check compares with
-(`runs/signoff.csv`) come from run W4, `make signoff` with `--record` at commit 48775a5 on the same
-layouts, and every R4 run's record check passed against them. `make handoff` collects the views of both
-revisions with a manifest, the second stepping's mask list, the interface checker and the table of spare
-cells, and `make mask-diff-previous` compares the layouts with release 1.2's. A clean clone of commit
-592a3d5 passed CI (`.ci/run`, 21 steps, none failed, in 16 minutes beside the release run). Commits after
-592a3d5 touch only documents: the README, `doc/`, `runs/` and `tools/README.rst`.
+Release 1.4 is commit 98e778a. Every level of all three products was built from a clean clone of that
+commit and judged whole by the sign-off command with its release bars, the 933 MHz revisions with `make
+signoff SIGNOFF_ARGS="--release -j 5" SIGNOFF_JOBS=3` and the grade with the same and `GRADE=1066`,
+followed by the project's own checks on the same layouts: runs R5, recorded in `runs/R5_release.rst`.
+The figures that the record check compares with (`runs/signoff.csv`) come from runs W4 (933 MHz) and K8
+(the grade). `make handoff` collects the views of all three products with a manifest, and `make
+masks-equal-previous` compares both 933 MHz revisions with release 1.3's build. A clean clone of commit 98e778a passed CI (`.ci/run`, 25 steps, none failed, in 26 minutes beside the release run, which shared the machine; the grade's four steps took 2.4 minutes). Commits after 98e778a touch only documents (the README, `doc/`, `runs/`) and the picture rule of `make/grade.mk`.
 
-| Level | Base | Second stepping |
-|---|---|---|
-| `iex_cluster` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks, frozen base layers) |
-| `iex_network` | SIGNOFF PASS (29 checks) | the base network |
-| `iex` | SIGNOFF PASS (31 checks) | SIGNOFF PASS (30 checks) |
+| Level | Base, 933 MHz | Second stepping, 933 MHz | Grade, 1066 MHz |
+|---|---|---|---|
+| `iex_cluster` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks, frozen base layers) | SIGNOFF FAIL with the release bars: 28 passed, gatesim (the listed AHB case) |
+| `iex_network` | SIGNOFF PASS (29 checks) | the base network | SIGNOFF FAIL with the release bars: 27 passed, gatesim (the listed AHB case) |
+| `iex` | SIGNOFF PASS (31 checks) | SIGNOFF PASS (30 checks) | SIGNOFF FAIL with the release bars: 28 passed, gatesim (AHB case), ir (the 'tool:' row), levels (open partitions); frozen passes |
 
-Every level of both revisions ends in SIGNOFF PASS with the release bars, and no row stands in
-`signoff/pending`. Release 1.2 is commit 8462de6, with its figures in `runs/R3_release.rst`.
+Both 933 MHz revisions end in SIGNOFF PASS with the release bars at every level, and their layouts are
+those of release 1.3: every final DEF is the same byte for byte and no mask layer differs at any level of
+either revision. The grade meets its timing, clock, floorplan, Vt, power, DRC and LVS targets at every
+level, and its top keeps the base's ports, pins, pin order and outline by the command's frozen check, but
+it does not pass the release bars: three items stand in `signoff/pending`, and one own check misses (see
+Open). Release 1.3 is commit 592a3d5, with its figures in `runs/R4_release.rst`.
 
-### What changed from release 1.2
+### What changed from release 1.3
 
-- The top's power grid has margin (run G1). Its M7 landings now cover every partition's M6 pin shapes
-  from end to end, wholly on the shapes at both ends and evenly between at the largest pitch of at most
-  5.4 um (31 pairs on a cluster, 42 on the network, one rule for every instance), and M8 runs at 5.4 um
-  instead of 10.8. Release 1.2's landings stepped 10.8 um from each instance's edge, so the register
-  files at one end of a cluster drew about 1.7 mA a pin shape some 6 um beyond the last landing, and
-  half of the worst drop ran along the partition's pin shapes. The own IR check, on the same load, falls
-  from 1.76% and 1.88% to 0.44% and 0.42% against the top's 2%; the table of where the drop is spent,
-  before and after, is in the run's record. The partitions' layouts and the second stepping's cluster
-  are those of release 1.2, bit for bit in their DEFs and equal layer by layer in their GDS.
-- The sign-off command's IR check now passes at the top, 1.995% on VDD and 1.585% on VSS (was 4.65%
-  and 4.70%), and the 'tool:' rows `iex:ir` and `iex-eco:ir` are gone; both tops end in SIGNOFF PASS
-  with the release bars (runs R4). Its figure rests on where the landings fall against its one terminal at a partition's centre:
-  a landing pair of the new rule stands 0.34 to 0.40 um from a cluster's centre, and the same rule with
-  one pair more, which leaves the centre between pairs, read 2.81% and 2.45% (run G1). The margin on VDD
-  is 0.005%.
-- The grid takes 27.4% of the M7 tracks over the partitions (13.3% before, `make pdn-tracks`). The top
-  routes with no overflow and no router violation, and uses 3.5% of M7; flat setup stays at +34.0 ps,
-  flat hold is +18.0 ps at SS and +5.8 ps at FF, and clock insertion and skew are 395.4 and 36.9 ps at
-  SS (run G1).
-- The top was laid out again on the new grid, so its own cells were placed and routed again. Against
-  release 1.2's base top it differs in the top's own area in the base layers that its cells draw (gate,
-  gate cut, active, local interconnect, V0, the Vt and SDT layers), in M1 to M8 and in V1 to V8, and over
-  the partitions in M7, M8 and V6 to V8; the well, fin and select layers and M9 do not differ, and the
-  partitions' GDS are equal layer by layer (`make mask-diff-previous`, flat for the top; table and
-  picture in run R4). Between the two revisions of 1.3 the mask list stays M2 to M6 and V1 to V5, with
-  the same shape counts as in 1.2.
-- The own IR check prints where the worst drop of each end of each partition is spent along the
-  current's path, and the largest current in each via layer and wire layer.
-- Release 1.2's figures stay in `runs/R3_release.rst` and the run table, with commit 8462de6.
+- The 1066 MHz speed grade (`make ... GRADE=1066`, configurations `iex_cluster_1066`, `iex_network_1066`
+  and `iex_1066`). Release 1.3's layouts lack 29.5 ps in the cluster, 87.9 ps in the network and 99.7 ps
+  flat at 938.1 ps, mostly in the network's global grant and demand match and in the cluster's bypass
+  into the ALU's carry chain (run K1). The released flow, run from synthesis with the grade's constraints,
+  closes every level's timing (run K2); no RTL changed, and the routed netlists of every level are proved
+  equal to the RTL by the equivalence tool. The partitions' port budgets were then set from what the top's
+  side of each path takes on the flat layout, with margin on both sides (runs K3 to K5; specification,
+  section Partition budgets). The grade's network keeps the base's outline and its top the base top's
+  pins (run K7). The plan and its review rows G1 to G10 are in the specification and the review table.
+- A new own check times the top flat and holds every partition pin to its budget (`make own-budgets`,
+  seen failing on clusters promised their dispatch inputs at 5%). On release 1.3's layouts it misses 13
+  of 30 groups; the grade's misses one of 57.
+- `make masks-equal-previous` holds every level of both revisions to an earlier release's DEF and masks,
+  and was seen failing on release 1.2's tops alone. `make timing-gap` sorts failing setup paths into the
+  design's classes, and `make port-slack-LEVEL` gives a partition's room behind each port.
+- The hand-off gains the grade's levels (`grade_1066/`), its own checks' log and its spare cells.
+- CI also synthesizes the grade's levels and judges them early.
+- Release 1.3's figures stay in `runs/R4_release.rst` and the run table, with commit 592a3d5.
 
 ## Targets and results
 
-Figures come from runs R4 at commit 592a3d5 (sign-off command and own checks on the same layouts),
-except where another run is named. Run W4 gave the same figures on the same layouts. The partitions'
+For both 933 MHz revisions, figures come from runs R4 at commit 592a3d5 (sign-off command and own checks
+on the same layouts), except where another run is named; release 1.4 rebuilt the same layouts (runs R5).
+Run W4 gave the same figures on the same layouts. The partitions'
 layouts are those of release 1.2, bit for bit, so their figures are R3's again; the tops are new on the
 new grid. Register-file timing and power rest on
 a typical-only model, so those figures are estimates.
@@ -100,6 +94,32 @@ a typical-only model, so those figures are estimates.
 | Second stepping, cells added, removed or moved | 200 | | none (12 spares taken, 31 nets rerouted), base layers frozen | R3 (`make eco-bounds`, sign-off) |
 | Second stepping, mask layers that differ | metal and via only | | M2 to M6, V1 to V5 | R4 (`make mask-diff`) |
 
+The 1066 MHz grade, from run K8 (sign-off command and own checks on the same layouts) unless another run
+is named; release R5 rebuilt the same layouts:
+
+| Target | Limit | Grade, 1066 MHz | Run |
+|---|---|---|---|
+| Core clock, setup at SS with OCV | 0.9381 ns | cluster +40.8 ps, network +27.1 ps, top +96.5 ps | K8 (sign-off) |
+| Hold at SS and FF | 0 ps | cluster +7.1 ps, network +7.4 ps, top +8.9 ps | K8 (sign-off) |
+| Flat setup and hold, all levels | 0 ps | setup +29.6 ps at SS, hold +18.7 ps at SS and +5.7 ps at FF | K8 (own flat timing) |
+| Clock insertion and skew, across levels | 595 ps, 100 ps | 387.2 ps and 25.3 ps at SS, 237.2 ps and 19.5 ps at FF | K8 (own flat timing) |
+| Partition insertion, pin to flop | 280 ps | cluster 137.7 ps, network 175.4 ps at SS | K8 (own partition clock check) |
+| Top port budgets | 376, 420, 473 ps | met (top setup +96.5 ps) | K8 (sign-off) |
+| Partition port budgets, the top's side | the grade's shares | 56 of 57 groups; network `scan_out` in `func` 18.3 ps over | K8 (`make own-budgets`) |
+| Outline and pins of the top | the base's | the same ports, pins, pin order and outline | K8 (frozen check) |
+| Outline of each partition | the base's | 160.704 x 60.480 and 221.184 x 77.760 um, as the base | K8 (`make own-grade-outlines`) |
+| Results per cycle, global per cycle | 4, 2 | 4.000, 2.000 | K8 (workload run) |
+| SLVT share | 32% | cluster 2.8%, network 5.6%, top 4.7% | K8 (own Vt check) |
+| Utilization at placement | cluster 52% +/- 2, network 50% +/- 2 | 52.9%, 51.1% | K8 (own floorplan check) |
+| Power on the workload at TT | | cluster 58.8 mW, network 26.4 mW, complex 267.6 mW (+10.8%) | K8 (sign-off) |
+| Leakage at TT | | cluster 0.809 mW (+0.005), network 0.104 mW (as the base) | K8 (sign-off) |
+| Static IR drop, partitions | 1% | cluster 0.42%, network 0.56% | K8 (sign-off) |
+| Static IR drop, top | 2% | own check 0.48% VDD, 0.46% VSS; sign-off command 2.205% and 1.752% (pending, 'tool:') | K8 |
+| Router violations, DRC, LVS | none | none at every level | K8 (sign-off) |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | cluster 27 and 20, network 26 and 17, top 29 and 19 | K8 (sign-off) |
+| Gate-level runs | every case | every case but the locked AHB case (pending) | K8 (sign-off) |
+| Equivalence of the routed netlists with the RTL | | every level EQUIVALENT | K8 (`make equiv-LEVEL GRADE=1066 NETLIST=...`) |
+
 The power figures are the sign-off command's, on the testbench's workload at TT, and each IR figure
 carries that load. For each register-file macro the command takes the macro's own Liberty power on the
 workload (5.18 mW) and adds the 2 mW that the limits give it, 7.18 mW a macro and 43.1 mW of a
@@ -114,7 +134,7 @@ Closed:
   the interface checker in every run fails a reallocation or reuse that breaks them (seen failing on a
   bench that breaks rule 7, `make test-interface-checker`). Every random run revives evicted entries
   under the checker and fails if it revives none (`make test-random-revivals`).
-- Every level of both revisions ends in SIGNOFF PASS with the release bars (runs R4), the tops among
+- Every level of both 933 MHz revisions ends in SIGNOFF PASS with the release bars (runs R4 and R5), the tops among
   them, with no pending row.
 - The top's grid has margin: the own IR check reads 0.44% and 0.42% against the top's 2%, with every
   partition pin shape fed with its own current, and the sign-off command's IR check reads 1.995% and
@@ -135,11 +155,40 @@ Closed:
   base layers, and the mask check finds differences in metal and via layers alone (seen failing on a
   moved cell). Its equivalence with the patched RTL, the machine-check runs on its netlist, the scan
   shift and the reset-from-X simulation pass.
-- The hand-off views of both revisions, with the top's own LEF and Liberty, the second stepping's mask
-  list, the interface checker and the spare-cell table, come from `make handoff`.
+- The hand-off views of all three products, with the top's own LEF and Liberty, the second stepping's
+  mask list, the interface checker and the spare-cell table, come from `make handoff`.
+- Both 933 MHz revisions rebuild from the release commit to release 1.3's layouts: every final DEF equal
+  byte for byte and no mask layer different at any level (`make masks-equal-previous`, runs R5).
+- The 1066 MHz grade meets its timing at every level (sign-off and flat), its clock, floorplan, Vt,
+  power, partition IR, DRC and LVS targets, the workload's full rate, and keeps the base's outline at
+  every level and the base top's ports, pins and pin order (frozen check). No RTL changed for it, and its
+  routed netlists of every level are proved equal to the RTL. Its plan, its review (rows G1 to G10) and
+  its runs K1 to K8 are recorded.
 
 Open:
 
+- The 1066 MHz grade does not pass the release bars. Three rows stand in `signoff/pending`. The locked
+  testbench's AHB case needs at least one hold cycle after its stress traffic, and at 0.9381 ns it gets
+  none from three of the four start states of the gate-level runs (seeds 1 and 2, all ones), in the base's
+  RTL as in the grade's netlists, so each grade level's gate-level runs fail that case
+  (`iex_cluster-1066`, `iex_network-1066` and `iex-1066`, `gatesim:*/test=ahb`; run K6). The sign-off
+  command's IR model reads 2.205% on VDD at the grade's top, over its 2%, because the complex draws
+  10.8% more power at the faster clock and the model draws each partition's power at its centre; the
+  own IR check on the partitions' pin currents reads 0.48% and 0.46% and stands in, and the grid stays
+  the released rule (`iex-1066:ir:drop/VDD`, a 'tool:' row; run K8). The top's levels check is open
+  because its partitions' runs are.
+- The grade's own budget check misses one group: the network's scan outputs in functional mode take
+  18.3 ps more of the period at the top than the network's 55% assumes, while the network leaves 121.4 ps
+  behind them. Scan shifts at 100 MHz, where every level passes. The top's side of the other budgets moves
+  by up to 30 ps from one layout of the top to the next, since the top is timed on the partitions' views
+  (runs K3 to K7); the least margins are 6.8 ps and 10.6 ps.
+- Release 1.3's budgets, which both 933 MHz revisions keep, do not hold what their top takes in 13 of 30
+  groups (`make own-budgets`): flush and bus inputs of the clusters, their dispatch inputs and completion
+  outputs, and every scan port in functional mode. Both revisions meet timing flat and on the partitions'
+  views, so the misses only overstate a partition's own margin at those ports, which matters for a later
+  change made to one partition alone.
+- The grade's network draws 0.56% of static drop, within its 1% but twice the base's 0.26%; the cause
+  (3.92 mV at one buffer) was not looked into.
 - The sign-off command's IR check passes at the top by 0.005% on VDD (1.995%). Its model draws a
   partition's whole power at one terminal at its centre, and its figure rests on a landing pair of the
   grid's rule standing 0.34 to 0.40 um from each cluster's centre: the same rule with one pair more read
@@ -190,12 +239,12 @@ names them, their versions and which one runs each step. The ASAP7 kit is read f
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI steps: lock, design, bench, coverage and mutant checks, the cluster through placement with its checks, equivalence, the interface checker and the pool proof with their failing cases, early sign-off of every level |
+| `make test` | the CI steps: lock, design, bench, coverage and mutant checks, the cluster through placement with its checks, equivalence, the interface checker and the pool proof with their failing cases, early sign-off of every level of the base and of the grade |
 | `make synth` | synthesis of every level |
 | `make route` | every level from synthesis to GDS, with the partitions' views |
 | `make views`, `make eco-views` | every level of the base or the second stepping to GDS, with the top's own LEF and Liberty |
-| `make signoff` | every level of both revisions to GDS, the sign-off command on `iex_cluster`, `iex_network`, `iex`, `iex_cluster_eco` and `iex_eco` (`SIGNOFF_ARGS`, `SIGNOFF_JOBS`), then the own checks of each revision |
-| `make handoff` | the views for chip integration of both revisions in `build/handoff/<revision>/<level>/`: GDS, LEF, Liberty at slow, typical and fast, final netlist, SPEF, database, DEF and SDC per mode, listed with their SHA-256, the commit and the sign-off run that passed on them in `build/handoff/MANIFEST`, with the second stepping's mask list in `eco/masks/`, and in `common/` the interface checker and the spare-cell table |
+| `make signoff` | every level of both revisions to GDS, the sign-off command on `iex_cluster`, `iex_network`, `iex`, `iex_cluster_eco` and `iex_eco` (`SIGNOFF_ARGS`, `SIGNOFF_JOBS`), then the own checks of each revision; with `GRADE=1066` the grade's |
+| `make handoff` | the views for chip integration of all three products in `build/handoff/<product>/<level>/` (`base`, `eco`, `grade_1066`): GDS, LEF, Liberty at slow, typical and fast, final netlist, SPEF, database, DEF and SDC per mode, listed with their SHA-256, the commit and the sign-off run that passed on them in `build/handoff/MANIFEST`, with the second stepping's mask list in `eco/masks/`, and in `common/` the interface checker and the spare-cell table |
 | `make own-checks`, `make own-checks-eco` | scan shift, reset from X, flat timing, partition clock, floorplan targets, Vt mix and IR of the top |
 | `make eco-rtl`, `make eco-bounds`, `make test-eco-bounds` | the second stepping's patched RTL, its ECO held to the bounds of a metal-only change, and the bounds failing on a moved cell |
 | `make mask-diff`, `make test-mask-diff` | the mask layers in which the second stepping differs from the base, for the cluster and the top, failing on a layer below M1, and the check failing on a moved cell |
@@ -203,6 +252,10 @@ names them, their versions and which one runs each step. The ASAP7 kit is read f
 | `make pool-bound`, `make test-pool-bound` | the proof of the bound on the result pools, and the same proof failing one slot lower |
 | `make pdn-tracks`, `make test-pdn-landings` | the share of the M7 tracks over each partition that the top's grid takes, and the grid's landing rule refusing partitions it cannot serve |
 | `make mask-diff-previous MASK_PREVIOUS=DIR` | the partitions (layer by layer) and the base top (flat) against the build folder of an earlier release |
+| `make masks-equal-previous MASK_PREVIOUS=DIR`, `make test-masks-equal-previous MASK_DIFFERENT=DIR` | every level of both revisions held to an earlier release's DEF and masks, and the check failing on release 1.2's tops |
+| `make route GRADE=1066`, `make views GRADE=1066`, `make signoff GRADE=1066` | the 1066 MHz grade in `build/grade_1066`: every level to GDS, the top's views, and the sign-off command on `iex_cluster_1066`, `iex_network_1066` and `iex_1066` with the grade's own checks |
+| `make own-budgets [GRADE=1066]`, `make test-own-budgets` | the top's side of every partition port budget on the flat layout, and the check failing on a cut budget |
+| `make timing-gap GRADE=1066`, `make port-slack-LEVEL GRADE=1066`, `make own-grade-outlines GRADE=1066`, `make grade-picture` | failing setup paths by class, a partition's room behind each port, the grade's outlines against the base's, and the grade's picture |
 | `make layout-pictures`, `make mask-picture` | the pictures in `doc/images` (generated files) |
 | `make model` | the Murphi models of the result-distribution rules (outside CI) |
 
