@@ -135,7 +135,7 @@ Closed:
   bench that breaks rule 7, `make test-interface-checker`). Every random run revives evicted entries
   under the checker and fails if it revives none (`make test-random-revivals`).
 - Every level of both 933 MHz revisions ends in SIGNOFF PASS with the release bars (runs R4 and R5), the tops among
-  them, with no pending row.
+  them, with no pending row of their own.
 - The top's grid has margin: the own IR check reads 0.44% and 0.42% against the top's 2%, with every
   partition pin shape fed with its own current, and the sign-off command's IR check reads 1.995% and
   1.585% (runs G1 and R4). The grid's rule stands in `flow/iex/pdn.tcl` and refuses a partition it
