@@ -16,7 +16,8 @@ and beside the first, once the base top was built::
 
 The 933 MHz revisions took 61 minutes (13:43 to 14:44 UTC) and the grade 48 minutes (14:44 to 15:32). A clean clone of the
 same commit passed CI beside them (``.ci/run``: 25 steps, none failed, 26 minutes on a machine that the
-release run shared; the grade's four new steps took 2.4 minutes of it).
+release run shared; the grade's four new steps took 2.4 minutes of it). A clean clone of the documents'
+commit 1e8df2a passed CI alone on the machine in 14 minutes (25 steps, none failed).
 
 Verdicts
 --------

@@ -24,7 +24,7 @@ signoff SIGNOFF_ARGS="--release -j 5" SIGNOFF_JOBS=3` and the grade with the sam
 followed by the project's own checks on the same layouts: runs R5, recorded in `runs/R5_release.rst`.
 The figures that the record check compares with (`runs/signoff.csv`) come from runs W4 (933 MHz) and K8
 (the grade). `make handoff` collects the views of all three products with a manifest, and `make
-masks-equal-previous` compares both 933 MHz revisions with release 1.3's build. A clean clone of commit 98e778a passed CI (`.ci/run`, 25 steps, none failed, in 26 minutes beside the release run, which shared the machine; the grade's four steps took 2.4 minutes). Commits after 98e778a touch only documents (the README, `doc/`, `runs/`) and the picture rule of `make/grade.mk`.
+masks-equal-previous` compares both 933 MHz revisions with release 1.3's build. A clean clone of commit 98e778a passed CI (`.ci/run`, 25 steps, none failed, in 26 minutes beside the release run, which shared the machine; the grade's four steps took 2.4 minutes), and a clean clone of commit 1e8df2a passed it alone on the machine in 14 minutes. Commits after 98e778a touch only documents (the README, `doc/`, `runs/`) and the picture rule of `make/grade.mk`.
 
 | Level | Base, 933 MHz | Second stepping, 933 MHz | Grade, 1066 MHz |
 |---|---|---|---|
