@@ -1,7 +1,12 @@
 # Partition port budgets against the flat top
 
 BUDGETS_DIR = $(OWN_DIR)/budgets
-budgets_partitions = $(foreach level,$(call own_partitions,iex),$(level)=signoff/$(level)$(GRADE_SUFFIX).toml)
+
+# A partition's port budgets for sign-off and hand-off, read after its functional constraints
+budgets_sdc = constraints/$(1)$(GRADE_SUFFIX)_budgets.sdc
+
+# A revision can point a partition at its own sign-off file (BUDGETS_CONFIG_<level>).
+budgets_partitions = $(foreach level,$(call own_partitions,iex),$(level)=$(or $(BUDGETS_CONFIG_$(level)),signoff/$(level)$(GRADE_SUFFIX).toml))
 budgets_run = $(OWN_RUN) scripts/port_budgets.py iex $(addprefix --partition ,$(1)) \
   $(call own_level_dirs,iex $(call own_partitions,iex)) --sdc $(call synth_sdc,iex) \
   $(addprefix --lib ,$(LAYOUT_LIBS_SS)) --pnr "$(PNR)" --timeout $(OWN_TIMEOUT)

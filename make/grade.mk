@@ -42,12 +42,15 @@ timing-gap:
 	@$(OWN_RUN) scripts/timing_gap.py --below $(GAP_BELOW) --csv $(GAP_DIR)/classes.csv \
 	  $(foreach level,iex_cluster iex_network iex,--report $(level)=$(GAP_DIR)/$(level)_func_ss.paths)
 
-# Worst setup slack from and to each port of a partition alone, against its own budgets: the room that the
-# partition leaves for a change of share.
+# Worst setup slack from and to each port of a partition alone, against the budgets that its layout was
+# closed to, and with PORT_BUDGETS=signoff against those of its sign-off: the room that the partition
+# leaves for a change of share.
+PORT_BUDGETS ?= layout
 .PHONY: $(addprefix port-slack-,iex_cluster iex_network)
 $(addprefix port-slack-,iex_cluster iex_network): port-slack-%:
 	@PORT_LIBS="$(LAYOUT_LIBS_SS)" PORT_NETLIST=$(call own_level_dir,$*)/final.v PORT_SPEF=$(call own_level_dir,$*)/final.spef \
-	  PORT_TOP=$* PORT_SDC=$(call synth_sdc,$*) $(PNR) scripts/port_slack.tcl 2>&1 | grep '^port_slack' \
+	  PORT_TOP=$* PORT_SDC="$(call synth_sdc,$*)$(if $(filter signoff,$(PORT_BUDGETS)), $(call budgets_sdc,$*))" \
+	  $(PNR) scripts/port_slack.tcl 2>&1 | grep '^port_slack' \
 	  || { echo "port_slack: FAIL: no report for $*"; exit 1; }
 
 # the grade's routed top, as the base's picture

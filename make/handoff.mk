@@ -121,12 +121,12 @@ grade-views:
 # the last two. The network's checks are left to the base, whose build both revisions share.
 OWN_CHECKS_ECO := own-scan-iex_cluster own-scan-iex own-reset-x-rtl own-reset-x-netlist own-flat-timing \
   own-floorplan-iex_cluster own-floorplan-iex own-vt-iex_cluster own-vt-iex own-partition-clock-iex_cluster \
-  own-ir-feed eco-equiv eco-bounds test-eco-bounds mask-diff test-mask-diff
+  own-ir-feed own-budgets eco-equiv eco-bounds test-eco-bounds mask-diff test-mask-diff
 
 own-checks-eco: eco-rtl
 	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_ECO)" OWN_DIR=$(BUILD)/own_checks/eco \
 	  OWN_LAYOUT_DIR_iex_cluster=$(ECO_LAYOUT) OWN_LAYOUT_DIR_iex=$(ECO_TOP) \
-	  OWN_SIGNOFF_DIR_iex_cluster=$(BUILD)/signoff/iex_cluster-eco \
+	  OWN_SIGNOFF_DIR_iex_cluster=$(BUILD)/signoff/iex_cluster-eco BUDGETS_CONFIG_iex_cluster=signoff/iex_cluster_eco.toml \
 	  OWN_RTL_SOURCES="$(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_SOURCES))"
 
 # Every level of both revisions from its sources to GDS, then the sign-off command on each level and the

@@ -28,7 +28,7 @@ OWN_FLAT_LIBS := $(addprefix --lib ss:,$(LAYOUT_LIBS_SS)) $(addprefix --lib ff:,
 
 OWN_CHECKS := $(addprefix own-scan-,$(LEVELS)) own-reset-x-rtl own-reset-x-netlist own-flat-timing \
   $(addprefix own-floorplan-,$(LEVELS)) $(addprefix own-vt-,$(LEVELS)) \
-  $(addprefix own-partition-clock-,iex_cluster iex_network) own-ir-feed $(if $(GRADE),own-budgets own-grade-outlines)
+  $(addprefix own-partition-clock-,iex_cluster iex_network) own-ir-feed own-budgets $(if $(GRADE),own-grade-outlines)
 OWN_TESTS := test-own-scan test-own-reset-x test-own-flat-timing test-own-vt test-own-ir-feed
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS) $(OWN_TESTS) own-scan own-reset-x own-floorplan own-vt own-partition-clock

@@ -36,6 +36,9 @@ def level_files(level, folder, suffix=""):
               (f"{level}.odb", f"{folder}/final.odb", "layout"), (f"{level}.def", f"{folder}/final.def", "layout")]
     files += [(f"{level}_func.sdc", f"constraints/{level}{suffix}_func.sdc", "sdc"),
               (f"{level}_shift.sdc", f"constraints/{level}_shift.sdc", "sdc")]
+    # a partition's port budgets, read after its functional constraints
+    if level != "iex":
+        files.append((f"{level}_budgets.sdc", f"constraints/{level}{suffix}_budgets.sdc", "sdc"))
     files.append(("iex_common.sdc", "constraints/iex_common.sdc", "sdc"))
     return files
 
@@ -166,7 +169,8 @@ def main():
     lines += ["#",
               "# Each level has its GDS, LEF, Liberty at the slow, typical and fast corners (the kit's SS, TT and FF",
               "# cells), final netlist, SPEF, layout database and DEF, and its SDC for the functional and the scan",
-              "# shift mode with the common file that both source. The register-file macro has a typical view only,",
+              "# shift mode with the common file that both source. A partition's port budgets stand in its budgets",
+              "# SDC, read after the functional one. The register-file macro has a typical view only,",
               "# which every corner uses, so timing through it is an estimate. The ASAP7 kit has one RC corner (one",
               "# set of layer values in setRC.tcl and one process corner in rcx_patterns.rules), so each level has one",
               "# SPEF, extracted after routing, and it serves the slow, typical and fast corners alike.",

@@ -7,7 +7,9 @@ read_verilog $::env(PORT_NETLIST)
 link_design $::env(PORT_TOP)
 read_spef $::env(PORT_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(PORT_SDC)
+foreach sdc $::env(PORT_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # group the ports by name without the bit

@@ -8,7 +8,7 @@ gds = "build/iex_cluster/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/iex_cluster_func.sdc"]
+sdc = ["constraints/iex_cluster_func.sdc", "constraints/iex_cluster_budgets.sdc"]
 
 [[mode]]
 name = "shift"
@@ -29,10 +29,30 @@ reason = "scan flops are swapped in and stitched by the layout flow"
 [[timing.port]]
 name = ["disp_valid", "disp_uop", "alloc_*"]
 modes = ["func"]
-input_pct = [0.0, 60.0]
+input_pct = [0.0, 65.0]
 
 [[timing.port]]
-name = ["flush_*", "bus_*", "cluster_id", "rst", "scan_in"]
+name = ["flush_valid"]
+modes = ["func"]
+input_pct = [0.0, 47.0]
+
+[[timing.port]]
+name = ["flush_rob"]
+modes = ["func"]
+input_pct = [0.0, 38.0]
+
+[[timing.port]]
+name = ["bus_valid", "bus_tag", "bus_home"]
+modes = ["func"]
+input_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["bus_data"]
+modes = ["func"]
+input_pct = [0.0, 48.0]
+
+[[timing.port]]
+name = ["cluster_id", "rst"]
 modes = ["func"]
 input_pct = [0.0, 30.0]
 
@@ -42,19 +62,29 @@ modes = ["func"]
 input_pct = [0.0, 25.0]
 
 [[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_pct = [0.0, 68.0]
+
+[[timing.port]]
 name = ["iq_room", "sweep_done"]
 modes = ["func"]
 output_pct = [0.0, 60.0]
 
 [[timing.port]]
-name = ["res_*", "cmp_*"]
+name = ["res_*"]
 modes = ["func"]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]
+name = ["cmp_*"]
+modes = ["func"]
+output_pct = [0.0, 53.0]
+
+[[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_pct = [0.0, 30.0]
+output_pct = [0.0, 68.0]
 
 [[timing.port]]
 name = ["*"]

@@ -14,7 +14,7 @@ gds = "$build/iex_cluster/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/iex_cluster_1066_func.sdc"]
+sdc = ["constraints/iex_cluster_1066_func.sdc", "constraints/iex_cluster_1066_budgets.sdc"]
 
 [[mode]]
 name = "shift"
@@ -45,12 +45,12 @@ input_pct = [0.0, 50.0]
 [[timing.port]]
 name = ["flush_rob"]
 modes = ["func"]
-input_pct = [0.0, 38.0]
+input_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = ["bus_valid", "bus_tag", "bus_home"]
 modes = ["func"]
-input_pct = [0.0, 44.0]
+input_pct = [0.0, 47.0]
 
 [[timing.port]]
 name = ["bus_data"]

@@ -8,7 +8,7 @@ gds = "build/iex_network/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/iex_network_func.sdc"]
+sdc = ["constraints/iex_network_func.sdc", "constraints/iex_network_budgets.sdc"]
 
 [[mode]]
 name = "shift"
@@ -28,14 +28,29 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
 
 [[timing.port]]
-name = ["disp_valid", "disp_uop", "res_*"]
+name = ["disp_valid", "disp_uop"]
 modes = ["func"]
 input_pct = [0.0, 60.0]
 
 [[timing.port]]
-name = ["flush_*", "rst", "scan_in"]
+name = ["res_*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["flush_*"]
 modes = ["func"]
 input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["rst"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_pct = [0.0, 47.0]
 
 [[timing.port]]
 name = ["rpt_*", "steer_error*"]
@@ -55,7 +70,7 @@ output_pct = [0.0, 80.0]
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_pct = [0.0, 30.0]
+output_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = ["*"]

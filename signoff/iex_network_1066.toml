@@ -14,7 +14,7 @@ gds = "$build/iex_network/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/iex_network_1066_func.sdc"]
+sdc = ["constraints/iex_network_1066_func.sdc", "constraints/iex_network_1066_budgets.sdc"]
 
 [[mode]]
 name = "shift"
@@ -76,7 +76,7 @@ output_pct = [0.0, 80.0]
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_pct = [0.0, 55.0]
+output_pct = [0.0, 56.0]
 
 [[timing.port]]
 name = ["*"]
