@@ -15,7 +15,7 @@ layout_netlist = $(BUILD)/$(1)/synth.v
 layout_sdc = $(call synth_sdc,$(1)) constraints/iex_common.sdc $(SDC_HELPER_DIR)/sdc.tcl
 layout_partitions = $(if $(filter iex,$(1)),$(foreach level,iex_cluster iex_network,\
                       $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_slow.lib \
-                      $(BUILD)/$(level)/$(level)_fast.lib))
+                      $(BUILD)/$(level)/$(level)_fast.lib $(BUILD)/iex/budget_views/$(level)_slow.lib))
 layout_partition_gds = $(if $(filter iex,$(1)),$(BUILD)/iex_cluster/final.gds $(BUILD)/iex_network/final.gds)
 layout_partition_dirs = $(if $(filter iex,$(1)),$(BUILD)/iex_cluster $(BUILD)/iex_network)
 
@@ -27,7 +27,7 @@ layout_previous_route := clock
 layout_stage_input_db = $(if $(filter floorplan,$(2)),$(call layout_netlist,$(1)),\
                           $(BUILD)/$(1)/$(layout_previous_$(2)).odb) $(call layout_partitions,$(1))
 layout_stage_scripts = $(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(call layout_sources_$(2),$(1)))
-layout_sources_floorplan = flow/$(1)/pdn.tcl flow/$(1)/pdn_landings.tcl flow/$(1)/scan.tcl flow/common/outline.tcl flow/common/scan.tcl \
+layout_sources_floorplan = flow/$(1)/pdn.tcl flow/$(1)/pdn_landings.tcl flow/$(1)/interface.tcl flow/$(1)/scan.tcl flow/common/outline.tcl flow/common/scan.tcl \
   $(if $(GRADE_PINS_$(1)),flow/$(1)/pins_from_def.tcl $(GRADE_PINS_$(1)))
 layout_sources_place = flow/$(1)/scan.tcl flow/common/scan.tcl flow/common/spares.tcl
 layout_sources_clock = flow/common/clock.tcl flow/common/spares.tcl
@@ -41,7 +41,7 @@ layout_env = LAYOUT_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" $(call layout_files,$(1))
 layout_files = LAYOUT_RESULTS=$(BUILD)/$(1) LAYOUT_NETLIST=$(call layout_netlist,$(1)) \
   LAYOUT_SDC=$(firstword $(call layout_sdc,$(1))) LAYOUT_LEFS="$(LAYOUT_LEFS)" \
   LAYOUT_LIBS_SS="$(LAYOUT_LIBS_SS)" LAYOUT_LIBS_FF="$(LAYOUT_LIBS_FF)" LAYOUT_RC=$(KIT_RC_TCL) \
-  LAYOUT_RCX=$(KIT_RCX_RULES) LAYOUT_TRACKS=$(LAYOUT_TRACKS) LAYOUT_PARTITIONS="$(call layout_partition_dirs,$(1))"$(if $(GRADE), LAYOUT_GRADE=$(GRADE))$(if $(GRADE_OUTLINE_$(1)), LAYOUT_OUTLINE="$(GRADE_OUTLINE_$(1))")$(if $(GRADE_PINS_$(1)), LAYOUT_PINS_FROM=$(GRADE_PINS_$(1)))
+  LAYOUT_RCX=$(KIT_RCX_RULES) LAYOUT_TRACKS=$(LAYOUT_TRACKS) LAYOUT_PARTITIONS="$(call layout_partition_dirs,$(1))"$(if $(filter iex,$(1)), LAYOUT_BUDGET_VIEWS=$(BUILD)/iex/budget_views)$(if $(GRADE), LAYOUT_GRADE=$(GRADE))$(if $(GRADE_OUTLINE_$(1)), LAYOUT_OUTLINE="$(GRADE_OUTLINE_$(1))")$(if $(GRADE_PINS_$(1)), LAYOUT_PINS_FROM=$(GRADE_PINS_$(1)))
 
 .PHONY: place route $(foreach stage,floorplan place clock route,$(addprefix $(stage)-,$(LEVELS)))
 .PHONY: layout-always layout-pictures $(addprefix check-floorplan-,$(LEVELS)) test-check-floorplan test-pdn-landings pdn-tracks
@@ -67,6 +67,18 @@ layout-always: ;
 
 # The top reads the partitions' views.
 $(BUILD)/iex/floorplan.inputs: $(call layout_partitions,iex)
+
+# The top's repair sees each partition's slow view held to the port budgets of its sign-off file, less a
+# margin, so that the top's side of every budget stays inside it from one top layout to the next.
+BUDGET_VIEW_MARGIN := 20
+define budget_view_rule
+$(BUILD)/iex/budget_views/$(1)_slow.lib: $(BUILD)/$(1)/$(1)_slow.lib signoff/$(1)$(GRADE_SUFFIX).toml \
+  signoff/$(1)$(GRADE_SUFFIX).limits.toml scripts/budget_views.py scripts/port_budgets.py
+	@mkdir -p $$(@D)
+	@$$(OWN_RUN) scripts/budget_views.py --lib $(BUILD)/$(1)/$(1)_slow.lib --abstract-log $(BUILD)/$(1)/abstract_slow.log \
+	  --config signoff/$(1)$(GRADE_SUFFIX).toml --margin $$(BUDGET_VIEW_MARGIN) --out $$@
+endef
+$(foreach level,iex_cluster iex_network,$(eval $(call budget_view_rule,$(level))))
 
 # Record the content of every input of a stage; the record changes only when that content does, so a
 # stage reruns on new content and never on a date alone.

@@ -110,6 +110,9 @@ if {[info exists ::env(LAYOUT_PINS_FROM)] && $::env(LAYOUT_PINS_FROM) ne ""} {
   place_pins -hor_layers {M4 M6} -ver_layers M7
 }
 
+# dispatch, broadcast and completion registers at the partitions' pins
+source [file join [file dirname [info script]] interface.tcl]
+
 # reports
 report_design_area
 write_db $results/floorplan.odb

@@ -20,8 +20,14 @@ foreach lib $::env(LAYOUT_LIBS_SS) {
 foreach lib $::env(LAYOUT_LIBS_FF) {
   read_liberty -corner ff $lib
 }
+# At SS the top's stages read each partition's view held to its port budgets, so that repair keeps the
+# top's side of every budget inside it.
 foreach partition $::env(LAYOUT_PARTITIONS) {
-  read_liberty -corner ss $partition/[file tail $partition]_slow.lib
+  set slow_view $partition/[file tail $partition]_slow.lib
+  if {[info exists ::env(LAYOUT_BUDGET_VIEWS)]} {
+    set slow_view $::env(LAYOUT_BUDGET_VIEWS)/[file tail $partition]_slow.lib
+  }
+  read_liberty -corner ss $slow_view
   read_liberty -corner ff $partition/[file tail $partition]_fast.lib
 }
 
