@@ -25,9 +25,9 @@ set_input_delay {*}$core -max [expr {0.25 * $core_period}] [get_ports hold]
 # flow control to the dispatch-ready register, results and completions
 set_output_delay {*}$core -max [expr {0.6 * $core_period}] [get_ports {iq_room sweep_done}]
 set_output_delay {*}$core -max [expr {0.5 * $core_period}] [get_ports res_*]
-set_output_delay {*}$core -max [expr {0.7 * $core_period}] [get_ports cmp_*]
+set_output_delay {*}$core -max [expr {0.76 * $core_period}] [get_ports cmp_*]
 
 # Scan ports are timed in functional mode too. The chain runs through the top's feed-throughs between
 # the partitions, so the top takes most of the period there.
 set_input_delay {*}$core -max [expr {0.75 * $core_period}] [get_ports scan_in]
-set_output_delay {*}$core -max [expr {0.7 * $core_period}] [get_ports scan_out]
+set_output_delay {*}$core -max [expr {0.72 * $core_period}] [get_ports scan_out]

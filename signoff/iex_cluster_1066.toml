@@ -85,12 +85,12 @@ output_pct = [0.0, 50.0]
 [[timing.port]]
 name = ["cmp_*"]
 modes = ["func"]
-output_pct = [0.0, 70.0]
+output_pct = [0.0, 76.0]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_pct = [0.0, 70.0]
+output_pct = [0.0, 72.0]
 
 [[timing.port]]
 name = ["*"]
