@@ -71,12 +71,16 @@ $(BUILD)/iex/floorplan.inputs: $(call layout_partitions,iex)
 # The top's repair sees each partition's slow view held to the port budgets of its sign-off file, less a
 # margin, so that the top's side of every budget stays inside it from one top layout to the next.
 BUDGET_VIEW_MARGIN := 20
+# outputs that end in the top's own registers: completion, dispatch-ready, report and broadcast
+BUDGET_VIEW_OUTPUTS_iex_cluster := cmp_* iq_room sweep_done
+BUDGET_VIEW_OUTPUTS_iex_network := rpt_* steer_error* bus_*
 define budget_view_rule
 $(BUILD)/iex/budget_views/$(1)_slow.lib: $(BUILD)/$(1)/$(1)_slow.lib signoff/$(1)$(GRADE_SUFFIX).toml \
   signoff/$(1)$(GRADE_SUFFIX).limits.toml scripts/budget_views.py scripts/port_budgets.py
 	@mkdir -p $$(@D)
 	@$$(OWN_RUN) scripts/budget_views.py --lib $(BUILD)/$(1)/$(1)_slow.lib --abstract-log $(BUILD)/$(1)/abstract_slow.log \
-	  --config signoff/$(1)$(GRADE_SUFFIX).toml --margin $$(BUDGET_VIEW_MARGIN) --out $$@
+	  --config signoff/$(1)$(GRADE_SUFFIX).toml --margin $$(BUDGET_VIEW_MARGIN) \
+	  --outputs $$(addprefix ',$$(addsuffix ',$$(BUDGET_VIEW_OUTPUTS_$(1)))) --out $$@
 endef
 $(foreach level,iex_cluster iex_network,$(eval $(call budget_view_rule,$(level))))
 

@@ -28,11 +28,13 @@ def raise_values(line, floor):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Raise the setup arcs of a partition view's inputs to their budgets.")
+    parser = argparse.ArgumentParser(description="Raise a partition view's input setup and chosen outputs' late arcs to their budgets.")
     parser.add_argument("--lib", required=True, help="slow view written from the routed partition")
     parser.add_argument("--abstract-log", required=True, help="log of the slow view, with the mean clock insertion")
     parser.add_argument("--config", required=True, help="sign-off file of the partition, with its port budgets")
     parser.add_argument("--margin", type=float, required=True, help="ps that the top must keep inside each budget")
+    parser.add_argument("--outputs", nargs="*", default=[],
+                        help="outputs (port names, wildcards allowed) that end in the top's own registers")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -52,17 +54,22 @@ def main():
         return 1
 
     # An input must arrive by the mean insertion plus its budget, less the margin, so its setup time
-    # against the partition's clock pin is at least the rest of the period. Outputs keep their own arcs:
-    # most feed another partition's inputs, and holding both ends to their budgets at once would leave
-    # the wire between them only the overlap of the two budgets.
+    # against the partition's clock pin is at least the rest of the period. An output named by --outputs
+    # leaves no earlier than the mean insertion plus the partition's share and the margin. Other outputs
+    # keep their own arcs: they feed another partition's inputs, and holding both ends to their budgets at
+    # once would leave the wire between them only the overlap of the two budgets.
     def floor_of(pin, direction):
         base = re.sub(r"\[\d+\]$", "", pin)
         group = next((g for g in groups if g.direction == direction
                       and any(fnmatch.fnmatchcase(base, name) for name in g.names)), None)
-        if group is None or direction != "input":
+        if group is None:
             return None, None
         outside = group.percent / 100.0 * period
-        return group, period - uncertainty - outside - insertion + args.margin
+        if direction == "input":
+            return group, period - uncertainty - outside - insertion + args.margin
+        if any(fnmatch.fnmatchcase(base, name) for name in args.outputs):
+            return group, insertion + period - uncertainty - outside + args.margin
+        return None, None
 
     with open(args.lib) as handle:
         lines = handle.read().split("\n")
@@ -100,10 +107,13 @@ def main():
 
         # one timing group read: raise the setup of inputs and the late arcs of outputs
         kinds = [m.group(1) for m in map(TIMING_TYPE.match, timing_lines) if m]
+        early = any("sdf_cond" in text for text in timing_lines)
         target = None
         if floor is not None and kinds:
             if direction == "input" and kinds[0] == "setup_rising":
                 target = {"rise_constraint", "fall_constraint"}
+            elif direction == "output" and kinds[0] == "rising_edge" and not early:
+                target = {"cell_rise", "cell_fall"}
         table = None
         for text in timing_lines:
             found = TABLE.match(text)
