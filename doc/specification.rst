@@ -922,6 +922,93 @@ way. In ``func`` the constants ``scan_en`` = 0 and ``scan_mode`` = 0 are
 applied by case analysis.
 
 
+Budgets for sign-off and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shares above are the port delays of each partition's functional
+constraints, against which its layout was closed. On the flat layout the top
+took more than some of them: up to 61% behind a cluster's dispatch inputs and
+64% behind its scan inputs on release 1.4's layouts (run P1). Sign-off and the
+hand-off therefore read a second file after the functional constraints, the
+partition's budgets SDC, whose shares follow the top's measured side with margin
+on both sides. Every port group has a share of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 14
+
+   * - Ports
+     - Level
+     - Layout
+     - Sign-off
+   * - ``disp_*``, ``alloc_*`` in
+     - cluster
+     - 60%
+     - 65%
+   * - ``flush_valid`` in
+     - cluster
+     - 30%
+     - 47%
+   * - ``flush_rob`` in
+     - cluster
+     - 30%
+     - 38%
+   * - ``bus_valid``, ``bus_tag``, ``bus_home`` in
+     - cluster
+     - 30%
+     - 45%
+   * - ``bus_data`` in
+     - cluster
+     - 30%
+     - 48%
+   * - ``scan_in`` in ``func``
+     - cluster
+     - 30%
+     - 68%
+   * - ``cmp_*`` out
+     - cluster
+     - 50%
+     - 53%
+   * - ``scan_out`` out in ``func``
+     - cluster
+     - 30%
+     - 68%
+   * - ``scan_in`` in ``func``
+     - network
+     - 30%
+     - 47%
+   * - ``scan_out`` out in ``func``
+     - network
+     - 30%
+     - 50%
+
+Every other group keeps its share. Scan ports are timed in ``func`` as well,
+because the chains run through the top's feed-throughs between the partitions,
+which take most of the period there. Each share leaves the partition room on
+its released layout, by at least 12.9 ps at 933 MHz (the network's dispatch
+inputs, unchanged) and 16.8 ps at 1066 MHz (a cluster's ``flush_rob``); run P1
+lists every group at both clocks. The second stepping's cluster takes the
+base's shares.
+
+The top holds its side by rule. Its floorplan fixes each dispatch, broadcast
+and completion register at the mean of the partition pins that it reaches, and
+its placement, clock and routing stages read each partition's slow view with
+the setup time of every input raised to its sign-off share less 20 ps. The late
+clock-to-output arcs of the outputs that end in the top's own registers
+(completions, room and sweep, reports, buses) are raised to the partition's
+share plus 20 ps in the same way. Repair then treats a path that takes more than
+its budget as failing. Outputs that feed another partition keep their own arcs,
+since holding both ends of such a path at once would leave its wire only the
+overlap of the two budgets, and the other partition's held inputs bound it.
+
+Over two top layouts of each product that differ only in the placer's density,
+the top's side of a group moved by up to 153.4 ps (a cluster's room and sweep
+outputs, below their budget), and in every group and instance the margin on the
+top's side covers that swing (run P4). The budget check (``make own-budgets``)
+runs among the own checks of every product, so ``make signoff`` fails on a group
+that the top does not keep.
+
+
 Results
 -------
 
@@ -1067,13 +1154,13 @@ top's side to it on the flat layout (``make own-budgets GRADE=1066``).
      - kill compares
    * - ``flush_rob`` in
      - cluster
-     - 38%, 356.5 ps
-     - 549.6 ps
+     - 40%, 375.2 ps
+     - 530.9 ps
      - kill compares
    * - ``bus_valid``, ``bus_tag``, ``bus_home`` in
      - cluster
-     - 44%, 412.8 ps
-     - 493.3 ps
+     - 47%, 440.9 ps
+     - 465.2 ps
      - the early wakeup
    * - ``bus_data`` in
      - cluster
@@ -1107,13 +1194,13 @@ top's side to it on the flat layout (``make own-budgets GRADE=1066``).
      - from the result register
    * - ``cmp_*`` out
      - cluster
-     - 70%, 656.7 ps
-     - 249.4 ps
+     - 76%, 713.0 ps
+     - 193.1 ps
      - from the result register
    * - ``scan_out`` out in ``func``
      - cluster
-     - 70%, 656.7 ps
-     - 249.4 ps
+     - 72%, 675.4 ps
+     - 230.7 ps
      - from the last flop
    * - ``disp_*`` in
      - network
@@ -1157,16 +1244,21 @@ top's side to it on the flat layout (``make own-budgets GRADE=1066``).
      - from its register
    * - ``scan_out`` out in ``func``
      - network
-     - 55%, 516.0 ps
-     - 390.1 ps
+     - 56%, 525.3 ps
+     - 380.8 ps
      - from the last flop
 
 This leaves 79.0 ps of wire from a cluster's result outputs to the network
 (906.1 - 437.0 - 390.1) and 78.9 ps from the network's ``hold`` to a cluster
-(906.1 - 155.6 - 671.6). The base keeps its own shares (Timing budgets), whose
-top side the same check finds short in 13 of 30 groups on release 1.3's
-layouts. The base's complex meets timing flat and on the partitions' views, so
-those shares only overstate a partition's own margin at its ports.
+(906.1 - 155.6 - 671.6).
+
+The grade's partitions were laid out against the shares of runs K3 to K5. Five
+of them later rose so that the margin on the top's side covers the top's swing
+between two top layouts (runs P1 to P4): ``flush_rob`` from 38% to 40%, the bus
+control inputs from 44% to 47%, the clusters' ``cmp_*`` from 70% to 76% and
+their ``scan_out`` from 70% to 72%, and the network's ``scan_out`` from 55% to
+56%. The table gives the shares of sign-off and hand-off. The grade's routed
+partitions hold them (Budgets for sign-off and hand-off).
 
 Closing the gap
 ~~~~~~~~~~~~~~~
