@@ -2,54 +2,54 @@ name,figure,value
 iex,bench_cycles,3000
 iex,bench_global_per_cycle,2
 iex,bench_results_per_cycle,4
-iex,cell_area_um2,1082.83
+iex,cell_area_um2,1051.16
 iex,core_area_um2,76448.7
 iex,die_area_um2,76448.7
 iex,die_aspect_ratio,1.50048
 iex,excepted_endpoints,188
 iex,exceptions,20
-iex,hold_slack_ns,0.011883
+iex,hold_slack_ns,0.009303
 iex,max_delays_ns,13.5718
 iex,period_ns,1.0718
 iex,power_mw,241.588
-iex,setup_slack_ns,0.121667
+iex,setup_slack_ns,0.113525
 iex,synth_cells,2658
 iex,timed_endpoints,7225
-iex,wire_length_um,165424
+iex,wire_length_um,177175
 iex-1066,bench_cycles,3000
 iex-1066,bench_global_per_cycle,2
 iex-1066,bench_results_per_cycle,4
-iex-1066,cell_area_um2,1093.03
+iex-1066,cell_area_um2,1028.72
 iex-1066,core_area_um2,76448.7
 iex-1066,die_area_um2,76448.7
 iex-1066,die_aspect_ratio,1.50048
 iex-1066,excepted_endpoints,188
 iex-1066,exceptions,20
-iex-1066,hold_slack_ns,0.008855
+iex-1066,hold_slack_ns,0.009384
 iex-1066,max_delays_ns,13.4381
 iex-1066,period_ns,0.9381
 iex-1066,power_mw,267.62
-iex-1066,setup_slack_ns,0.096546
+iex-1066,setup_slack_ns,0.068622
 iex-1066,synth_cells,2673
 iex-1066,timed_endpoints,7225
-iex-1066,wire_length_um,166185
+iex-1066,wire_length_um,178008
 iex-eco,bench_cycles,3000
 iex-eco,bench_global_per_cycle,2
 iex-eco,bench_results_per_cycle,4
-iex-eco,cell_area_um2,1082.83
+iex-eco,cell_area_um2,1051.16
 iex-eco,core_area_um2,76448.7
 iex-eco,die_area_um2,76448.7
 iex-eco,die_aspect_ratio,1.50048
 iex-eco,excepted_endpoints,188
 iex-eco,exceptions,20
-iex-eco,hold_slack_ns,0.011883
+iex-eco,hold_slack_ns,0.009303
 iex-eco,max_delays_ns,13.5718
 iex-eco,period_ns,1.0718
 iex-eco,power_mw,241.601
-iex-eco,setup_slack_ns,0.121688
+iex-eco,setup_slack_ns,0.113545
 iex-eco,synth_cells,2658
 iex-eco,timed_endpoints,7225
-iex-eco,wire_length_um,165424
+iex-eco,wire_length_um,177175
 iex_cluster,bench_cycles,3000
 iex_cluster,bench_global_per_cycle,2
 iex_cluster,bench_results_per_cycle,4
@@ -61,7 +61,7 @@ iex_cluster,exceptions,2
 iex_cluster,hold_slack_ns,0.007218
 iex_cluster,period_ns,1.0718
 iex_cluster,power_mw,53.2224
-iex_cluster,setup_slack_ns,0.104182
+iex_cluster,setup_slack_ns,0.03255
 iex_cluster,synth_cells,19062
 iex_cluster,timed_endpoints,16518
 iex_cluster,wire_length_um,199843
@@ -76,7 +76,7 @@ iex_cluster-1066,exceptions,2
 iex_cluster-1066,hold_slack_ns,0.007067
 iex_cluster-1066,period_ns,0.9381
 iex_cluster-1066,power_mw,58.8182
-iex_cluster-1066,setup_slack_ns,0.04083
+iex_cluster-1066,setup_slack_ns,0.022068
 iex_cluster-1066,synth_cells,19334
 iex_cluster-1066,timed_endpoints,16518
 iex_cluster-1066,wire_length_um,200146
@@ -91,7 +91,7 @@ iex_cluster-eco,exceptions,2
 iex_cluster-eco,hold_slack_ns,0.007218
 iex_cluster-eco,period_ns,1.0718
 iex_cluster-eco,power_mw,53.2248
-iex_cluster-eco,setup_slack_ns,0.066236
+iex_cluster-eco,setup_slack_ns,0.032561
 iex_cluster-eco,synth_cells,19212
 iex_cluster-eco,timed_endpoints,16522
 iex_cluster-eco,wire_length_um,200071
