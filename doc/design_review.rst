@@ -9,7 +9,9 @@ to the architecture that the implementation made after the plan. Rows G1 to
 G10 come from a review of the 1066 MHz speed grade's plan (specification,
 section Speed grade at 1066 MHz), read once against its budgets with the
 figures of runs K1 and K2 while the first change of budget (run K3) was laid
-out. The fixes are part of the specification and the interface specification.
+out. Rows B1 to B8 record the changes of release 1.5 to the partition budgets,
+the top's layout rule and the testbench's AHB case, each with its reason. The
+fixes are part of the specification and the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -359,3 +361,79 @@ out. The fixes are part of the specification and the interface specification.
      - The comments give the grade's shares with their measured reason, and
        the grade runs every check.
      - Runs K6 and K8.
+   * - B1
+     - Release 1.4's budgets of both 933 MHz revisions do not hold what the
+       top takes in 13 of 30 groups, such as cluster 1's completion outputs
+       (62.9 ps over their 50%) and every scan port in ``func`` (150 to
+       360 ps over), so a partition's own sign-off reports margin at its
+       ports that the complex does not have.
+     - serious
+     - Each partition's sign-off and hand-off read a budgets SDC after its
+       functional constraints, with each port group set from the top's
+       measured side with margin on both sides. The released partitions hold
+       them, so their layouts stay as they are.
+     - ``make own-budgets`` among the own checks of every product; runs P1
+       to P4 and the release's runs.
+   * - B2
+     - With the interface registers fixed at the partition pins, the top's
+       side still moved by up to 198 ps between two top layouts that differ
+       only in the placer's density, since the repair keeps whatever buffers
+       a path with slack on the views happens to get.
+     - serious
+     - The top's stages read budget views: each partition's inputs, and its
+       outputs into the top's own registers, held to their budgets less
+       20 ps, so that the repair bounds the top's side on any layout.
+     - Runs P3 and P4, two layouts of each product; the budget check.
+   * - B3
+     - Holding both ends of a path between two partitions to their budgets
+       leaves its wire only the overlap of the two budgets, 5% of the
+       period for the grade's result outputs into the network, and the
+       grade's top failed its views by 32.4 ps there.
+     - minor
+     - Outputs into another partition keep their own arcs; the other
+       partition's held inputs bound the path.
+     - Run P2 (the failing case) and P4.
+   * - B4
+     - The outputs into the top's registers still swing by up to 153.4 ps
+       below their budgets, so a margin measured on one layout does not
+       cover the next.
+     - minor
+     - Their budgets keep a margin on the top's side that covers the swing
+       over both layouts (the grade's completion outputs at 76%, its scan
+       outputs at 72%, the base's completion outputs at 53%).
+     - Run P4: the least margin less the swing is +0.6 ps and +0.5 ps.
+   * - B5
+     - The grade's network draws 0.56% of static drop against the base's
+       0.26%, with 3.92 mV at one buffer.
+     - note
+     - The cause is the current of 91 repair buffers and two clock buffers
+       in one 5.4 um cell of the grid, on a grid that is the base's and
+       complete; no change.
+     - Run K9.
+   * - B6
+     - The AHB case counted holdback after random stress traffic whose
+       sample depends on the bench clock's start value; at 0.9381 ns three
+       of the four gate-level start states raised none (run K6).
+     - minor
+     - ``tests/cases/registers.svh``: after the stress traffic the case
+       fills each home's pool, which must raise holdback for at least three
+       cycles at any clock ratio and start state.
+     - Run H1: passes at both clocks from every start state, at RTL and
+       gate level; fails on a counter without its hold increment.
+   * - B7
+     - The counter checks let ``COUNT_HOLD_CYCLES`` take any value, so a
+       counter that sees one cluster's holdback alone passed at 0.9381 ns.
+     - minor
+     - ``tb/iex_tb_network.svh``: the network model registers each pool's
+       holdback by the specification's rule and counts the cycles;
+       ``tests/cases/registers.svh`` compares the counter with it exactly.
+     - Run H1 (both planted faults fail); the top's mutant draw, 20 of 20
+       in control.
+   * - B8
+     - The IR model's 'tool:' row was tried again with the sign-off command
+       1.6d.
+     - note
+     - It reads 2.205% on VDD at the grade's top as before, and the row
+       stays with the own IR check standing in.
+     - Release runs.
+
