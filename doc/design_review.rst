@@ -372,8 +372,8 @@ fixes are part of the specification and the interface specification.
        functional constraints, with each port group set from the top's
        measured side with margin on both sides. The released partitions hold
        them, so their layouts stay as they are.
-     - ``make own-budgets`` among the own checks of every product; runs P1
-       to P4 and the release's runs.
+     - ``make own-budgets`` among the own checks of every product; runs U1
+       to U4 and the release's runs.
    * - B2
      - With the interface registers fixed at the partition pins, the top's
        side still moved by up to 198 ps between two top layouts that differ
@@ -383,7 +383,7 @@ fixes are part of the specification and the interface specification.
      - The top's stages read budget views: each partition's inputs, and its
        outputs into the top's own registers, held to their budgets less
        20 ps, so that the repair bounds the top's side on any layout.
-     - Runs P3 and P4, two layouts of each product; the budget check.
+     - Runs U3 and U4, two layouts of each product; the budget check.
    * - B3
      - Holding both ends of a path between two partitions to their budgets
        leaves its wire only the overlap of the two budgets, 5% of the
@@ -392,7 +392,7 @@ fixes are part of the specification and the interface specification.
      - minor
      - Outputs into another partition keep their own arcs; the other
        partition's held inputs bound the path.
-     - Run P2 (the failing case) and P4.
+     - Run U2 (the failing case) and U4.
    * - B4
      - The outputs into the top's registers still swing by up to 153.4 ps
        below their budgets, so a margin measured on one layout does not
@@ -401,7 +401,7 @@ fixes are part of the specification and the interface specification.
      - Their budgets keep a margin on the top's side that covers the swing
        over both layouts (the grade's completion outputs at 76%, its scan
        outputs at 72%, the base's completion outputs at 53%).
-     - Run P4: the least margin less the swing is +0.6 ps and +0.5 ps.
+     - Run U4: the least margin less the swing is +0.6 ps and +0.5 ps.
    * - B5
      - The grade's network draws 0.56% of static drop against the base's
        0.26%, with 3.92 mV at one buffer.

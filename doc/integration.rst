@@ -48,6 +48,8 @@ folder holds the following files, named after the level (here ``iex``).
      - the routed layout database and its DEF
    * - ``iex_func.sdc``, ``iex_shift.sdc``, ``iex_common.sdc``
      - the constraints of both modes and their common environment
+   * - ``iex_cluster_budgets.sdc``, ``iex_network_budgets.sdc``
+     - a partition's port budgets, read after its functional SDC
 
 ``build/handoff/MANIFEST`` lists every file with its SHA-256 hash and gives
 the commit that the files were built from, whether the working tree was clean,
@@ -59,6 +61,13 @@ that you build (``base/iex`` or ``eco/iex``).
 The top's Liberty views carry timing arcs, 1,050 timing groups in each corner
 (run R4), so you can time the block from its views. The kit has one RC corner,
 so each level has one SPEF, which serves all three corners.
+
+A partition's functional SDC holds the port delays that its layout was closed
+against. Its budgets SDC, read after it, holds the budgets that its sign-off
+and the top keep (specification, section Budgets for sign-off and hand-off).
+Time a partition alone, for a change made to it alone, with both files in that
+order. The top's flow holds its side of every budget by rule, and the project's
+budget check times the top flat against each one (release 1.5, runs R6).
 
 The register-file macro has no layout in the kit, so the GDS holds it as an
 empty cell that you fill with the memory's own layout. The SDC files read a
@@ -794,13 +803,9 @@ top's 2%, and the sign-off command's model, which draws each partition's
 whole power at its centre, reads 2.205% on VDD; that item stays open with
 the command's 'tool:' row (see Open items).
 
-Two more items are open for the grade. The locked testbench's AHB case needs
-at least one hold cycle after its stress traffic, and at 0.9381 ns it gets
-none from three of the gate-level runs' four start states, in the base's RTL
-as in the grade's netlists, so the grade's gate-level runs fail that case at
-every level. The network's scan outputs miss their functional-mode budget by
-18.3 ps in the project's budget check, with 121.4 ps left behind them in the
-network; scan shifts at 100 MHz, where every level passes.
+In release 1.5 the testbench's AHB case raises holdback by construction and
+passes at both clocks from every start state (run H1), and the grade's
+partitions hold budgets that the top keeps in every group (runs U4 and R6).
 
 Open items
 ----------
@@ -823,7 +828,6 @@ with the release bars. These items stay open:
   does not judge rules 2 to 6 or 9.
 
 * For the 1066 MHz grade: the sign-off command's IR model at the top (2.205%
-  on VDD, own check 0.48%), the locked AHB case at gate level, and the
-  network's functional-mode scan output budget (see Speed grade at 1066 MHz).
+  on VDD, own check 0.48%; see Speed grade at 1066 MHz).
 
 The README lists these and the project's other open items.

@@ -928,7 +928,7 @@ Budgets for sign-off and hand-off
 The shares above are the port delays of each partition's functional
 constraints, against which its layout was closed. On the flat layout the top
 took more than some of them: up to 61% behind a cluster's dispatch inputs and
-64% behind its scan inputs on release 1.4's layouts (run P1). Sign-off and the
+64% behind its scan inputs on release 1.4's layouts (run U1). Sign-off and the
 hand-off therefore read a second file after the functional constraints, the
 partition's budgets SDC, whose shares follow the top's measured side with margin
 on both sides. Every port group has a share of its own.
@@ -986,7 +986,7 @@ Every other group keeps its share. Scan ports are timed in ``func`` as well,
 because the chains run through the top's feed-throughs between the partitions,
 which take most of the period there. Each share leaves the partition room on
 its released layout, by at least 12.9 ps at 933 MHz (the network's dispatch
-inputs, unchanged) and 16.8 ps at 1066 MHz (a cluster's ``flush_rob``); run P1
+inputs, unchanged) and 16.8 ps at 1066 MHz (a cluster's ``flush_rob``); run U1
 lists every group at both clocks. The second stepping's cluster takes the
 base's shares.
 
@@ -1004,7 +1004,7 @@ overlap of the two budgets, and the other partition's held inputs bound it.
 Over two top layouts of each product that differ only in the placer's density,
 the top's side of a group moved by up to 153.4 ps (a cluster's room and sweep
 outputs, below their budget), and in every group and instance the margin on the
-top's side covers that swing (run P4). The budget check (``make own-budgets``)
+top's side covers that swing (run U4). The budget check (``make own-budgets``)
 runs among the own checks of every product, so ``make signoff`` fails on a group
 that the top does not keep.
 
@@ -1254,7 +1254,7 @@ This leaves 79.0 ps of wire from a cluster's result outputs to the network
 
 The grade's partitions were laid out against the shares of runs K3 to K5. Five
 of them later rose so that the margin on the top's side covers the top's swing
-between two top layouts (runs P1 to P4): ``flush_rob`` from 38% to 40%, the bus
+between two top layouts (runs U1 to U4): ``flush_rob`` from 38% to 40%, the bus
 control inputs from 44% to 47%, the clusters' ``cmp_*`` from 70% to 76% and
 their ``scan_out`` from 70% to 72%, and the network's ``scan_out`` from 55% to
 56%. The table gives the shares of sign-off and hand-off. The grade's routed

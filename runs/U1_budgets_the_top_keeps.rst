@@ -1,4 +1,4 @@
-Runs P1 to P4: partition budgets that the top keeps
+Runs U1 to U4: partition budgets that the top keeps
 ====================================================
 
 The budget check (``make own-budgets``) found that release 1.4's top does not keep the port budgets of
@@ -15,7 +15,7 @@ Where the swing came from
 
 With every group of a partition budgeted on its own, release 1.4's base top takes up to 653.6 ps
 (61%) behind a cluster's dispatch inputs, 611.4 ps (57%) ahead of its completion outputs and 681.3 ps
-(64%) behind its scan inputs. Run P1 fixed the dispatch, broadcast and completion registers at the mean
+(64%) behind its scan inputs. Run U1 fixed the dispatch, broadcast and completion registers at the mean
 of the partition pins that each one reaches (``flow/iex/interface.tcl``, 515 registers, 18.1 um from
 that point to a free site on average). Between its two layouts the top's side still moved by up to
 150 ps (cluster 0's dispatch inputs, 513.9 and 596.9 ps), 134 ps (its flush valid) and 198 ps
@@ -38,20 +38,20 @@ so that the input must arrive by the partition's mean clock insertion plus its b
 with the late clock-to-output arcs of the outputs that end in the top's own registers (completions, room
 and sweep, reports, buses) raised to the mean insertion plus the partition's share and 20 ps
 (``scripts/budget_views.py``, ``make/layout.mk``). The top's repair then treats a path that takes more
-than its budget as failing, on any top layout. Run P2 held every output too. Between two partitions
+than its budget as failing, on any top layout. Run U2 held every output too. Between two partitions
 that holds both ends at once and leaves the wire only the overlap of the two budgets: the grade's top
 closed its views at -32.4 ps on the clusters' result outputs into the network, with 4,076 ps of TNS
 that flat timing does not have. Outputs into another partition (results, holdback, scan) therefore keep
-their own arcs, and the other partition's held inputs bound those paths. Run P3 held the inputs alone;
-its completion outputs still moved by 184.4 ps, and run P4 added the outputs into the top's registers.
+their own arcs, and the other partition's held inputs bound those paths. Run U3 held the inputs alone;
+its completion outputs still moved by 184.4 ps, and run U4 added the outputs into the top's registers.
 
 Results
 -------
 
-Layouts A and B of run P4 meet their budget views at the end of routing (base +27.5 and +26.4 ps,
+Layouts A and B of run U4 meet their budget views at the end of routing (base +27.5 and +26.4 ps,
 grade +18.4 and +17.3 ps) and pass every one of 57 budget groups, base and grade. Each table gives,
 for each group, the largest top's side over the four clusters in ps (on the released layout, then on
-P4's A and B), the largest swing of one instance between A and B, and the least margin that the
+U4's A and B), the largest swing of one instance between A and B, and the least margin that the
 sign-off budgets leave on the top's side over both layouts. Layout A is the one released.
 
 933 MHz, period 1,071.8 ps (before: release 1.4's layouts, run R5):
