@@ -14,8 +14,11 @@ every level of both steppings from one clean checkout, ran the sign-off
 command on each level and then the project's own checks on the same layouts.
 The partitions' layouts are those of release 1.2 (run R3) bit for bit, and the
 top is new on a new power grid (run G1), so the partitions' figures of R3
-stand and the top's come from R4. Where neither measured a figure, the older
-run that did is named. Figures that rest on the
+stand and the top's come from R4. Release 1.5 (runs R6) keeps every partition's
+layout and lays out the top again, with the same ports, pins and outline, under
+a rule that holds its side of every partition budget; the top's timing, clock
+and power figures that it changed are R6's and say so. Where none of these
+runs measured a figure, the older run that did is named. Figures that rest on the
 register file's typical-only model are estimates.
 
 
@@ -138,12 +141,12 @@ own registers. The tree is balanced on the arrival at the flops of every level.
    * - ``clk``, largest offset of a port register from that mean
      - 9.0 ps at SS, 7.4 ps at TT, 6.2 ps at FF
      - W1
-   * - ``clk``, arrival at every flop of every level
-     - 358.6 to 395.4 ps at SS, 215.1 to 240.6 ps at FF
-     - R4, estimate
+   * - ``clk``, latest arrival at a flop of any level
+     - 396.6 ps at SS, 244.7 ps at FF
+     - R6, estimate
    * - ``clk``, skew from flop to flop across the levels
-     - 36.9 ps at SS, 25.5 ps at FF
-     - R4, estimate
+     - 29.0 ps at SS, 24.1 ps at FF
+     - R6, estimate
    * - ``ahb_hclk``, arrival at its registers
      - 68.0 to 69.6 ps at SS, 37.9 to 42.4 ps at FF
      - R4
@@ -172,8 +175,8 @@ and 8 ps of hold uncertainty. Minimum delays are 0. Your signals into the block
 must not change before the mean clock arrival, and the block's outputs do not
 change before it either, so your registers may need no more hold than that. The
 slacks are the block's own margin at sign-off (run W1), the worst of each
-group. Run R4 did not break its slacks down by port. Its worst over the whole
-top are +121.7 ps of setup and +11.9 ps of hold.
+group. Runs R4 and R6 did not break their slacks down by port. The worst over the
+whole top in release 1.5 are +113.5 ps of setup and +9.3 ps of hold (run R6).
 
 .. list-table::
    :header-rows: 1
@@ -750,8 +753,9 @@ These budgets keep the base budgets' share of the period. They assume that
 rename and the reorder buffer close at 1066 MHz with the same share, so
 confirm them against your own timing before you take the grade.
 
-The grade's figures come from its whole sign-off (run K8) and its own checks
-on the same layouts, beside the base's of release 1.3 (runs R4 and R3).
+The figures of both come from the whole sign-off of release 1.5 and its own
+checks on the same layouts (runs R6). The partitions are release 1.4's
+layouts, timed against their sign-off budgets.
 
 .. list-table::
    :header-rows: 1
@@ -761,40 +765,37 @@ on the same layouts, beside the base's of release 1.3 (runs R4 and R3).
      - Base, 933 MHz
      - Grade, 1066 MHz
    * - Setup slack at SS: cluster, network, top
-     - +104.2, +17.4, +121.7 ps
-     - +40.8, +27.1, +96.5 ps
+     - +32.6, +17.4, +113.5 ps
+     - +22.1, +27.1, +68.6 ps
    * - Hold slack: cluster, network, top
-     - +7.2, +3.9, +11.9 ps
-     - +7.1, +7.4, +8.9 ps
+     - +7.2, +3.9, +9.3 ps
+     - +7.1, +7.4, +9.4 ps
    * - Flat setup at SS, flat hold at SS and FF
-     - +34.0, +18.0, +5.8 ps
-     - +29.6, +18.7, +5.7 ps
-   * - ``clk``, mean arrival at the top's registers
-     - 387.8 ps at SS, 234.3 ps at FF
-     - 386.7 ps at SS, 291.1 ps at TT, 236.3 ps at FF
+     - +34.0, +19.5, +2.2 ps
+     - +29.6, +25.0, +7.2 ps
    * - ``clk``, insertion and skew across the levels
-     - 395.4 and 36.9 ps at SS
-     - 387.2 and 25.3 ps at SS, 237.2 and 19.5 ps at FF
+     - 396.6 and 29.0 ps at SS, 244.7 and 24.1 ps at FF
+     - 376.6 and 24.7 ps at SS, 240.0 and 23.0 ps at FF
    * - Power on the workload at TT: cluster, network, complex
-     - 53.2, 23.6, 241.6 mW
-     - 58.8, 26.4, 267.6 mW
+     - 53.2, 23.6, 241.7 mW
+     - 58.8, 26.4, 267.5 mW
    * - Leakage at TT: cluster, network, top's own cells
-     - 0.804, 0.105, 0.018 mW
-     - 0.809, 0.104, 0.019 mW
+     - 0.804, 0.105, 0.041 mW
+     - 0.809, 0.104, 0.028 mW
    * - SLVT share: cluster, network, top
-     - 0.9%, 5.5%, 4.3%
-     - 2.8%, 5.6%, 4.7%
+     - 0.9%, 5.5%, 19.4%
+     - 2.8%, 5.6%, 11.9%
    * - Static drop at the top, own check (VDD, VSS)
      - 0.44%, 0.42%
      - 0.48%, 0.46%
-   * - Static drop at the top, sign-off command (VDD, VSS)
-     - 1.995%, 1.585%
-     - 2.205%, 1.752%
+   * - Static drop at the top, sign-off command (VDD)
+     - 1.995%
+     - 2.205%
    * - Static drop in a cluster, in the network
      - 0.40%, 0.26%
      - 0.42%, 0.56%
 
-Power grows with the clock, by 10.8% for the complex, almost all of it in
+Power grows with the clock, by 10.7% for the complex, almost all of it in
 the register files' Liberty power. The grade's SLVT cells add 0.005 mW of
 leakage to each cluster and none to the network, whose share is the base's,
 so leakage is not a reason to choose between the two. The grade's top uses
@@ -810,7 +811,7 @@ partitions hold budgets that the top keeps in every group (runs U4 and R6).
 Open items
 ----------
 
-In release 1.3 (runs R4) every level of both revisions ends in SIGNOFF PASS
+In release 1.5 (runs R6) every level of both revisions ends in SIGNOFF PASS
 with the release bars. These items stay open:
 
 * The sign-off command's IR check at the top passes by 0.005% on VDD

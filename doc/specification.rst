@@ -1060,6 +1060,14 @@ the complex 117.2 mW. Both macro figures rest on the register file's typical
 stand-in model and are estimates. The IR figures of every level carry the
 first load.
 
+Release 1.5 (runs R6) keeps every partition layout and lays out the top
+again under the rule of Budgets for sign-off and hand-off. On the sign-off
+budgets the cluster reads +32.6 ps of setup (+22.1 ps in the grade), the
+network +17.4 ps, and the top +113.5 ps and +9.3 ps of hold on the flat
+layout. Flat through every level, setup is +34.0 ps at SS and hold +19.5 ps at
+SS and +2.2 ps at FF. The top's SLVT share is 19.4% and the complex draws
+241.7 mW on the workload.
+
 
 Speed grade at 1066 MHz
 -----------------------

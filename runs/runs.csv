@@ -102,3 +102,17 @@ R5,98e778a,iex-eco,release (whole),121.7,0,11.9,0,0,1083,2658,SIGNOFF PASS with 
 R5,98e778a,iex_cluster-1066,release (whole),40.8,0,7.1,0,0,3343,19334,SIGNOFF FAIL with the release bars: 28 passed; gatesim (listed AHB case)
 R5,98e778a,iex_network-1066,release (whole),27.1,0,7.4,0,0,8663,52104,SIGNOFF FAIL with the release bars: 27 passed; gatesim (listed AHB case)
 R5,98e778a,iex-1066,release (whole),96.5,0,8.9,0,0,1093,2673,SIGNOFF FAIL with the release bars: 28 passed; gatesim ir (tool) levels; own checks 17 of 18 (own-budgets)
+U1,95d8441,iex,route (layouts A and B),71.7,0,11.3,,,,,interface registers fixed at the partition pins alone; top's side swings up to 198 ps between A and B; own budgets 21 of 57 missed on release 1.4's budgets split by group
+U2,95d8441,iex,route (layouts A and B),-11.7,-30.2,11.6,,,,,budget views on inputs and every output; base passes 57 of 57; grade views -32.4 ps (TNS -4076) on results into the network
+U3,95d8441,iex,route (layouts A and B),34.0,0,11.1,,,,,budget views on inputs only; 57 of 57 both products; completion outputs swing 184.4 ps
+U4,7cdb634,iex,route (layouts A and B),27.5,0,10.2,,,,,budget views on inputs and on outputs into the top's registers; 57 of 57 both products; margin covers swing in every group (+0.6 and +0.5 ps least); grade +18.4 ps
+K9,98e778a,iex_network-1066,IR analysis of K8,,,,,,,,0.56% is the current of 91 repair buffers and two clock buffers in one 5.4 um grid cell (441 uA); grid complete and equal to the base's
+H1,1ca5602,iex,bench,,,,,,,,AHB case fills each pool; passes at 1.0718 and 0.9381 ns from all four start states at RTL and gate level; two planted counter faults fail; top mutants 29/30 20/20
+R6,1ca5602,iex_cluster,release (whole),32.6,0,7.2,0,0,3357,19062,SIGNOFF PASS with the release bars: 30 checks; sign-off budgets; layout equal to R5 (DEF and masks)
+R6,1ca5602,iex_network,release (whole),17.4,0,3.9,0,0,8765,52131,SIGNOFF PASS with the release bars: 29 checks; layout equal to R5
+R6,1ca5602,iex_cluster-eco,release (whole),32.6,0,7.2,0,0,3357,19212,SIGNOFF PASS with the release bars: 30 checks; layout equal to R5
+R6,1ca5602,iex,release (whole),113.5,0,9.3,0,0,1051,2658,SIGNOFF PASS with the release bars: 31 checks; own checks 16 of 16 (budgets 57 of 57); new top by rule
+R6,1ca5602,iex-eco,release (whole),113.5,0,9.3,0,0,1051,2658,SIGNOFF PASS with the release bars: 30 checks; own checks 17 of 17
+R6,1ca5602,iex_cluster-1066,release (whole),22.1,0,7.1,0,0,3343,19334,SIGNOFF PASS with the release bars: 29 checks; AHB case passes
+R6,1ca5602,iex_network-1066,release (whole),27.1,0,7.4,0,0,8663,52104,SIGNOFF PASS with the release bars: 28 checks
+R6,1ca5602,iex-1066,release (whole),68.6,0,9.4,0,0,1029,2673,SIGNOFF FAIL with the release bars: 30 passed; ir alone (tool row, 2.205%); own checks 17 of 17
