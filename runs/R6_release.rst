@@ -81,6 +81,12 @@ the cluster and at the top (``make mask-diff``). The released tops are byte for 
 The hand-off holds 106 files, each partition with its budgets SDC, and its manifest names commit 1ca5602
 with a clean working tree; the grade's top is listed as not signed off.
 
+The same comparison over every level, the tops included (the default levels), fails on ``iex`` and
+``eco/iex`` alone, as it must.
+
+A clean clone of commit f6f88d2, which adds the release's documents, passed CI alone on the machine
+(25 steps, 14 minutes).
+
 Not run
 -------
 

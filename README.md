@@ -25,7 +25,10 @@ followed by the project's own checks on the same layouts, `make handoff`, and th
 release 1.4's build: runs R6, recorded in `runs/R6_release.rst`. The figures that the record check
 compares with (`runs/signoff.csv`) were renewed on the same layouts before the release (commit d47413c).
 A clean clone of commit 1ca5602 passed CI (`.ci/run`, 25 steps, none failed, in 21 minutes beside the
-release run). Commits after 1ca5602 touch only documents (the README, `doc/`, `runs/`).
+release run), and a clean clone of commit f6f88d2, the release documents, passed it alone on the machine
+in 14 minutes. Commits after 1ca5602 touch only documents (the README, `doc/`, `runs/`). The mask
+comparison with release 1.4 over every level, tops included, fails on both tops as it must, since they
+were laid out again.
 
 | Level | Base, 933 MHz | Second stepping, 933 MHz | Grade, 1066 MHz |
 |---|---|---|---|
