@@ -41,7 +41,13 @@ set blackboxes {}
 foreach module $env(SYNTH_BLACKBOXES) {
     lappend blackboxes -blackbox $module
 }
-read_rtl -top $level -ignore_assertions {*}$blackboxes {*}$sources
+set defines {}
+if {[info exists env(SYNTH_DEFINES)]} {
+    foreach define $env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $level -ignore_assertions {*}$blackboxes {*}$defines {*}$sources
 
 # Keep every register under its RTL name and polarity, so that the RTL check pairs them and scan sees them.
 set_register_policy keep
