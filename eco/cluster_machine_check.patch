@@ -32,7 +32,7 @@ diff -ru a/rtl/iex_alu.sv b/rtl/iex_alu.sv
 diff -ru a/rtl/iex_cluster.sv b/rtl/iex_cluster.sv
 --- a/rtl/iex_cluster.sv
 +++ b/rtl/iex_cluster.sv
-@@ -101,8 +101,7 @@
+@@ -107,8 +107,7 @@
    logic [DATA_BITS-1:0] exec_operand_b;
    logic exec_bypass_a;
    logic exec_bypass_b;
@@ -42,7 +42,7 @@ diff -ru a/rtl/iex_cluster.sv b/rtl/iex_cluster.sv
  
    // result register in c3
    logic result_valid;
-@@ -250,8 +249,7 @@
+@@ -280,8 +279,7 @@
      .exec_operand_b(exec_operand_b),
      .exec_bypass_a(exec_bypass_a),
      .exec_bypass_b(exec_bypass_b),
@@ -52,7 +52,7 @@ diff -ru a/rtl/iex_cluster.sv b/rtl/iex_cluster.sv
    );
  
    iex_alu u_alu (
-@@ -269,6 +267,7 @@
+@@ -299,6 +297,7 @@
      .exec_operand_b(exec_operand_b),
      .exec_bypass_a(exec_bypass_a),
      .exec_bypass_b(exec_bypass_b),
@@ -63,7 +63,7 @@ diff -ru a/rtl/iex_cluster.sv b/rtl/iex_cluster.sv
 diff -ru a/rtl/iex_operand.sv b/rtl/iex_operand.sv
 --- a/rtl/iex_operand.sv
 +++ b/rtl/iex_operand.sv
-@@ -52,8 +52,7 @@
+@@ -56,8 +56,7 @@
    output logic [DATA_BITS-1:0] exec_operand_b,
    output logic exec_bypass_a,
    output logic exec_bypass_b,
@@ -73,7 +73,7 @@ diff -ru a/rtl/iex_operand.sv b/rtl/iex_operand.sv
  );
  
    // read stage register
-@@ -76,6 +75,7 @@
+@@ -80,6 +79,7 @@
    logic [1:0][DATA_BITS-1:0] source_word;
    logic [1:0] exec_hit;
    logic read_kill;
@@ -81,7 +81,7 @@ diff -ru a/rtl/iex_operand.sv b/rtl/iex_operand.sv
  
    // capture the selected operation
    always_ff @(posedge clk) begin
-@@ -146,6 +146,11 @@
+@@ -150,6 +150,11 @@
    // drop an operation younger than the flush survivor
    assign read_kill = flush_valid & rob_younger(read_rob, flush_rob);
  
@@ -93,7 +93,7 @@ diff -ru a/rtl/iex_operand.sv b/rtl/iex_operand.sv
    // register the operands for the execute stage
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -157,7 +162,7 @@
+@@ -161,7 +166,7 @@
  
    always_ff @(posedge clk) begin
      exec_op <= read_op;
@@ -102,9 +102,9 @@ diff -ru a/rtl/iex_operand.sv b/rtl/iex_operand.sv
      exec_dst_tag <= read_dst_tag;
      exec_rob <= read_rob;
      exec_pred_taken <= read_pred_taken;
-@@ -167,10 +172,9 @@
-     exec_bypass_b <= exec_hit[1] & ~read_use_imm;
+@@ -198,10 +203,9 @@
    end
+ `endif
  
 -  // keep the live-value state of each source that was read
 +  // flag the machine check for the execute stage

@@ -41,7 +41,7 @@ synth-always: ;
 $(BUILD)/%/synth.inputs: synth-always synth-check-list
 	@mkdir -p $(@D)
 	@{ $(SYNTH_VERSION); echo "threads $(THREADS)"; echo "libs $(SYNTH_LIBS) $(call synth_macro_libs,$*)"; \
-	   echo "blackboxes $(call synth_blackboxes,$*)"; \
+	   echo "blackboxes $(call synth_blackboxes,$*)"; $(if $(SYNTH_DEFINES),echo "defines $(SYNTH_DEFINES)";) \
 	   sha256sum $(SYNTH_COMMON_INPUTS) $(call synth_sdc,$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs of $* changed"; fi
 
@@ -51,6 +51,6 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 	@( SYNTH_LEVEL=$* SYNTH_OUT=$(@D) THREADS=$(THREADS) SYNTH_FILES=$(RTL_LIST) \
 	   SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(call synth_macro_libs,$*)" \
 	   SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_RC=$(KIT_RC_TCL) SYNTH_SDC=$(call synth_sdc,$*) \
-	   SDC_HELPER_DIR=$(SDC_HELPER_DIR) SYNTH_BLACKBOXES="$(call synth_blackboxes,$*)" \
+	   SDC_HELPER_DIR=$(SDC_HELPER_DIR) SYNTH_BLACKBOXES="$(call synth_blackboxes,$*)" SYNTH_DEFINES="$(SYNTH_DEFINES)" \
 	   $(SYNTH) 2>&1; echo $$? > $(@D)/synth.status ) | tee $(@D)/synth.log
 	@test "$$(cat $(@D)/synth.status)" = 0 && test -s $@ || { echo "synth: $* failed"; rm -f $@; exit 1; }

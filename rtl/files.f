@@ -6,6 +6,7 @@ rtl/iex_pkg.sv
 // wrappers
 rtl/iex_sync.sv
 rtl/iex_test_mux.sv
+rtl/iex_clock_gate.sv
 rtl/iex_regfile.sv
 
 // cluster partition

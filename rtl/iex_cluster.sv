@@ -84,6 +84,12 @@ module iex_cluster
   logic [IMM_BITS-1:0] issue_imm;
   logic issue_pred_taken;
   logic read_enable;
+`ifdef IEX_LOW_POWER
+  logic issue_select;
+  logic [1:0] issue_src1_bank;
+  logic [1:0] issue_src2_bank;
+  logic [1:0][2:0] read_clock_enable;
+`endif
 
   // operand read in c1
   logic [TAG_BITS-1:0] read_a_tag;
@@ -211,8 +217,28 @@ module iex_cluster
     .issue_imm(issue_imm),
     .issue_pred_taken(issue_pred_taken),
     .read_enable(read_enable),
+`ifdef IEX_LOW_POWER
+    .issue_select(issue_select),
+    .issue_src1_bank(issue_src1_bank),
+    .issue_src2_bank(issue_src2_bank),
+`endif
     .iq_room(iq_room)
   );
+
+`ifdef IEX_LOW_POWER
+  // Enable the read clock of the one bank that each operand of the selected operation reads. An
+  // immediate takes the place of operand B.
+  function automatic logic [2:0] bank_select(input logic [1:0] state);
+    case (state)
+      LV_BUS0: return 3'b010;
+      LV_BUS1: return 3'b100;
+      default: return 3'b001;
+    endcase
+  endfunction
+
+  assign read_clock_enable[0] = {3{issue_select}} & bank_select(issue_src1_bank);
+  assign read_clock_enable[1] = {3{issue_select & ~issue_use_imm}} & bank_select(issue_src2_bank);
+`endif
 
   iex_operand u_operand (
     .clk(clk),
@@ -229,6 +255,10 @@ module iex_cluster
     .issue_rob(issue_rob),
     .issue_imm(issue_imm),
     .issue_pred_taken(issue_pred_taken),
+`ifdef IEX_LOW_POWER
+    .issue_select(issue_select),
+    .read_clock_enable(read_clock_enable),
+`endif
     .read_a_tag(read_a_tag),
     .read_b_tag(read_b_tag),
     .read_a_state(read_a_state),
@@ -313,7 +343,14 @@ module iex_cluster
   // register files by read port
   iex_regfile u_regfile_local_a (
     .clk(clk),
+`ifdef IEX_LOW_POWER
+    .test_enable(scan_en),
+    .read_clock_enable(read_clock_enable[0][0]),
+    .write_clock_enable(local_write),
+    .read_enable(read_clock_enable[0][0]),
+`else
     .read_enable(read_enable),
+`endif
     .read_addr(issue_src1_tag),
     .read_data(read_data[0][0]),
     .write_enable(local_write),
@@ -323,7 +360,14 @@ module iex_cluster
 
   iex_regfile u_regfile_bus0_a (
     .clk(clk),
+`ifdef IEX_LOW_POWER
+    .test_enable(scan_en),
+    .read_clock_enable(read_clock_enable[0][1]),
+    .write_clock_enable(bus_write[0]),
+    .read_enable(read_clock_enable[0][1]),
+`else
     .read_enable(read_enable),
+`endif
     .read_addr(issue_src1_tag),
     .read_data(read_data[0][1]),
     .write_enable(bus_write[0]),
@@ -333,7 +377,14 @@ module iex_cluster
 
   iex_regfile u_regfile_bus1_a (
     .clk(clk),
+`ifdef IEX_LOW_POWER
+    .test_enable(scan_en),
+    .read_clock_enable(read_clock_enable[0][2]),
+    .write_clock_enable(bus_write[1]),
+    .read_enable(read_clock_enable[0][2]),
+`else
     .read_enable(read_enable),
+`endif
     .read_addr(issue_src1_tag),
     .read_data(read_data[0][2]),
     .write_enable(bus_write[1]),
@@ -343,7 +394,14 @@ module iex_cluster
 
   iex_regfile u_regfile_local_b (
     .clk(clk),
+`ifdef IEX_LOW_POWER
+    .test_enable(scan_en),
+    .read_clock_enable(read_clock_enable[1][0]),
+    .write_clock_enable(local_write),
+    .read_enable(read_clock_enable[1][0]),
+`else
     .read_enable(read_enable),
+`endif
     .read_addr(issue_src2_tag),
     .read_data(read_data[1][0]),
     .write_enable(local_write),
@@ -353,7 +411,14 @@ module iex_cluster
 
   iex_regfile u_regfile_bus0_b (
     .clk(clk),
+`ifdef IEX_LOW_POWER
+    .test_enable(scan_en),
+    .read_clock_enable(read_clock_enable[1][1]),
+    .write_clock_enable(bus_write[0]),
+    .read_enable(read_clock_enable[1][1]),
+`else
     .read_enable(read_enable),
+`endif
     .read_addr(issue_src2_tag),
     .read_data(read_data[1][1]),
     .write_enable(bus_write[0]),
@@ -363,7 +428,14 @@ module iex_cluster
 
   iex_regfile u_regfile_bus1_b (
     .clk(clk),
+`ifdef IEX_LOW_POWER
+    .test_enable(scan_en),
+    .read_clock_enable(read_clock_enable[1][2]),
+    .write_clock_enable(bus_write[1]),
+    .read_enable(read_clock_enable[1][2]),
+`else
     .read_enable(read_enable),
+`endif
     .read_addr(issue_src2_tag),
     .read_data(read_data[1][2]),
     .write_enable(bus_write[1]),

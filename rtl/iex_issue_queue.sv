@@ -37,6 +37,11 @@ module iex_issue_queue
   output logic [IMM_BITS-1:0] issue_imm,
   output logic issue_pred_taken,
   output logic read_enable,
+`ifdef IEX_LOW_POWER
+  output logic issue_select,
+  output logic [1:0] issue_src1_bank,
+  output logic [1:0] issue_src2_bank,
+`endif
 
   // dispatch flow control
   output logic iq_room
@@ -80,6 +85,14 @@ module iex_issue_queue
   logic [DEPTH-1:0] wake2;
   logic insert_ready1;
   logic insert_ready2;
+`ifdef IEX_LOW_POWER
+  logic [1:0] entry_src1_bank [DEPTH];
+  logic [1:0] entry_src2_bank [DEPTH];
+  logic [1:0] insert_bank1;
+  logic [1:0] insert_bank2;
+  logic [1:0] wake_bank1 [DEPTH];
+  logic [1:0] wake_bank2 [DEPTH];
+`endif
 
   function automatic int age_index(input int i, input int j);
     return i * DEPTH - i * (i + 1) / 2 + (j - i - 1);
@@ -97,6 +110,24 @@ module iex_issue_queue
     end
     return hit;
   endfunction
+
+`ifdef IEX_LOW_POWER
+  // Return the live-value code that a bus hit gives the source, bus 1 first as in the table, or the
+  // code given.
+  function automatic logic [1:0] bus_bank(
+    input logic [BUSES-1:0] valid,
+    input logic [BUSES-1:0][TAG_BITS-1:0] tag,
+    input logic [TAG_BITS-1:0] source,
+    input logic [1:0] otherwise
+  );
+    if (valid[1] && tag[1] == source) begin
+      return LV_BUS1;
+    end else if (valid[0] && tag[0] == source) begin
+      return LV_BUS0;
+    end
+    return otherwise;
+  endfunction
+`endif
 
   function automatic int occupancy(input logic [DEPTH-1:0] valid);
     int count;
@@ -185,6 +216,20 @@ module iex_issue_queue
   assign issue_valid = |(grant & ~kill);
   assign read_enable = |request;
 
+`ifdef IEX_LOW_POWER
+  // mux the banks of the granted entry for the read clocks
+  always_comb begin
+    issue_src1_bank = '0;
+    issue_src2_bank = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      issue_src1_bank = issue_src1_bank | ({2{grant[i]}} & entry_src1_bank[i]);
+      issue_src2_bank = issue_src2_bank | ({2{grant[i]}} & entry_src2_bank[i]);
+    end
+  end
+
+  assign issue_select = |grant;
+`endif
+
   // wake sources from the local select and next cycle's buses
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -208,6 +253,48 @@ module iex_issue_queue
                   | (~insert_src2_allocated & ((insert_src2_state != LV_ABSENT) | local2 | bus_hit(bus_valid_q, bus_tag_q, insert_uop.src2_tag)))
                   | bus_hit(bus_next_valid, bus_next_tag, insert_uop.src2_tag);
   end
+
+`ifdef IEX_LOW_POWER
+  // Give each source the code that the live-value table will hold when the entry's read takes it: this
+  // cycle's allocations, buses and local select, then next cycle's buses (rule R1).
+  always_comb begin
+    logic local1;
+    logic local2;
+    local1 = issue_dst_valid & (issue_dst_tag == insert_uop.src1_tag);
+    local2 = issue_dst_valid & (issue_dst_tag == insert_uop.src2_tag);
+    insert_bank1 = insert_src1_allocated ? LV_ABSENT
+                 : bus_bank(bus_valid_q, bus_tag_q, insert_uop.src1_tag, local1 ? LV_LOCAL : insert_src1_state);
+    insert_bank2 = insert_src2_allocated ? LV_ABSENT
+                 : bus_bank(bus_valid_q, bus_tag_q, insert_uop.src2_tag, local2 ? LV_LOCAL : insert_src2_state);
+    insert_bank1 = bus_bank(bus_next_valid, bus_next_tag, insert_uop.src1_tag, insert_bank1);
+    insert_bank2 = bus_bank(bus_next_valid, bus_next_tag, insert_uop.src2_tag, insert_bank2);
+  end
+
+  // take the bank of each wakeup, local unless a bus carries the source
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      wake_bank1[i] = bus_bank(bus_next_valid, bus_next_tag, entry_src1_tag[i], LV_LOCAL);
+      wake_bank2[i] = bus_bank(bus_next_valid, bus_next_tag, entry_src2_tag[i], LV_LOCAL);
+    end
+  end
+
+  // update bank fields at insertion and at every wakeup
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (insert_valid && insert_slot[i]) begin
+        entry_src1_bank[i] <= insert_bank1;
+        entry_src2_bank[i] <= insert_bank2;
+      end else begin
+        if (wake1[i]) begin
+          entry_src1_bank[i] <= wake_bank1[i];
+        end
+        if (wake2[i]) begin
+          entry_src2_bank[i] <= wake_bank2[i];
+        end
+      end
+    end
+  end
+`endif
 
   // update valid bits
   always_ff @(posedge clk) begin

@@ -21,6 +21,10 @@ module iex_operand
   input  logic [ROB_BITS-1:0] issue_rob,
   input  logic [IMM_BITS-1:0] issue_imm,
   input  logic issue_pred_taken,
+`ifdef IEX_LOW_POWER
+  input  logic issue_select,
+  input  logic [1:0][2:0] read_clock_enable,
+`endif
 
   // live-value table read
   output logic [TAG_BITS-1:0] read_a_tag,
@@ -166,6 +170,33 @@ module iex_operand
     exec_bypass_a <= exec_hit[0];
     exec_bypass_b <= exec_hit[1] & ~read_use_imm;
   end
+
+`ifdef IEX_LOW_POWER
+  function automatic int bank_index(input logic [1:0] state);
+    case (state)
+      LV_BUS0: return 1;
+      LV_BUS1: return 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Check both directions between the read clocks of c0 and the banks that the mux takes in c1: a word
+  // that neither the result register nor a forwarding register supplies comes from a bank whose read
+  // clock ran, and a read clock runs only for the bank that the selected operation reads.
+  for (genvar p = 0; p < 2; p++) begin : g_read_clock_check
+    for (genvar b = 0; b < 3; b++) begin : g_bank
+      assert property (@(posedge clk) disable iff (rst)
+        read_valid && (p == 0 || !read_use_imm) && bank_index(source_state[p]) == b
+          && !(result_write && result_tag == source_tag[p])
+          && !(forward_valid[b] && forward_tag[b] == source_tag[p])
+          |-> $past(read_clock_enable[p][b]));
+
+      assert property (@(posedge clk) disable iff (rst)
+        !$past(rst) && $past(read_clock_enable[p][b])
+          |-> $past(issue_select) && (p == 0 || !read_use_imm) && bank_index(source_state[p]) == b);
+    end
+  end
+`endif
 
   // keep the live-value state of each source that was read
   always_ff @(posedge clk) begin
