@@ -2,10 +2,10 @@
 
 # The grade keeps the base's outline at every level. The network's would otherwise follow the area of its
 # own netlist, one placement step wider than the base's; the cluster's and the top's come out the same.
-GRADE_OUTLINE_iex_network := $(if $(GRADE),221.184 77.760)
+OUTLINE_iex_network := $(if $(GRADE),221.184 77.760)
 
 # The grade's top takes its pins from the base top's routed layout, which must be built first.
-GRADE_PINS_iex := $(if $(GRADE),build/iex/final.def)
+PINS_FROM_iex := $(if $(GRADE),build/iex/final.def)
 
 # Compare the outline of every routed level with the base's.
 .PHONY: own-grade-outlines

@@ -12,7 +12,7 @@ PICTURE_DIR := doc/images
 
 # what differs between levels
 layout_netlist = $(BUILD)/$(1)/synth.v
-layout_sdc = $(call synth_sdc,$(1)) constraints/iex_common.sdc $(SDC_HELPER_DIR)/sdc.tcl
+layout_sdc = $(call synth_sdc,$(1)) constraints/iex_common.sdc $(SDC_HELPER_DIR)/sdc.tcl $(BUDGETS_SDC_$(1))
 layout_partitions = $(if $(filter iex,$(1)),$(foreach level,iex_cluster iex_network,\
                       $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_slow.lib \
                       $(BUILD)/$(level)/$(level)_fast.lib $(BUILD)/iex/budget_views/$(level)_slow.lib))
@@ -28,9 +28,9 @@ layout_stage_input_db = $(if $(filter floorplan,$(2)),$(call layout_netlist,$(1)
                           $(BUILD)/$(1)/$(layout_previous_$(2)).odb) $(call layout_partitions,$(1))
 layout_stage_scripts = $(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(call layout_sources_$(2),$(1)))
 layout_sources_floorplan = flow/$(1)/pdn.tcl flow/$(1)/pdn_landings.tcl flow/$(1)/interface.tcl flow/$(1)/scan.tcl flow/common/outline.tcl flow/common/scan.tcl \
-  $(if $(GRADE_PINS_$(1)),flow/$(1)/pins_from_def.tcl $(GRADE_PINS_$(1)))
+  $(if $(PINS_FROM_$(1)),flow/iex/pins_from_def.tcl $(PINS_FROM_$(1)))
 layout_sources_place = flow/$(1)/scan.tcl flow/common/scan.tcl flow/common/spares.tcl
-layout_sources_clock = flow/common/clock.tcl flow/common/spares.tcl
+layout_sources_clock = flow/common/clock.tcl flow/common/spares.tcl $(if $(filter iex_cluster,$(1)),flow/common/clock_gates.tcl)
 layout_sources_route = flow/common/route.tcl flow/common/clock.tcl
 
 # Stage environment; it goes into the record of inputs too, so that a new setting reruns the stage. The
@@ -41,7 +41,7 @@ layout_env = LAYOUT_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" $(call layout_files,$(1))
 layout_files = LAYOUT_RESULTS=$(BUILD)/$(1) LAYOUT_NETLIST=$(call layout_netlist,$(1)) \
   LAYOUT_SDC=$(firstword $(call layout_sdc,$(1))) LAYOUT_LEFS="$(LAYOUT_LEFS)" \
   LAYOUT_LIBS_SS="$(LAYOUT_LIBS_SS)" LAYOUT_LIBS_FF="$(LAYOUT_LIBS_FF)" LAYOUT_RC=$(KIT_RC_TCL) \
-  LAYOUT_RCX=$(KIT_RCX_RULES) LAYOUT_TRACKS=$(LAYOUT_TRACKS) LAYOUT_PARTITIONS="$(call layout_partition_dirs,$(1))"$(if $(filter iex,$(1)), LAYOUT_BUDGET_VIEWS=$(BUILD)/iex/budget_views)$(if $(GRADE), LAYOUT_GRADE=$(GRADE))$(if $(GRADE_OUTLINE_$(1)), LAYOUT_OUTLINE="$(GRADE_OUTLINE_$(1))")$(if $(GRADE_PINS_$(1)), LAYOUT_PINS_FROM=$(GRADE_PINS_$(1)))
+  LAYOUT_RCX=$(KIT_RCX_RULES) LAYOUT_TRACKS=$(LAYOUT_TRACKS) LAYOUT_PARTITIONS="$(call layout_partition_dirs,$(1))"$(if $(filter iex,$(1)), LAYOUT_BUDGET_VIEWS=$(BUILD)/iex/budget_views)$(if $(GRADE), LAYOUT_GRADE=$(GRADE))$(if $(OUTLINE_$(1)), LAYOUT_OUTLINE="$(OUTLINE_$(1))")$(if $(PINS_FROM_$(1)), LAYOUT_PINS_FROM=$(PINS_FROM_$(1)))$(if $(BUDGETS_SDC_$(1)), LAYOUT_BUDGETS_SDC=$(BUDGETS_SDC_$(1)))
 
 .PHONY: place route $(foreach stage,floorplan place clock route,$(addprefix $(stage)-,$(LEVELS)))
 .PHONY: layout-always layout-pictures $(addprefix check-floorplan-,$(LEVELS)) test-check-floorplan test-pdn-landings pdn-tracks

@@ -3,6 +3,7 @@
 set ::env(LAYOUT_DB) $::env(LAYOUT_RESULTS)/placed.odb
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common clock.tcl]
+source [file join [file dirname [info script]] .. common clock_gates.tcl]
 source [file join [file dirname [info script]] .. common spares.tcl]
 set_routing_layers -signal M2-M6 -clock M4-M6
 
@@ -17,10 +18,15 @@ spare_keep 0
 # bounds on skew and slew are options of the router's own tree builder, which would otherwise spend
 # skew on timing; they come from the tool layer.
 set detached [clock_detach_blocks clk]
+set gates [clock_detach_gates clk]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   {*}$::env(LAYOUT_CTS_OPTIONS)
 clock_attach_blocks clk $detached BUFx16f_ASAP7_75t_L
+# Hang each register-file gate where a leaf buffer would hang. It takes about 45 ps longer than one at
+# SS, which the macro's clock pays: its read data has over 500 ps to spare, and its address gains. A
+# level higher, its wire loaded the trunk and moved every flop 20 ps later.
+clock_attach_gates clk $gates 1
 detailed_placement
 report_cts
 spare_keep 1
@@ -30,6 +36,9 @@ spare_report
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
+if {[info exists ::env(LAYOUT_BUDGETS_SDC)]} {
+  read_sdc $::env(LAYOUT_BUDGETS_SDC)
+}
 estimate_parasitics -placement
 clock_report_insertion clk {ss ff}
 

@@ -45,6 +45,14 @@ set tap_count [expr {$rows * (2 + $core_width / (4 * $tap_distance))}]
 set core_width [expr {($growth * $cell_area + $macro_area + $tap_count * $tap_area) / $utilization / $core_height}]
 set die_width [snap [expr {$core_width + 2 * $margin}] $x_step]
 set core_width [expr {$die_width - 2 * $margin}]
+
+# A derivative keeps the base's outline, whatever the area of its own netlist.
+if {[info exists ::env(LAYOUT_OUTLINE)] && $::env(LAYOUT_OUTLINE) ne ""} {
+  lassign $::env(LAYOUT_OUTLINE) die_width die_height
+  set rows [expr {int(($die_height - 1.5 * $margin) / $row_height + 1e-9)}]
+  set core_height [expr {$rows * $row_height}]
+  set core_width [expr {$die_width - 2 * $margin}]
+}
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
   $cell_area $macro_area $die_width $die_height $core_width $core_height]
 
@@ -176,10 +184,16 @@ foreach port [concat [all_inputs] [all_outputs]] {
     lappend other_pins $port
   }
 }
-foreach {pins from to} [list $clock_pins 0.49 0.51 $other_pins 0.53 0.72 $network_pins 0.74 0.99] {
-  set_io_pin_constraint -pin_names $pins -region bottom:[expr {$from * $die_width}]-[expr {$to * $die_width}]
+if {[info exists ::env(LAYOUT_PINS_FROM)] && $::env(LAYOUT_PINS_FROM) ne ""} {
+  # A derivative takes the base's pins as they stand.
+  source [file join [file dirname [info script]] .. iex pins_from_def.tcl]
+  place_pins_from_def $::env(LAYOUT_PINS_FROM)
+} else {
+  foreach {pins from to} [list $clock_pins 0.49 0.51 $other_pins 0.53 0.72 $network_pins 0.74 0.99] {
+    set_io_pin_constraint -pin_names $pins -region bottom:[expr {$from * $die_width}]-[expr {$to * $die_width}]
+  }
+  place_pins -hor_layers M4 -ver_layers M5
 }
-place_pins -hor_layers M4 -ver_layers M5
 
 # reports
 report_design_area

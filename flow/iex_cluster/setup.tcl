@@ -27,6 +27,11 @@ if {[info exists ::env(LAYOUT_DB)]} {
 }
 read_sdc $::env(LAYOUT_SDC)
 
+# A derivative closes to the sign-off budgets too, which follow the functional constraints.
+if {[info exists ::env(LAYOUT_BUDGETS_SDC)]} {
+  read_sdc $::env(LAYOUT_BUDGETS_SDC)
+}
+
 # wire parasitics
 source $::env(LAYOUT_RC)
 
