@@ -13,6 +13,8 @@ EQUIV_PORTS = tclsh tools/equiv_ports.tcl
 EQUIV_JOB = tools/equiv_$(1).yaml
 EQUIV = eqcheck --config
 EQUIV_VERSION = eqcheck --version
+# the reference writer's definition of macro $(1), for a build option such as VARIANT=lp
+EQUIV_DEFINE = -D $(1)
 
 # placement and routing, with OpenROAD's command line
 PNR = laypnr -threads $(THREADS) -no_splash -no_init -exit
@@ -23,6 +25,8 @@ PNR_VERSION = laypnr --version
 SIM = poppy sim --threads $(THREADS)
 SIM_VERILATE = poppy verilate
 SIM_VERSION = poppy --version
+# mark of a failed assertion in the simulator's log, on the line that gives its file and line
+SIM_ASSERTION_FAILED = [ProcAssertFail]
 
 # the tree builder's own bounds on skew and slew, which OpenROAD's does not take
 PNR_CTS_OPTIONS ?= -max_skew 30 -max_slew 50
