@@ -2,9 +2,10 @@
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
-# The speed grade (GRADE=1066) has three configurations of its own and no second stepping.
+# The speed grade (GRADE=1066) has three configurations of its own, and no second stepping or low-power
+# derivative.
 SIGNOFF_CONFIGS := $(if $(GRADE),$(addsuffix $(GRADE_SUFFIX),iex_cluster iex_network iex),\
-  iex_cluster iex_network iex iex_cluster_eco iex_eco)
+  iex_cluster iex_network iex iex_cluster_eco iex_eco iex_cluster_lp iex_lp)
 
 .PHONY: views eco-views handoff signoff own-checks-eco test $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
@@ -61,8 +62,9 @@ views: route-iex_cluster route-iex_network route-iex $(BUILD)/iex/iex.lef \
 eco-views: eco-route-iex_cluster eco-route-iex $(ECO_TOP)/iex.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TOP)/iex_$(corner).lib)
 
-# Copy each level of both revisions into the hand-off folder and list every file with its hash, the commit
-# and the sign-off run that passed on it. The network is the same build in both revisions.
+# Copy each level of every product into the hand-off folder and list every file with its hash, the commit
+# and the sign-off run that passed on it. The network is the same build in both revisions and the
+# low-power derivative.
 handoff_levels = \
   --level base iex_cluster $(BUILD)/iex_cluster signoff/iex_cluster.toml flow/iex_cluster/route.tcl \
   --level base iex_network $(BUILD)/iex_network signoff/iex_network.toml flow/iex_network/route.tcl \
@@ -70,6 +72,9 @@ handoff_levels = \
   --level eco iex_cluster $(ECO_LAYOUT) signoff/iex_cluster_eco.toml flow/iex_cluster/eco.tcl \
   --level eco iex $(ECO_TOP) signoff/iex_eco.toml flow/iex/eco.tcl \
   --shared eco iex_network base \
+  --level lp iex_cluster $(BUILD)/lp/iex_cluster signoff/iex_cluster_lp.toml flow/iex_cluster/route.tcl \
+  --level lp iex $(BUILD)/lp/iex signoff/iex_lp.toml flow/iex/eco.tcl \
+  --shared lp iex_network base \
   --level grade_1066 iex_cluster $(GRADE_BUILD)/iex_cluster signoff/iex_cluster_1066.toml flow/iex_cluster/route.tcl \
   --level grade_1066 iex_network $(GRADE_BUILD)/iex_network signoff/iex_network_1066.toml flow/iex_network/route.tcl \
   --level grade_1066 iex $(GRADE_BUILD)/iex signoff/iex_1066.toml flow/iex/route.tcl \
@@ -104,11 +109,11 @@ handoff_masks = \
   --file eco masks/iex.csv $(MASK_DIR)/iex.csv "mask layers in which the second stepping's top differs from the base's" \
   --file eco masks/iex_cluster.png $(MASK_DIR)/iex_cluster.png "the second stepping's changed wiring over the cluster"
 
-handoff: views eco-views grade-views $(BUILD)/spare_cells.csv
+handoff: views eco-views lp-views grade-views $(BUILD)/spare_cells.csv
 	@$(MAKE) --no-print-directory mask-diff
 	@$(or $(PYTHON_EXE),python3) -B scripts/handoff_manifest.py --out $(HANDOFF) $(handoff_levels) \
 	  --runs $(BUILD)/signoff --own-checks base $(BUILD)/own_checks/signoff_base.log \
-	  --own-checks eco $(BUILD)/own_checks/signoff_eco.log \
+	  --own-checks eco $(BUILD)/own_checks/signoff_eco.log --own-checks lp $(BUILD)/own_checks/signoff_lp.log \
 	  --own-checks grade_1066 $(GRADE_BUILD)/own_checks/signoff_grade_1066.log $(handoff_extras) $(handoff_masks)
 
 # the speed grade's levels and the top's views, in its own build folder
@@ -141,6 +146,7 @@ SIGNOFF_JOBS ?= 1
 # own IR check takes copies of their current files first, for the fault runs.
 signoff-iex$(GRADE_SUFFIX): signoff-iex_cluster$(GRADE_SUFFIX) signoff-iex_network$(GRADE_SUFFIX)
 signoff-iex_eco: signoff-iex_cluster_eco signoff-iex_network
+signoff-iex_lp: signoff-iex_cluster_lp signoff-iex_network
 
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	@mkdir -p $(BUILD)/own_checks
@@ -149,9 +155,9 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	@signoff run signoff/$*.toml $(SIGNOFF_ARGS) > $(BUILD)/own_checks/signoff_$*.log 2>&1 \
 	  || echo "signoff/$*.toml" >> $(SIGNOFF_FAILED); tail -1 $(BUILD)/own_checks/signoff_$*.log
 
-signoff_runs = $(if $(GRADE),grade$(GRADE_SUFFIX):own-checks,base:own-checks eco:own-checks-eco)
+signoff_runs = $(if $(GRADE),grade$(GRADE_SUFFIX):own-checks,base:own-checks eco:own-checks-eco lp:own-checks-lp)
 
-signoff: views $(if $(GRADE),,eco-views eco-bench eco-synth)
+signoff: views $(if $(GRADE),,eco-views eco-bench eco-synth lp-views)
 	@mkdir -p $(BUILD)/own_checks && rm -f $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 	@for run in $(signoff_runs); do \
@@ -161,7 +167,7 @@ signoff: views $(if $(GRADE),,eco-views eco-bench eco-synth)
 	  test "$$(cat $(BUILD)/own_checks/signoff_$$revision.status)" = 0 || echo "$${run#*:}" >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
-	@echo "signoff: no run failed (each gives its verdict), and $(if $(GRADE),the grade,both revisions) passed $(if $(GRADE),its,their) own checks"
+	@echo "signoff: no run failed (each gives its verdict), and $(if $(GRADE),the grade,every product) passed $(if $(GRADE),its,their) own checks"
 
 # The test command of CI.
 test:

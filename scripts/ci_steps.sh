@@ -1,6 +1,6 @@
 #!/bin/bash
-# CI steps: bench, the cluster through placement, equivalence and early sign-off of every level and of the
-# speed grade's levels
+# CI steps: bench, the cluster through placement, equivalence and early sign-off of every level, of the
+# speed grade's levels and of the low-power derivative's cluster
 
 cd "$(dirname "$0")/.."
 export THREADS=${THREADS:-8}
@@ -75,6 +75,13 @@ step synth-grade make --no-print-directory synth GRADE=1066
 step early-grade-cluster signoff_step build/ci/early_grade_cluster.log signoff/iex_cluster_1066.toml --early build/grade_1066/iex_cluster/synth.v
 step early-grade-network signoff_step build/ci/early_grade_network.log signoff/iex_network_1066.toml --early build/grade_1066/iex_network/synth.v
 step early-grade-top signoff_step build/ci/early_grade_top.log signoff/iex_1066.toml --early build/grade_1066/iex/synth.v
+
+# the low-power derivative: its cluster synthesized with the build option and judged early, its bench on
+# the RTL, and its clock checks seen to fail on each planted fault
+step synth-lp make --no-print-directory synth-iex_cluster VARIANT=lp
+step early-lp-cluster signoff_step build/ci/early_lp_cluster.log signoff/iex_cluster_lp.toml --early build/lp/iex_cluster/synth.v
+step lp-bench make --no-print-directory lp-bench
+step test-lp-clock-checks make --no-print-directory test-lp-clock-checks
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
