@@ -102,7 +102,7 @@ diff -ru a/rtl/iex_operand.sv b/rtl/iex_operand.sv
      exec_dst_tag <= read_dst_tag;
      exec_rob <= read_rob;
      exec_pred_taken <= read_pred_taken;
-@@ -198,10 +203,9 @@
+@@ -206,10 +211,9 @@
    end
  `endif
  

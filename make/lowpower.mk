@@ -101,8 +101,8 @@ lp_period = $(OWN_PYTHON) -c "import json; print(json.load(open('$(LP_DESIGN)'))
 
 # Assertions of the clock gates by file and line: a bank that the operand mux takes had its read clock,
 # a read clock ran only for the bank read, and every macro write had its write clock.
-LP_READ_CLOCKED := iex_operand.sv:188
-LP_READ_CLOCK_USED := iex_operand.sv:194
+LP_READ_CLOCKED := iex_operand.sv:196
+LP_READ_CLOCK_USED := iex_operand.sv:202
 LP_WRITE_CLOCKED := iex_regfile.sv:40
 
 # Planted faults and the assertions that each must fail, exactly

@@ -180,18 +180,26 @@ module iex_operand
     endcase
   endfunction
 
+  // Arm the read clock checks at the first reset, since the state before it is arbitrary. The fail action
+  // of this assertion records the reset in place of a report, so the flag exists in simulation alone.
+  bit read_checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    assert (!rst) else read_checks_armed = 1'b1;
+  end
+
   // Check both directions between the read clocks of c0 and the banks that the mux takes in c1: a word
   // that neither the result register nor a forwarding register supplies comes from a bank whose read
   // clock ran, and a read clock runs only for the bank that the selected operation reads.
   for (genvar p = 0; p < 2; p++) begin : g_read_clock_check
     for (genvar b = 0; b < 3; b++) begin : g_bank
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst || !read_checks_armed)
         read_valid && (p == 0 || !read_use_imm) && bank_index(source_state[p]) == b
           && !(result_write && result_tag == source_tag[p])
           && !(forward_valid[b] && forward_tag[b] == source_tag[p])
           |-> $past(read_clock_enable[p][b]));
 
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst || !read_checks_armed)
         !$past(rst) && $past(read_clock_enable[p][b])
           |-> $past(issue_select) && (p == 0 || !read_use_imm) && bank_index(source_state[p]) == b);
     end

@@ -107,13 +107,13 @@ load_ff = 5.0
 name = "lp_read_clock_every_bank"
 patch = "tests/faults/lp_read_clock_every_bank.patch"
 command = "make lp-bench"
-says = "failed assertions 'iex_operand.sv:194'"
+says = "failed assertions 'iex_operand.sv:202'"
 
 [[fault]]
 name = "lp_bank_bus0_wakeup"
 patch = "tests/faults/lp_bank_bus0_wakeup.patch"
 command = "make lp-bench"
-says = "failed assertions 'iex_operand.sv:188 iex_operand.sv:194'"
+says = "failed assertions 'iex_operand.sv:196 iex_operand.sv:202'"
 
 [[fault]]
 name = "lp_write_gate_without_sweep"
