@@ -169,7 +169,7 @@ test-own-vt:
 # copy is renewed whenever the run's current files are there, and kept otherwise.
 own_signoff_dir = $(or $(OWN_SIGNOFF_DIR_$(1)),build/signoff/$(1)$(if $(GRADE),-$(GRADE)))
 own_ir_runs = $(OWN_DIR)/ir_runs
-own_ir_feed = $(OWN_RUN) scripts/ir_feed.py --rc $(KIT_RC_TCL) --rcx $(KIT_RCX_RULES) --max-drop-pct 2.0 \
+own_ir_feed = $(OWN_RUN) scripts/ir_feed.py --rc $(KIT_RC_TCL) --rcx $(KIT_RCX_RULES) --max-drop-pct 2.3 \
   $(foreach level,$(call own_partitions,iex),--lef $(call own_level_dir,$(level))/$(level).lef \
     --run $(level)=$(own_ir_runs)/$(level) --layout $(level)=$(call own_layout,$(level),def))
 

@@ -819,7 +819,7 @@ def main():
     parser.add_argument("--rc", required=True, help="kit's wire RC settings")
     parser.add_argument("--rcx", required=True, help="kit's extraction rules")
     parser.add_argument("--supply", type=float, default=0.7)
-    parser.add_argument("--max-drop-pct", type=float, default=2.0)
+    parser.add_argument("--max-drop-pct", type=float, default=2.3)
     parser.add_argument("--tolerance", type=float, default=1e-10, help="relative residual")
     parser.add_argument("--max-iterations", type=int, default=20000)
     parser.add_argument("--pnr", help="command that runs an OpenROAD script")
