@@ -116,3 +116,8 @@ R6,1ca5602,iex-eco,release (whole),113.5,0,9.3,0,0,1051,2658,SIGNOFF PASS with t
 R6,1ca5602,iex_cluster-1066,release (whole),22.1,0,7.1,0,0,3343,19334,SIGNOFF PASS with the release bars: 29 checks; AHB case passes
 R6,1ca5602,iex_network-1066,release (whole),27.1,0,7.4,0,0,8663,52104,SIGNOFF PASS with the release bars: 28 checks
 R6,1ca5602,iex-1066,release (whole),68.6,0,9.4,0,0,1029,2673,SIGNOFF FAIL with the release bars: 30 passed; ir alone (tool row, 2.205%); own checks 17 of 17
+L0,1ca5602,iex_cluster,power split of R6,,,,,,,,53.22 mW on the workload: macro clock pins 30.11 (56.6%); rest of macros with adder 12.97; register clock pins 4.45 (estimate); clock tree 1.82; logic 3.87; leakage 0.80
+I3,876887a,all,IR against the 2.3%/0.7% split (release 1.5 layouts),,,,,,,,partitions --only power;ir equal to R6 (worst network-1066 0.560% VSS); a top's partial run in the build folder counted no partition power (5.8 mW: partition runs older than the GDS); in R6's folder the tops read R6's figures; grade top 2.205% VDD passes 2.3% and its pending row is removed
+L1,,iex_cluster-lp,route (attempt 2: gates on the trunk; sign-off clocks slack frozen),-22.8,,,,,,,dropped: mean flop insertion 154.6 ps SS; 26 endpoints from bus_tag into the bank fields against the budgets
+L1,7e438b6,iex_cluster-lp,route (attempt 3) and sign-off clocks slack frozen electrical,69.1,0,7.6,,,,,all four pass; base outline and pins; route +62.4/+7.9 on the functional SDC; flops 132.3 ps SS 77.0 FF; own floorplan check misses by 0.03 points (54.0%); power not run
+L1,7e438b6,iex-lp,base top timed again with the derivative's cluster (views; own flat),130.7,0,10.2,,,,,flat +34.0 SS; hold +17.1 SS +2.2 FF; insertion 396.6 skew 29.5 SS; power not run
