@@ -43,6 +43,9 @@ $(LP_TOP)/final.odb: $(LP_BASE)/iex/final.odb $(lp_views) $(LP_BASE)/iex_network
 	@( $(lp_top_env) $(PNR) flow/iex/eco.tcl 2>&1; echo $$? > $(@D)/eco.status ) > $(@D)/eco.log
 	@grep -E '^(eco|clock):|ERROR|^Error' $(@D)/eco.log || true
 	@test "$$(cat $(@D)/eco.status)" = 0 || { echo "lp: timing the top with the derivative's cluster failed"; rm -f $@; exit 1; }
+	@cmp -s $(@D)/final.def $(LP_BASE)/iex/final.def || \
+	  { echo "lp: the derivative's top DEF differs from the base top's"; rm -f $@; exit 1; }
+	@echo "lp: the derivative's top DEF is the base top's, byte for byte"
 
 $(LP_TOP)/final.gds: $(LP_TOP)/final.odb $(LP_CLUSTER)/final.gds $(LP_BASE)/iex_network/final.gds \
                      flow/common/merge_gds.py

@@ -4,15 +4,13 @@ design = "designs/iex_lp.json"
 patience = 3
 
 # The derivative changes the cluster alone. The top keeps the base's routed layout and synthesized
-# netlist, and is timed and merged again with the derivative cluster's views (make lp-views).
+# netlist, and is timed and merged again with the derivative cluster's views (make lp-views). Its DEF is
+# the base top's byte for byte, which the build checks, so it keeps the base's ports, pins, pin order and
+# outline; the frozen check refuses a start that is the final layout itself.
 [files]
 synth = "build/iex/synth.v"
 def = "build/lp/iex/final.def"
 gds = "build/lp/iex/final.gds"
-
-[frozen]
-start = "build/iex/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
