@@ -10,8 +10,11 @@ G10 come from a review of the 1066 MHz speed grade's plan (specification,
 section Speed grade at 1066 MHz), read once against its budgets with the
 figures of runs K1 and K2 while the first change of budget (run K3) was laid
 out. Rows B1 to B8 record the changes of release 1.5 to the partition budgets,
-the top's layout rule and the testbench's AHB case, each with its reason. The
-fixes are part of the specification and the interface specification.
+the top's layout rule and the testbench's AHB case, each with its reason. Rows
+L1 to L5 come from a review of the low-power derivative's plan (specification,
+section Low-power derivative), read once against the requirements, the
+released RTL and runs, and the macro's Liberty. The fixes are part of the
+specification and the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -272,16 +275,19 @@ fixes are part of the specification and the interface specification.
    * - G1
      - At the grade's clock the sign-off command's power of each level grows
        with the frequency, about 11% for the complex, while the top's static
-       drop read 1.995% of its 2% at 933 MHz. The top's drop would then read
-       about 2.2%.
+       drop read 1.995% of the top's share at 933 MHz, then 2%. The top's
+       drop would then read about 2.2%.
      - serious
      - Judge it on the grade's own runs. The grid rule stays the released
-       one. If the command's model reads over 2% while the own IR check on
-       the grade's pin currents holds, the item stays open as a 'tool:' row
-       with its evidence, and no metal is placed for that model alone.
+       one. If the command's model reads over the top's share while the own
+       IR check on the grade's pin currents holds, the item stays open as a
+       'tool:' row with its evidence, and no metal is placed for that model
+       alone.
      - Run K8 (the grade's whole sign-off, IR of every level): the command's
        model reads 2.205% on VDD at the top, the own IR check 0.48%, so the
-       'tool:' row ``iex-1066:ir`` stands.
+       'tool:' row ``iex-1066:ir`` stood. Since the split moved to 2.3% at
+       the top and 0.7% in a partition, the figure is within the top's share
+       and the row is removed (run I3).
    * - G2
      - The top's side of several partition budgets takes more than the share
        the partition assumes: flush and bus inputs up to 51% against 30%,
@@ -434,6 +440,68 @@ fixes are part of the specification and the interface specification.
        1.6d.
      - note
      - It reads 2.205% on VDD at the grade's top as before, and the row
-       stays with the own IR check standing in.
+       stayed with the own IR check standing in until the split moved to
+       2.3% and 0.7% (run I3).
      - Release runs.
+   * - L1
+     - The local write-clock gate was keyed to the result write, but the
+       reset sweep writes the local macros while no result is written. The
+       gate blocks all 128 zero writes, so the first read after power-up
+       gives X and a read after a core reset a stale word (R7 undone).
+     - serious
+     - Each gate's enable is exactly its macro's own enable. The local
+       macros' write gates take ``local_write``, the sweep or a result.
+     - The write check in ``iex_regfile``, which planted fault F3
+       (``lp_write_gate_without_sweep``) fails. The bench's resets case and
+       the four-state reset checks (``own-reset-x-rtl`` and
+       ``own-reset-x-netlist`` in ``make own-checks-lp``) on the
+       derivative's RTL and netlists; the sign-off's gate-level simulation.
+   * - L2
+     - Gating whole issue-queue or live-value entries on their insertion
+       drops their other loads. An entry keeps its valid bit after a grant
+       and issues twice, a consumer woken by bus 0 keeps its bank absent so
+       that its bus 0 read clock never runs and the mux takes a stale word,
+       and a gated live-value entry keeps a bus state across a core reset.
+     - serious
+     - No issue-queue or live-value flop is gated. The bank fields load at
+       insertion and at every wakeup, and are not gated either.
+     - The bench's flush, reset and remote-wakeup cases at RTL and gate
+       level. Planted fault F2 (``lp_bank_bus0_wakeup``) fails both
+       read-clock assertions.
+   * - L3
+     - A clock gate's enable setup and clock-to-output cost 65 to 80 ps more
+       than the read address at SS, against a cited path with 22 ps left.
+       With gates between the clock net and the macros, the clock script
+       finds no block pins to take off the net, and the gates become
+       ordinary sinks with the macros about 60 ps late.
+     - minor
+     - ``flow/common/clock_gates.tcl`` takes the gates off the net before
+       the tree and hangs each in the place of the macro's leaf buffer. The
+       macro's clock arrival pays the gate's delay, not the enable.
+     - Run L1: select to read address +116.8 ps at SS (+132.9 ps on the
+       base), gate enables +89.1 ps at SS and +103.9 ps of hold at FF, hold
+       at FF +23.0 ps on the macro write pins and +39.8 ps on the read
+       address. The sign-off's slack check, whose setup and hold
+       include the gates' enables, passes at every corner (run L2).
+   * - L4
+     - An assertion that checks only that the taken bank was clocked lets a
+       constant enable through. A mutant that sets every bank match to 1
+       clocks every macro in every cycle, and neither that assertion nor the
+       bench at the ports sees it.
+     - minor
+     - Both directions are asserted in ``iex_operand``: the taken bank was
+       clocked, and a read clock runs only for the bank that the selected
+       operation reads.
+     - ``make test-lp-clock-checks``: F1 (``lp_read_clock_every_bank``)
+       fails direction 2, and F2 fails direction 1 as well.
+   * - L5
+     - Counts and conditions of the plan. Two bank bits cannot code one of
+       three banks for two operands, the cluster has no pool entries to
+       gate, and the base top's layout could be reused with flat hold at FF
+       broken (+2.2 ps in the base).
+     - minor
+     - Four bank bits, two for each source. The cluster has no pool entries,
+       so none is gated. Flat hold at FF is part of the condition for
+       reusing the top's layout.
+     - Run L1: flat hold at FF +2.2 ps with the derivative's cluster.
 

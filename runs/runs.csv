@@ -121,3 +121,5 @@ I3,876887a,all,IR against the 2.3%/0.7% split (release 1.5 layouts),,,,,,,,parti
 L1,,iex_cluster-lp,route (attempt 2: gates on the trunk; sign-off clocks slack frozen),-22.8,,,,,,,dropped: mean flop insertion 154.6 ps SS; 26 endpoints from bus_tag into the bank fields against the budgets
 L1,7e438b6,iex_cluster-lp,route (attempt 3) and sign-off clocks slack frozen electrical,69.1,0,7.6,,,,,all four pass; base outline and pins; route +62.4/+7.9 on the functional SDC; flops 132.3 ps SS 77.0 FF; own floorplan check misses by 0.03 points (54.0%); power not run
 L1,7e438b6,iex-lp,base top timed again with the derivative's cluster (views; own flat),130.7,0,10.2,,,,,flat +34.0 SS; hold +17.1 SS +2.2 FF; insertion 396.6 skew 29.5 SS; power not run
+L2,835860f,iex_cluster-lp,sign-off (whole) --record,69.1,0,7.6,0,0,3508,20068,SIGNOFF PASS 30 checks; power 37.48 mW (goal 46.0; base 53.22); macro clock pins 14.22 mW (base 30.11); mutants 26/30 20/20; IR 0.347%
+L2,05ff301,iex-lp,sign-off (whole) --record,148.4,0,9.3,0,0,1051,2658,SIGNOFF PASS 29 checks; complex 178.71 mW (goal 212.0; base 241.7); IR 1.40% VDD; own checks 13 of 14 (cluster utilization 54.0% listed)

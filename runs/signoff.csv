@@ -50,6 +50,23 @@ iex-eco,setup_slack_ns,0.113545
 iex-eco,synth_cells,2658
 iex-eco,timed_endpoints,7225
 iex-eco,wire_length_um,177175
+iex-lp,bench_cycles,3000
+iex-lp,bench_global_per_cycle,2
+iex-lp,bench_results_per_cycle,4
+iex-lp,cell_area_um2,1051.16
+iex-lp,core_area_um2,76448.7
+iex-lp,die_area_um2,76448.7
+iex-lp,die_aspect_ratio,1.50048
+iex-lp,excepted_endpoints,188
+iex-lp,exceptions,20
+iex-lp,hold_slack_ns,0.009303
+iex-lp,max_delays_ns,13.5718
+iex-lp,period_ns,1.0718
+iex-lp,power_mw,178.706
+iex-lp,setup_slack_ns,0.148383
+iex-lp,synth_cells,2658
+iex-lp,timed_endpoints,7225
+iex-lp,wire_length_um,177175
 iex_cluster,bench_cycles,3000
 iex_cluster,bench_global_per_cycle,2
 iex_cluster,bench_results_per_cycle,4
@@ -95,6 +112,21 @@ iex_cluster-eco,setup_slack_ns,0.032561
 iex_cluster-eco,synth_cells,19212
 iex_cluster-eco,timed_endpoints,16522
 iex_cluster-eco,wire_length_um,200071
+iex_cluster-lp,bench_cycles,3000
+iex_cluster-lp,bench_global_per_cycle,2
+iex_cluster-lp,bench_results_per_cycle,4
+iex_cluster-lp,cell_area_um2,3508.17
+iex_cluster-lp,core_area_um2,9331.9
+iex_cluster-lp,die_area_um2,9719.38
+iex_cluster-lp,excepted_endpoints,0
+iex_cluster-lp,exceptions,2
+iex_cluster-lp,hold_slack_ns,0.007649
+iex_cluster-lp,period_ns,1.0718
+iex_cluster-lp,power_mw,37.4798
+iex_cluster-lp,setup_slack_ns,0.069092
+iex_cluster-lp,synth_cells,20082
+iex_cluster-lp,timed_endpoints,17054
+iex_cluster-lp,wire_length_um,208810
 iex_network,bench_cycles,3000
 iex_network,bench_global_per_cycle,2
 iex_network,bench_results_per_cycle,4
