@@ -17,8 +17,10 @@ top is new on a new power grid (run G1), so the partitions' figures of R3
 stand and the top's come from R4. Release 1.5 (runs R6) keeps every partition's
 layout and lays out the top again, with the same ports, pins and outline, under
 a rule that holds its side of every partition budget; the top's timing, clock
-and power figures that it changed are R6's and say so. Where none of these
-runs measured a figure, the older run that did is named. Figures that rest on the
+and power figures that it changed are R6's and say so. Release 1.6 (runs R7)
+rebuilds every released layout unchanged, so its figures equal R6's, and adds
+the low-power derivative, whose figures come from runs L1 and L2. Where none of
+these runs measured a figure, the older run that did is named. Figures that rest on the
 register file's typical-only model are estimates.
 
 
@@ -846,8 +848,8 @@ workload.
 Open items
 ----------
 
-In release 1.5 (runs R6) every level of both revisions ends in SIGNOFF PASS
-with the release bars. These items stay open:
+In release 1.6 (runs R7) every level of all four products ends in SIGNOFF
+PASS with the release bars. These items stay open:
 
 * The sign-off command's IR check at the top passes by 0.095% on VDD at
   1066 MHz (2.205% of 2.3%) and by 0.305% at 933 MHz (1.995%), and both

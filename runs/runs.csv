@@ -123,3 +123,13 @@ L1,7e438b6,iex_cluster-lp,route (attempt 3) and sign-off clocks slack frozen ele
 L1,7e438b6,iex-lp,base top timed again with the derivative's cluster (views; own flat),130.7,0,10.2,,,,,flat +34.0 SS; hold +17.1 SS +2.2 FF; insertion 396.6 skew 29.5 SS; power not run
 L2,835860f,iex_cluster-lp,sign-off (whole) --record,69.1,0,7.6,0,0,3508,20068,SIGNOFF PASS 30 checks; power 37.48 mW (goal 46.0; base 53.22); macro clock pins 14.22 mW (base 30.11); mutants 26/30 20/20; IR 0.347%
 L2,05ff301,iex-lp,sign-off (whole) --record,148.4,0,9.3,0,0,1051,2658,SIGNOFF PASS 29 checks; complex 178.71 mW (goal 212.0; base 241.7); IR 1.40% VDD; own checks 13 of 14 (cluster utilization 54.0% listed)
+R7,4243d99,iex_cluster,release (whole),32.6,0,7.2,0,0,3357,19062,SIGNOFF PASS with the release bars: 30 checks; DEF and masks equal to R6
+R7,4243d99,iex_network,release (whole),17.4,0,3.9,0,0,8765,52131,SIGNOFF PASS with the release bars: 29 checks; DEF and masks equal to R6
+R7,4243d99,iex,release (whole),113.5,0,9.3,0,0,1051,2658,SIGNOFF PASS with the release bars: 31 checks; own checks 16 of 16; DEF and masks equal to R6
+R7,4243d99,iex_cluster-eco,release (whole),32.6,0,7.2,0,0,3357,19212,SIGNOFF PASS with the release bars: 30 checks; DEF and masks equal to R6
+R7,4243d99,iex-eco,release (whole),113.5,0,9.3,0,0,1051,2658,SIGNOFF PASS with the release bars: 30 checks; own checks 17 of 17; DEF and masks equal to R6
+R7,4243d99,iex_cluster-lp,release (whole),69.1,0,7.6,0,0,3508,20068,SIGNOFF PASS with the release bars: 31 checks; power 37.48 mW (goal 46.0)
+R7,4243d99,iex-lp,release (whole),148.4,0,9.3,0,0,1051,2658,SIGNOFF PASS with the release bars: 30 checks; complex 178.71 mW (goal 212.0); own checks 13 of 14 (cluster utilization 54.0% listed)
+R7,4243d99,iex_cluster-1066,release (whole),22.1,0,7.1,0,0,3343,19334,SIGNOFF PASS with the release bars: 29 checks; DEF and masks equal to R6
+R7,4243d99,iex_network-1066,release (whole),27.1,0,7.4,0,0,8663,52104,SIGNOFF PASS with the release bars: 28 checks; DEF and masks equal to R6
+R7,4243d99,iex-1066,release (whole),68.6,0,9.4,0,0,1029,2673,SIGNOFF PASS with the release bars: 31 checks; IR 2.205% within 2.3%; own checks 17 of 17; DEF and masks equal to R6
