@@ -7,7 +7,9 @@ sign-off command with its release bars and the project's own checks: ``make sign
 the same with ``GRADE=1066`` (59 minutes), ``make views GRADE=1066``, ``make handoff`` and the
 mask comparisons of every released level with release 1.5's build (run R6). The derivative's figures were
 recorded on the same layouts before the run (run L2, commit 4243d99). A clean clone of the same commit
-passed CI beside the run (29 steps, none failed, 21 minutes).
+passed CI beside the run (29 steps, none failed, 21 minutes), and a clean clone of commit cdf7a75, the
+release documents, passed it alone (21 minutes; the bench and the pool proof's failing case take 6
+minutes each).
 
 Verdicts
 --------

@@ -27,8 +27,9 @@ the grade with the same and `GRADE=1066`, each followed by the project's own che
 the same layouts, `make handoff`, and the mask comparison of every released level with release 1.5's
 build: runs R7, recorded in `runs/R7_release.rst`. The derivative's figures, which the record check
 compares with, were recorded on the same layouts before the release (run L2). A clean clone of commit
-4243d99 passed CI (`.ci/run`, 29 steps, none failed) in 21 minutes beside the release run. Commits after
-4243d99 touch only documents (the README, `doc/`, `runs/`).
+4243d99 passed CI (`.ci/run`, 29 steps, none failed) in 21 minutes beside the release run, and a clean
+clone of commit cdf7a75, the release documents, passed it alone on the machine in 21 minutes. Commits
+after 4243d99 touch only documents (the README, `doc/`, `runs/`).
 
 | Level | Base, 933 MHz | Second stepping, 933 MHz | Grade, 1066 MHz | Low-power derivative, 933 MHz |
 |---|---|---|---|---|
