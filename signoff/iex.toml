@@ -48,7 +48,14 @@ output_pct = [0.0, 30.0]
 # AHB-Lite inputs that no register needs
 [[allow]]
 what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata"]
+names = [
+  "ahb_htrans[0]", "ahb_hwdata[31]", "ahb_hwdata[30]", "ahb_hwdata[29]", "ahb_hwdata[28]", "ahb_hwdata[27]",
+  "ahb_hwdata[26]", "ahb_hwdata[25]", "ahb_hwdata[24]", "ahb_hwdata[23]", "ahb_hwdata[22]", "ahb_hwdata[21]",
+  "ahb_hwdata[20]", "ahb_hwdata[19]", "ahb_hwdata[18]", "ahb_hwdata[17]", "ahb_hwdata[16]", "ahb_hwdata[15]",
+  "ahb_hwdata[14]", "ahb_hwdata[13]", "ahb_hwdata[12]", "ahb_hwdata[11]", "ahb_hwdata[10]", "ahb_hwdata[9]",
+  "ahb_hwdata[8]", "ahb_hwdata[7]", "ahb_hwdata[6]", "ahb_hwdata[5]", "ahb_hwdata[4]", "ahb_hwdata[3]",
+  "ahb_hwdata[2]"
+]
 reason = "only CONTROL[1:0] and STATUS[0] are writable, so write data bits 31 to 2 reach no register; HTRANS bit 0 tells BUSY from IDLE and SEQ from NONSEQ, which the slave treats alike"
 
 # clock-domain crossings of the AHB-Lite slave and the resets
