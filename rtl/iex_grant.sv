@@ -11,6 +11,7 @@ module iex_grant
   input  logic [CLUSTERS-1:0] head_valid,
   input  logic [CLUSTERS-1:0] head_demanded,
   input  logic [CLUSTERS-1:0] head_aged,
+  input  logic [CLUSTERS-1:0] head_exempt,
   input  logic [CLUSTERS-1:0][TAG_BITS-1:0] head_tag,
   input  logic [CLUSTERS-1:0][ROB_BITS-1:0] head_rob,
   input  logic [CLUSTERS-1:0][DATA_BITS-1:0] head_data,
@@ -18,7 +19,7 @@ module iex_grant
 
   // buses, bus 0 takes the first choice
   output logic [BUSES-1:0] bus_valid,
-  output logic [BUSES-1:0] bus_aged,
+  output logic [BUSES-1:0] bus_exempt,
   output logic [BUSES-1:0][TAG_BITS-1:0] bus_tag,
   output logic [BUSES-1:0][1:0] bus_home,
   output logic [BUSES-1:0][ROB_BITS-1:0] bus_rob,
@@ -44,7 +45,7 @@ module iex_grant
   // pass over heads that the flush kills
   always_comb begin
     for (int k = 0; k < CLUSTERS; k++) begin
-      head_live[k] = head_valid[k] & !(flush_valid & !head_aged[k] & rob_younger(head_rob[k], flush_rob));
+      head_live[k] = head_valid[k] & !(flush_valid & !head_exempt[k] & rob_younger(head_rob[k], flush_rob));
     end
   end
 
@@ -82,14 +83,14 @@ module iex_grant
   always_comb begin
     for (int b = 0; b < BUSES; b++) begin
       bus_valid[b] = |select[b];
-      bus_aged[b] = 1'b0;
+      bus_exempt[b] = 1'b0;
       bus_tag[b] = '0;
       bus_home[b] = '0;
       bus_rob[b] = '0;
       bus_data[b] = '0;
       for (int k = 0; k < CLUSTERS; k++) begin
         if (select[b][k]) begin
-          bus_aged[b] = bus_aged[b] | head_aged[k];
+          bus_exempt[b] = bus_exempt[b] | head_exempt[k];
           bus_tag[b] = bus_tag[b] | head_tag[k];
           bus_home[b] = bus_home[b] | 2'(k);
           bus_rob[b] = bus_rob[b] | head_rob[k];

@@ -92,6 +92,7 @@ module iex_network
   logic [CLUSTERS-1:0] head_valid;
   logic [CLUSTERS-1:0] head_demanded;
   logic [CLUSTERS-1:0] head_aged;
+  logic [CLUSTERS-1:0] head_exempt;
   logic [CLUSTERS-1:0][TAG_BITS-1:0] head_tag;
   logic [CLUSTERS-1:0][ROB_BITS-1:0] head_rob;
   logic [CLUSTERS-1:0][DATA_BITS-1:0] head_data;
@@ -101,7 +102,7 @@ module iex_network
   logic [CLUSTERS-1:0][TAG_BITS-1:0] evict_tag;
   logic [CLUSTERS-1:0][ROB_BITS-1:0] evict_rob;
   logic [BUSES-1:0] grant_valid;
-  logic [BUSES-1:0] grant_aged;
+  logic [BUSES-1:0] grant_exempt;
   logic [BUSES-1:0][TAG_BITS-1:0] grant_tag;
   logic [BUSES-1:0][1:0] grant_home;
   logic [BUSES-1:0][ROB_BITS-1:0] grant_rob;
@@ -245,6 +246,7 @@ module iex_network
       .head_valid(head_valid[k]),
       .head_demanded(head_demanded[k]),
       .head_aged(head_aged[k]),
+      .head_exempt(head_exempt[k]),
       .head_tag(head_tag[k]),
       .head_rob(head_rob[k]),
       .head_data(head_data[k]),
@@ -264,12 +266,13 @@ module iex_network
     .head_valid(head_valid),
     .head_demanded(head_demanded),
     .head_aged(head_aged),
+    .head_exempt(head_exempt),
     .head_tag(head_tag),
     .head_rob(head_rob),
     .head_data(head_data),
     .granted(granted),
     .bus_valid(grant_valid),
-    .bus_aged(grant_aged),
+    .bus_exempt(grant_exempt),
     .bus_tag(grant_tag),
     .bus_home(grant_home),
     .bus_rob(grant_rob),
@@ -289,8 +292,10 @@ module iex_network
     .flush_rob(flush_rob_q),
     .flush_next_valid(flush_valid),
     .flush_next_rob(flush_rob),
+    .newest_rob(newest_q),
+    .newest_next_rob(newest_next),
     .grant_valid(grant_valid),
-    .grant_aged(grant_aged),
+    .grant_exempt(grant_exempt),
     .grant_tag(grant_tag),
     .grant_rob(grant_rob),
     .evict_valid(evict_valid),

@@ -12,9 +12,13 @@ module iex_network_report
   input  logic flush_next_valid,
   input  logic [ROB_BITS-1:0] flush_next_rob,
 
+  // newest identifier as the pools see it now, and as they will see it in the next cycle
+  input  logic [ROB_BITS-1:0] newest_rob,
+  input  logic [ROB_BITS-1:0] newest_next_rob,
+
   // granted buses
   input  logic [BUSES-1:0] grant_valid,
-  input  logic [BUSES-1:0] grant_aged,
+  input  logic [BUSES-1:0] grant_exempt,
   input  logic [BUSES-1:0][TAG_BITS-1:0] grant_tag,
   input  logic [BUSES-1:0][ROB_BITS-1:0] grant_rob,
 
@@ -32,25 +36,34 @@ module iex_network_report
 );
 
   logic [BUSES-1:0] sent_valid_q;
-  logic [BUSES-1:0] sent_aged_q;
+  logic [BUSES-1:0] sent_exempt_q;
   logic [BUSES-1:0][TAG_BITS-1:0] sent_tag_q;
   logic [BUSES-1:0][ROB_BITS-1:0] sent_rob_q;
+  logic [BUSES-1:0] sent_exempt;
+  logic [BUSES-1:0] sent_exempt_next;
+  logic [CLUSTERS-1:0] evict_exempt;
+  logic [CLUSTERS-1:0] evict_exempt_next;
   logic [BUSES-1:0] sent_kill;
   logic [CLUSTERS-1:0] evict_kill;
 
   // Drop the reports of killed operations that are not aged, with the flush that acts now and with the one
   // that acts in the next cycle, so that no report presented in the flush cycle names a killed operation.
+  // Each flush takes the aged state of its own cycle: the newest identifier of the pools in that cycle
+  // counts every crossing before the flush's. A flush moves the newest back only after it has acted, and
+  // an entry that it kills is dropped by its own compare.
   // Only the network knows which entries are aged, so the top passes the reports on unfiltered.
   always_comb begin
     for (int b = 0; b < BUSES; b++) begin
-      sent_kill[b] = !sent_aged_q[b]
-                   & ((flush_valid & rob_younger(sent_rob_q[b], flush_rob))
-                   | (flush_next_valid & rob_younger(sent_rob_q[b], flush_next_rob)));
+      sent_exempt[b] = sent_exempt_q[b] | rob_behind(newest_rob, sent_rob_q[b]);
+      sent_exempt_next[b] = sent_exempt[b] | rob_behind(newest_next_rob, sent_rob_q[b]);
+      sent_kill[b] = (flush_valid & !sent_exempt[b] & rob_younger(sent_rob_q[b], flush_rob))
+                   | (flush_next_valid & !sent_exempt_next[b] & rob_younger(sent_rob_q[b], flush_next_rob));
     end
     for (int k = 0; k < CLUSTERS; k++) begin
-      evict_kill[k] = !evict_aged[k]
-                    & ((flush_valid & rob_younger(evict_rob[k], flush_rob))
-                    | (flush_next_valid & rob_younger(evict_rob[k], flush_next_rob)));
+      evict_exempt[k] = evict_aged[k] | rob_behind(newest_rob, evict_rob[k]);
+      evict_exempt_next[k] = evict_exempt[k] | rob_behind(newest_next_rob, evict_rob[k]);
+      evict_kill[k] = (flush_valid & !evict_exempt[k] & rob_younger(evict_rob[k], flush_rob))
+                    | (flush_next_valid & !evict_exempt_next[k] & rob_younger(evict_rob[k], flush_next_rob));
     end
   end
 
@@ -69,7 +82,7 @@ module iex_network_report
   end
 
   always_ff @(posedge clk) begin
-    sent_aged_q <= grant_aged;
+    sent_exempt_q <= grant_exempt;
     sent_tag_q <= grant_tag;
     sent_rob_q <= grant_rob;
     rpt_glb_tag <= sent_tag_q;

@@ -86,11 +86,20 @@ package iex_pkg;
 
   localparam int NET_UOP_BITS = $bits(net_uop_t);
 
-  // true when identifier a is younger than identifier b (both live in a 128-entry window)
+  // True when identifier a is younger than identifier b. At most 128 are in flight and a survivor is never
+  // older than the last retired identifier, so a is younger when it lies 1 to 128 ahead of b. A difference
+  // of 128 can otherwise only be a pool entry 128 behind the survivor, which has retired and is aged.
   function automatic logic rob_younger(input logic [ROB_BITS-1:0] a, input logic [ROB_BITS-1:0] b);
     logic [ROB_BITS-1:0] diff;
     diff = a - b;
-    return (diff != '0) && !diff[ROB_BITS-1];
+    return (diff != '0) && (!diff[ROB_BITS-1] || diff[ROB_BITS-2:0] == '0);
+  endfunction
+
+  // True when identifier a lies 128 to 255 behind the newest identifier, so that a has retired.
+  function automatic logic rob_behind(input logic [ROB_BITS-1:0] newest, input logic [ROB_BITS-1:0] a);
+    logic [ROB_BITS-1:0] diff;
+    diff = newest - a;
+    return diff[ROB_BITS-1];
   endfunction
 
 endpackage

@@ -39,6 +39,7 @@ module iex_result_queue
   output logic head_valid,
   output logic head_demanded,
   output logic head_aged,
+  output logic head_exempt,
   output logic [TAG_BITS-1:0] head_tag,
   output logic [ROB_BITS-1:0] head_rob,
   output logic [DATA_BITS-1:0] head_data,
@@ -154,13 +155,13 @@ module iex_result_queue
   logic new_best_all;
   logic new_best_rest;
 
-  // age and kill every slot
+  // Age and kill every slot. The newest identifier counts every crossing up to three cycles back, which
+  // for the flush acting now is every crossing before the flush's own, so the kill takes the aged state
+  // of this cycle.
   always_comb begin
     for (int a = 0; a < SLOTS; a++) begin
-      logic [ROB_BITS-1:0] behind;
-      behind = newest_rob - rob_q[a];
-      aged_next[a] = aged_q[a] | behind[ROB_BITS-1];
-      kill[a] = flush_valid & valid_q[a] & !aged_q[a] & rob_younger(rob_q[a], flush_rob);
+      aged_next[a] = aged_q[a] | rob_behind(newest_rob, rob_q[a]);
+      kill[a] = flush_valid & valid_q[a] & !aged_next[a] & rob_younger(rob_q[a], flush_rob);
     end
   end
 
@@ -259,9 +260,7 @@ module iex_result_queue
   // Rank the arriving result against every slot. A slot not yet marked aged is less than 128 identifiers
   // behind the arriving result, which was dispatched earlier, so the identifiers compare correctly.
   always_comb begin
-    logic [ROB_BITS-1:0] behind;
-    behind = newest_rob - in_rob;
-    new_aged = behind[ROB_BITS-1];
+    new_aged = rob_behind(newest_rob, in_rob);
     for (int a = 0; a < SLOTS; a++) begin
       new_older[a] = !aged_q[a] & (new_aged | rob_younger(rob_q[a], in_rob));
     end
@@ -383,6 +382,9 @@ module iex_result_queue
   assign head_valid = head_valid_q;
   assign head_demanded = head_demanded_q;
   assign head_aged = head_aged_q;
+
+  // The head's aged state for the flush that acts now, one crossing cycle later than the rank's.
+  assign head_exempt = head_aged_q | rob_behind(newest_rob, head_rob_q);
   assign head_tag = head_tag_q;
   assign head_rob = head_rob_q;
 
