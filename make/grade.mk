@@ -1,8 +1,7 @@
 # The 1066 MHz speed grade of the base revision (make ... GRADE=1066)
 
-# The grade keeps the base's outline at every level. The network's would otherwise follow the area of its
-# own netlist, one placement step wider than the base's; the cluster's and the top's come out the same.
-OUTLINE_iex_network := $(if $(GRADE),221.184 77.760)
+# The grade keeps the base's outline at every level: the network's is fixed for every product (make/layout.mk),
+# and the cluster's and the top's come out the same.
 
 # The grade's top takes its pins from the base top's routed layout, which must be built first.
 PINS_FROM_iex := $(if $(GRADE),build/iex/final.def)

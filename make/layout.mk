@@ -33,6 +33,11 @@ layout_sources_place = flow/$(1)/scan.tcl flow/common/scan.tcl flow/common/spare
 layout_sources_clock = flow/common/clock.tcl flow/common/spares.tcl $(if $(filter iex_cluster,$(1)),flow/common/clock_gates.tcl)
 layout_sources_route = flow/common/route.tcl flow/common/clock.tcl
 
+# The network keeps the outline that the top's floorplan, pins and grid were drawn around, in every product.
+# Left to follow the area of its own netlist it would come out one placement step wider (222.912 um) for the
+# flush repair's netlist and for the grade's.
+OUTLINE_iex_network := 221.184 77.760
+
 # Stage environment; it goes into the record of inputs too, so that a new setting reruns the stage. The
 # clock tree's bounds are options of the router's own (PNR_CTS_OPTIONS of the tool layer), so they go
 # into the clock stage's record alone.

@@ -37,7 +37,7 @@ while {1} {
 set die_width [snap [expr {$core_width + 2 * $margin}] $x_step]
 set core_width [expr {$die_width - 2 * $margin}]
 
-# A speed grade keeps the base's outline, whatever the area of its own netlist.
+# The build may fix the outline (the one the top was drawn around), whatever the area of its own netlist.
 if {[info exists ::env(LAYOUT_OUTLINE)] && $::env(LAYOUT_OUTLINE) ne ""} {
   lassign $::env(LAYOUT_OUTLINE) die_width die_height
   set rows [expr {int(($die_height - 2 * $margin) / $row_height + 1e-9)}]
