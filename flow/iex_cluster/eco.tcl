@@ -246,22 +246,23 @@ set dst_register {u_operand.exec_dst_valid$_DFF_P_}
 set taken_register {u_alu.result_taken$_DFF_P_}
 set mispredict_register {u_alu.result_mispredict$_DFF_P_}
 
-# Find the table reads, each by its function over nets of the frozen netlist one gate up. A source is
-# absent when its state bit 1 is set and the state is not LV_BUS1. The port B state reads the inverted
-# tag bit as the inverse of _05949_, because repair has rebuilt that inverter.
-set a_high [eco_find_tap "port A state bit 1" _10622_ \
-  {($_03139_ && $_03138_ && $_10570_) || ($_03139_ && $_10459_ && $_10585_) || $_10621_} \
-  [[eco_driver [$block findNet _10621_]] getOrigin]]
-set a_not_bus1 [eco_find_tap "port A not LV_BUS1" _10625_ {!($_10622_ && $_10623_)} [[eco_driver $a_high] getOrigin]]
+# Find the table reads, each by its function over nets of the frozen netlist a few gates up. A source is
+# absent when its state bit 1 is set and the state is not LV_BUS1. The base netlist computes port B's state
+# bit 1 only inverted, and LV_BUS1 itself. The anchors are the synthesized netlist's; scripts/eco_net_map.py
+# finds them again, by simulation, when the base is synthesized anew.
+set a_high [eco_find_tap "port A state bit 1" _06093_ \
+  {($_03139_ && $_03138_ && $_06041_) || ($_03139_ && $_06042_ && $_06057_) || $_06092_} \
+  [[eco_driver [$block findNet _06092_]] getOrigin]]
+set a_not_bus1 [eco_find_tap "port A not LV_BUS1" _06163_ {!($_06093_ && $_06161_)} [[eco_driver $a_high] getOrigin]]
 
 # Place the absent gate at the port A table reads, which are on the worst path of the partition.
 lassign [[eco_driver $a_high] getOrigin] x1 y1
 lassign [[eco_driver $a_not_bus1] getOrigin] x2 y2
 set gate_place [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
 
-set b_high [eco_find_tap "port B state bit 1" _06044_ \
-  {($_03146_ && $_05992_ && !$_05949_) || ($_03146_ && $_05949_ && $_06007_) || $_06043_} $gate_place]
-set b_not_bus1 [eco_find_tap "port B not LV_BUS1" _06115_ {!$_06114_} $gate_place]
+set b_high_inverted [eco_find_tap "port B state bit 1, inverted" _10253_ \
+  {($_10218_ || $_03146_) && !(($_03146_ && !$_10066_ && $_10250_) || ($_03146_ && $_10249_ && $_10066_))} $gate_place]
+set b_bus1 [eco_find_tap "port B LV_BUS1" _10256_ {!$_10184_ && !$_10253_} $gate_place]
 set use_imm_inverted [eco_register_net $use_imm QN]
 eco_require {[llength [$use_imm_inverted getBTerms]] == 0} "the output of $use_imm leaves the partition"
 puts "eco: inverted read_use_imm is [$use_imm_inverted getName]"
@@ -420,10 +421,9 @@ set tie_nets [lmap group $spare_groups {$block findNet ${group}_low}]
 # register, the flop and the c2 gates beside the result register.
 set use_imm_inst [eco_find_inst $use_imm]
 set absent_gate [eco_take mux "read_absent (AO22)" [concat [eco_source $a_high] [eco_source $a_not_bus1] \
-  [eco_source $b_high] [eco_source $b_not_bus1] [eco_at $use_imm_inst]]]
-set b_nand [eco_take nand "port B absent, inverted (NAND2)" [concat [eco_source $b_high] [eco_source $b_not_bus1] \
+  [eco_source $b_high_inverted] [eco_source $b_bus1] [eco_at $use_imm_inst]]]
+set b_nor [eco_take nor "port B absent (NOR2)" [concat [eco_source $b_high_inverted] [eco_source $b_bus1] \
   [eco_at $absent_gate]]]
-set b_inverter [eco_take inv "port B absent (INV)" [concat [eco_at $b_nand] [eco_at $absent_gate]]]
 set dst_nor [eco_take nor "exec_dst_valid next state (NOR2)" [concat [eco_at [eco_driver [[$dst_gate findITerm A] getNet]]] \
   [eco_at [eco_find_inst $dst_register]] [eco_at $absent_gate]]]
 set flop [eco_take flop "exec_absent flop (SDFH)" [concat [eco_at $absent_gate] [eco_source $exc_low] \
@@ -539,8 +539,8 @@ eco_require {[[[$flop findITerm CLK] getNet] getSigType] == "CLOCK"} "the spare 
 set path_checks [list \
   "port A state bit 1" through [$a_high getName] \
   "port A not LV_BUS1" through [$a_not_bus1 getName] \
-  "port B state bit 1" through [$b_high getName] \
-  "port B not LV_BUS1" through [$b_not_bus1 getName] \
+  "port B state bit 1, inverted" through [$b_high_inverted getName] \
+  "port B LV_BUS1" through [$b_bus1 getName] \
   "inverted read_use_imm" through [$use_imm_inverted getName] \
   "exec_absent" to [$flop getName]/D \
   "exec_absent scan input" to [$flop getName]/SI \
@@ -568,10 +568,8 @@ global_route -start_incremental
 
 # absent flag in c1: A absent, or B absent without an immediate
 set absent_next [eco_net u_operand.exec_absent_next]
-set b_absent_inverted [eco_net u_operand.read_absent_b_inverted]
 set b_absent [eco_net u_operand.read_absent_b]
-eco_wire $b_nand [list A $b_high B $b_not_bus1 Y $b_absent_inverted]
-eco_wire $b_inverter [list A $b_absent_inverted Y $b_absent]
+eco_wire $b_nor [list A $b_high_inverted B $b_bus1 Y $b_absent]
 eco_wire $absent_gate [list A1 $a_high A2 $a_not_bus1 B1 $b_absent B2 $use_imm_inverted Y $absent_next]
 
 # Drop the destination with the flag: the old inverter stays in place with its output open.
