@@ -1007,17 +1007,18 @@ A write to a read-only register or field is ignored and gets OKAY.
      - ``COUNT_RESULTS``
      - RO
      - 0
-     - Results written to a local macro (the reset sweep excluded).
+     - Results with a destination in a cluster's result register (the reset
+       sweep excluded).
    * - 0x014
      - ``COUNT_GLOBAL``
      - RO
      - 0
-     - Broadcasts written at the clusters.
+     - Broadcasts, one for each granted bus.
    * - 0x018
      - ``COUNT_LOCAL_REPORTS``
      - RO
      - 0
-     - Local reports (evictions).
+     - Local reports that leave on ``rpt_loc_``.
    * - 0x01C
      - ``COUNT_STEER_ERRORS``
      - RO
@@ -1082,17 +1083,23 @@ A write to a read-only register or field is ignored and gets OKAY.
 
 Unlisted bits read 0. The registers belong to the core domain and are reset by
 the core reset only. Counters are 32 bits, wrap, and add up to four events in
-a cycle. With flushes, ``COUNT_RESULTS`` and ``COUNT_GLOBAL`` also count killed
-operations that reached the result register or were granted before the flush
-acted. A micro-op with both sources in error is one steering error, and
-``ERROR_INFO`` then names source 1. ``ERROR_INFO`` keeps its value when
-``STATUS.STEER_ERROR`` is cleared, so it is meaningful only while that bit is 1.
+a cycle. With flushes, ``COUNT_RESULTS`` also counts killed results that stand
+in a result register up to and including F+2, and ``COUNT_GLOBAL`` killed
+results granted before the flush acted. A micro-op with both sources in error
+is one steering error, and ``ERROR_INFO`` then names source 1. ``ERROR_INFO``
+keeps its value when ``STATUS.STEER_ERROR`` is cleared, so it is meaningful
+only while that bit is 1.
 
 A write acts in the core domain in one cycle of its handshake, and a read
 samples its register in one cycle of its handshake. Which cycle is free, so an
 event that happens while a transfer is in its handshake may or may not be seen
 by it. A read sees every event that happened before its address phase, and a
 write acts before every event that happens after its OKAY.
+
+A counter takes a dispatch or a flush in the cycle after it crosses, a result
+in its result-register cycle (S+3), a broadcast in the cycle after its grant, a
+local report as it leaves ``rpt_loc_``, a steering error in the cycle after its
+demand takes effect (D+3), and a holdback cycle as it holds issue.
 
 .. list-table::
    :header-rows: 1
@@ -1107,7 +1114,10 @@ write acts before every event that happens after its OKAY.
    * - Write to a counter's address and an event that it counts
      - The write is ignored and gets OKAY. The counter counts the event.
    * - Write of ``CONTROL.ENABLE`` and an event
-     - The event is counted under the old value of ``ENABLE``.
+     - The event is counted under the old value of ``ENABLE``. A write that
+       also sets ``CLEAR`` clears the counters in the next cycle, whose events
+       are counted under the new value, so ``CLEAR`` with ``ENABLE`` 0 leaves
+       every counter at 0.
    * - ``STATUS.STEER_ERROR`` cleared and a new steering error
      - The bit stays set and ``ERROR_INFO`` takes the new error.
    * - ``STATUS.STEER_ERROR`` cleared and no new steering error
@@ -1143,13 +1153,16 @@ in reset gets ERROR.
 
 **AHB reset alone.** From the third ``ahb_hclk`` edge after ``ahb_hresetn``
 falls until it rises, HREADYOUT is high and HRESP low, and the transfer in
-flight is abandoned. A write cut off in its address phase, or on the edge that
-ends it, never takes effect. A write cut off later in its data phase may or may
-not take effect with its data, and which of the two happens is free. The core
-goes on dispatching and executing, and its registers keep their values.
+flight is abandoned, except that a read in flight when ``ahb_hresetn`` falls
+may still end with its data in the first cycle after the third edge. A write
+cut off in its address phase, or on the edge that ends it, never takes effect.
+A write cut off later in its data phase may or may not take effect with its
+data, and which of the two happens is free. The core goes on dispatching and
+executing, and its registers keep their values.
 
 **Both together.** Both sides come out idle. A transfer that starts while the
-core is still in reset gets ERROR.
+core is still in reset gets ERROR. From the power-up state HREADYOUT may stay
+low until the fourth ``ahb_hclk`` edge after ``ahb_hresetn`` falls.
 
 .. list-table::
    :header-rows: 1

@@ -205,14 +205,17 @@ cycle 4, and a live entry leaves it when it is granted, when it is evicted, or
 when a flush kills it.
 
 The pool keeps at most four undemanded live entries that have not been
-reported. Above that, the oldest undemanded live entry that is not the head is
-evicted and reported as local, at most one entry a cycle. At full rate a pool
+reported. An entry is evicted in a cycle in which the undemanded live entries
+at its start, the head included, and an undemanded arriving result number more
+than four. The eviction takes the oldest undemanded live entry that is not the
+head and reports it as local, at most one entry a cycle. At full rate a pool
 then holds four undemanded entries and the result that arrives in the cycle,
 five in all.
 
-Issue in the home cluster is held back while six or more live entries are
-occupied, the arriving result included, which the full-rate occupancy of five
-does not reach. The network registers ``hold``, and the cluster then selects no
+Issue in the home cluster is held in cycle t+1 when the live entries at the
+start of cycle t (demanded ones included, evicted and revived ones not) and the
+result arriving in t number six or more. The full-rate occupancy of five does
+not reach this. The network registers ``hold``, and the cluster then selects no
 operation with a destination. Operations without a destination may still
 issue. The results already past select still arrive, and the live entries stay
 at ten or fewer.
@@ -292,13 +295,22 @@ rank from the next choice on. The head choice does not look at the flush,
 which keeps the flush compare off the loop. A head chosen in F+2 that the flush
 kills is dropped with its slot, and its pool offers no head in F+3.
 
-Identifiers are 8 bits with at most 128 in flight, and age is compared modulo
-256. An undemanded result can outlive its operation's retirement by more than
-128 identifiers while demanded results hold both buses, and it would then look
-younger than current work. Each pool entry therefore carries a sticky aged
-bit, set once 128 or more newer identifiers have been dispatched after it. An
-aged entry ranks as the oldest and is exempt from flushes, since its operation
-has retired. Ties between aged heads go to the lower cluster number.
+Identifiers are 8 bits and are compared modulo 256. At most 128 are in flight
+and a survivor is never older than the last retired identifier, so every flush
+compare in the clusters, the network and the top takes an identifier that lies
+1 to 128 ahead of the survivor as younger and kills it. An undemanded result
+can outlive its operation's retirement by more than 128 identifiers while
+demanded results hold both buses, and it would then look younger than current
+work. Each pool entry therefore carries a sticky aged bit. When an identifier
+128 or more ahead of the entry crosses the ports in cycle D, the bit is set in
+D+3, and the rank counts it from the head choice of D+3 on. An aged entry ranks
+as the oldest, and ties between aged heads go to the lower cluster number.
+
+An aged entry is also exempt from flushes, since its operation has retired. A
+flush takes the aged state of F+2, the cycle in which it acts, so an entry is
+exempt when an identifier 128 or more ahead of it crossed before F. The pools'
+kill, the grant's pass-over of a killed head and the report register's drop of
+a global or local report all use that state.
 
 Reports
 ~~~~~~~
