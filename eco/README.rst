@@ -71,82 +71,88 @@ same cycle.
 Cells and timing
 ----------------
 
-A synthesis of the patched cluster with the project's settings and 4 threads, compared with the base:
+A synthesis of the patched cluster with the project's settings, compared with the base (run X1):
 
 =========================== ========== ========== ========
 Figure                      Base       Patched    Change
 =========================== ========== ========== ========
-Cells                       19,068     19,218     +150
+Cells                       19,263     19,190     -73
 Registers                   3,839      3,840      +1
-Area (um2)                  4,370.4    4,370.9    +0.5
-Worst slack, estimate (ps)  7.6        3.6
+Area (um2)                  4,372.5    4,370.0    -2.5
+Worst slack, estimate (ps)  20.8       11.9
 =========================== ========== ========== ========
 
-Most of the +150 cells are not the change itself, because the new synthesis restructures the issue queue
-and the table. Its netlist can therefore not be the ECO. The ECO is the same logic made in metal from the
-spare cells of the routed base cluster: twelve spares of five groups take the function, one gate of the base
-loses its load, and no cell is added, removed, moved or resized. The second stepping's masks therefore
-differ from the base's in metal and via layers alone, and wafers of the base can be held before metal. The
-equivalence checker proves the ECO netlist equal to the patched RTL (``make eco-equiv``), with ``scan_en``
-held at 0, and the sign-off command's equivalence check proves it equal to the patched synthesis.
+The patched synthesis ends with 73 fewer cells although the change adds logic, because synthesis builds the
+surrounding logic differently. Its netlist can therefore not be the ECO. The ECO is the same logic made in
+metal from the spare cells of the routed base cluster: eleven spares of three groups take the function, one
+gate of the base loses its load, and no cell is added, removed, moved or resized. The second stepping's
+masks therefore differ from the base's in metal and via layers alone, and wafers of the base can be held
+before metal. The equivalence checker proves the ECO netlist equal to the patched RTL (``make eco-equiv``),
+with ``scan_en`` held at 0, and the sign-off command's equivalence check proves it equal to the patched
+synthesis.
 
 Each spare group holds two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, one ``AO22x1`` and one ``SDFHx1``
 (integration notes, section Spare cells). The change is decomposed into those kinds. An ``AO22`` with both
-inputs of a term on one net serves as an OR of two signals, and a ``NAND2`` with an inverter as an AND:
+inputs of a term on one net serves as an OR of two signals, and a ``NAND2`` with an inverter as an AND.
+The base netlist holds port B's state bit 1 only inverted, next to its ``LV_BUS1`` read, so port B's absent
+term is a single ``NOR2`` of the two. The spares are listed in the order in which the layout ECO takes them:
 
 ========================= ============================================== ===================================
 Spare                     Function                                       Where it connects
 ========================= ============================================== ===================================
-``spare_015_nand_0``      port B absent, inverted                        port B table reads
-``spare_015_inv_1``       port B absent                                  NAND output
-``spare_015_mux_0``       ``read_absent``: A absent, or B absent without port A table reads, port B term and
+``spare_000_mux_0``       ``read_absent``: A absent, or B absent without port A table reads, port B term and
                           an immediate                                   inverted output of ``read_use_imm``
-``spare_014_nor_1``       next ``exec_dst_valid``, cleared by            inverted output of
+``spare_000_nor_1``       port B absent                                  port B table reads (state bit 1
+                                                                         inverted, ``LV_BUS1``)
+``spare_000_nor_0``       next ``exec_dst_valid``, cleared by            inverted output of
                           ``read_absent``                                ``read_dst_valid``, ``exec_dst_valid``
-``spare_020_flop_0``      ``exec_absent``, c1 to c2, inverted output     its own clock leaf, chain 1
+``spare_020_flop_0``      ``exec_absent``, c1 to c2, inverted output     its own clock leaf, chain 2
 ``spare_020_inv_0``       ``exec_absent``                                flop output
 ``spare_020_mux_0``       exception bits 0 and 2 ORed with the flag      ``result_exc[0]``, ``result_exc[2]``
 ``spare_019_mux_0``       exception bits 1 and 3 ORed with the flag      ``result_exc[1]``, ``result_exc[3]``
 ``spare_020_nand_0``      mispredict and the inverted flag, inverted     mispredict gate
 ``spare_020_inv_1``       gated mispredict                               ``result_mispredict``
 ``spare_020_nand_1``      taken and the inverted flag, inverted          taken gate
-``spare_011_inv_0``       gated taken                                    ``result_taken``
+``spare_019_inv_0``       gated taken                                    ``result_taken``
 ========================= ============================================== ===================================
 
-The inverter ``_34531_`` that fed ``exec_dst_valid`` stays in place with its output open. The flop holds
+The inverter ``_34967_`` that fed ``exec_dst_valid`` stays in place with its output open. The flop holds
 ``exec_absent`` itself, so the flag's inverted polarity comes straight from its ``QN`` output. Each spare was
-chosen by the sum of its distances to the taps and the registers that it drives (run E3 gives every
-distance). The flop went to the group beside the result register, because five of its six loads are there,
-and ``read_absent`` crosses the partition once on the way to it.
+chosen by the sum of its distances to the taps and the registers that it drives (``eco_spares.rpt`` gives
+every distance). The c1 gates sit in group 000 beside the table reads, 7.4 to 12.2 um from each tap. The
+flop went to group 020 beside the result register, within 12.1 um of the four base gates whose outputs it
+gates, so ``read_absent`` makes the one long run to it (55.3 um of wire).
 
 The paths through the changed logic, timed by the router on its own extraction of the frozen and the ECO
-layout of release 1.2 (slack in ps, from ``eco_paths.rpt``, run E3). Hold at SS is in the report and is at
-least 46.0 ps on every path:
+layout (slack in ps, from ``eco_paths.rpt``, run X1). Hold at SS is in the report and is at least 46.3 ps
+on every path of the ECO:
 
 ================================================== ======== ======== ======== ======== ========
 Path                                               Setup SS Setup SS Change   Hold FF  Hold FF
                                                    frozen   ECO               frozen   ECO
 ================================================== ======== ======== ======== ======== ========
-through port A table read, state bit 1             110.0    102.6    -7.4     127.4    92.5
-through port A table read, not ``LV_BUS1``         119.0    102.6    -16.4    131.7    97.8
-through port B table read, state bit 1             124.9    113.4    -11.5    144.2    106.7
-through port B table read, not ``LV_BUS1``         129.1    114.3    -14.8    164.4    125.4
-through inverted ``read_use_imm``                  530.3    469.1    -61.2    14.9     35.7
-to ``exec_absent`` (spare flop)                             374.2                      77.1
-to the spare flop's scan input                              939.4                      18.7
-to the chain successor's scan input                939.3    926.6    -12.7    18.7     21.9
-to ``exec_dst_valid``                              932.2    386.3    -545.9   21.3     30.9
-to ``result_exc[0]`` and ``[2]``                   98.3     55.6     -42.7    54.9     40.4
-to ``result_exc[1]`` and ``[3]``                   764.4    715.4    -49.0    41.3     41.7
-to ``result_taken``                                212.0    166.8    -45.2    56.2     31.0
-to ``result_mispredict``                           128.6    91.0     -37.6    43.3     25.2
-to ``result_dst_valid``                            837.7    837.6    -0.1     43.1     43.2
+through port A table read, state bit 1             119.4    113.1    -6.3     109.6    86.9
+through port A table read, not ``LV_BUS1``         121.5    114.6    -6.9     109.6    104.0
+through port B table read, state bit 1 inverted    108.6    97.3     -11.3    159.0    107.9
+through port B table read, ``LV_BUS1``             118.1    97.3     -20.8    158.6    107.1
+through inverted ``read_use_imm``                  421.1    412.2    -8.9     42.7     45.6
+to ``exec_absent`` (spare flop)                             399.8                      83.1
+to the spare flop's scan input                              940.8                      19.2
+to the chain successor's scan input                941.5    925.9    -15.6    18.7     22.4
+to ``exec_dst_valid``                              921.7    394.6    -527.1   16.0     35.8
+to ``result_exc[0]`` and ``[2]``                   105.0    47.8     -57.2    60.9     41.6
+to ``result_exc[1]`` and ``[3]``                   756.5    704.9    -51.6    44.6     40.0
+to ``result_taken``                                221.2    173.2    -48.0    62.3     39.9
+to ``result_mispredict``                           126.8    102.1    -24.7    45.7     29.4
+to ``result_dst_valid``                            827.9    827.8    -0.1     51.4     51.4
 ================================================== ======== ======== ======== ======== ========
 
-The table reads lose the load of a wire of 9 to 15 um to the spares at the group beside them. The exception
-bits 0 and 2 lose the most, because the ``AO22`` now follows the base's last gate where the release 1.1
-ECO rebuilt that gate with a third term. The cluster's worst path at SS is now that one, at 55.6 ps by the
-router and 66.2 ps by the sign-off command (run E3).
+The table reads' nets grow to 10 to 12 um to reach the spares of group 000. The path into
+``exec_dst_valid`` loses the most, because it now passes the table reads and ``read_absent``, and keeps
+394.6 ps. Exception bits 0 and 2 had the least slack of the changed paths, and the ``AO22`` behind their
+last gate (``_30006_``) takes 57.2 ps of it. The cluster's worst setup path at SS is now that one, at
+47.8 ps by the router against 95.5 ps on the frozen layout. The cluster's worst hold slack stays at 25.9 ps
+at SS and 8.2 ps at FF.
 
 Layout ECO
 ----------
@@ -155,69 +161,77 @@ The layout ECO is ``flow/iex_cluster/eco.tcl`` on the routed database of the fro
 following:
 
 #. Find the taps and the gates whose loads move, and check the function and connections of each one before
-   it edits anything. In the frozen netlist they are these instances and their output nets:
+   it edits anything. In the frozen synthesized netlist they are these instances and their output nets:
 
-   ========================================= ============= ===========
-   Item                                      Instance      Net
-   ========================================= ============= ===========
-   operand A table read, state bit 1         ``_25858_``   ``_10622_``
-   operand A table read, not ``LV_BUS1``     ``_25861_``   ``_10625_``
-   operand B table read, state bit 1         ``_21371_``   ``_06044_``
-   operand B table read, not ``LV_BUS1``     ``_21442_``   ``_06115_``
-   last gate of ``result_exc[0]`` and [2]    ``_29538_``   ``_14302_``
-   last gate of ``result_exc[1]`` and [3]    ``_29573_``   ``_14362_``
-   inverter into ``exec_dst_valid``          ``_34531_``   ``_19320_``
-   last gate of ``result_taken``             ``_24560_``   ``_09287_``
-   last gate of ``result_mispredict``        ``_34602_``   ``_19391_``
-   ========================================= ============= ===========
+   ============================================== ============= ===========
+   Item                                           Instance      Net
+   ============================================== ============= ===========
+   operand A table read, state bit 1              ``_21663_``   ``_06093_``
+   operand A table read, not ``LV_BUS1``          ``_21733_``   ``_06163_``
+   operand B table read, state bit 1 inverted     ``_25687_``   ``_10253_``
+   operand B table read, ``LV_BUS1``              ``_25690_``   ``_10256_``
+   last gate of ``result_exc[0]`` and [2]         ``_30006_``   ``_14572_``
+   last gate of ``result_exc[1]`` and [3]         ``_30008_``   ``_14574_``
+   inverter into ``exec_dst_valid``               ``_34967_``   ``_19561_``
+   last gate of ``result_taken``                  ``_24828_``   ``_09327_``
+   last gate of ``result_mispredict``             ``_35043_``   ``_19637_``
+   ============================================== ============= ===========
 
-   These names come from the synthesized netlist. Layout repair removes or rebuffers some of them: in the
-   routed cluster ``_06115_`` is gone and the port B "not ``LV_BUS1``" tap is found on a repair buffer's net
-   (``net1376``). The script therefore finds every table tap by its function over the nets near the named
-   ones and stops if none computes it.
+   These names come from the synthesized netlist. Layout repair removes, resizes or rebuffers some of
+   them: in the routed cluster ``_21733_`` and ``_06163_`` are gone and the port A "not ``LV_BUS1``" tap
+   is found on a repair inverter's net (``net1326``, driven by ``rebuffer1326``), and ``_21663_`` is an
+   ``AO331x2`` in place of the synthesized ``AO331x1``. The script therefore finds every table tap by its
+   function over nets a few gates up. It takes the named net only if that net still computes the
+   function, and otherwise the nearest net that does, and it stops if none computes it. When the base is
+   synthesized anew, ``scripts/eco_net_map.py`` names the new net that computes each anchor, by simulating
+   the old and the new netlist with the cells' Liberty functions, and the anchors in the script must be
+   changed to those names.
 #. List the free spares: every input on the group's tie net, the flop's clock aside, and no output net.
    Take each spare of the needed kind whose centre lies nearest its taps and loads in sum, in the order of
-   the table above, and clear its dont-touch mark.
+   the spare table above, and clear its dont-touch mark.
 #. Move each spare's inputs from the tie net to the taps, give its output a new net, and move the register
    inputs to those nets. The inverter into ``exec_dst_valid`` loses its output net. The flop keeps its clock
-   leaf (``clknet_leaf_43_clk``, 35 flops). Its scan enable joins the chain's, and it enters the chain at
-   the place that adds the least wire: it takes the scan input net of the chain flop after that place, whose
-   scan input then moves to the spare flop's output.
-#. Take the wires off every net that gained or lost a pin (29 nets, tie nets included), route them
+   leaf (``clknet_leaf_59_clk``, 40 flops). Its scan enable joins the chain's, and it enters the chain at
+   the place that adds the least wire (0.22 um): it takes the scan input net of the chain flop after that
+   place, whose scan input then moves to the spare flop's output.
+#. Take the wires off every net that gained or lost a pin (26 nets, tie nets included), route them
    incrementally with every cell and filler in place, and check that no instance was added, removed, moved,
    flipped or swapped.
 #. Extract, time both corners and write the netlist, ``eco_paths.rpt`` and ``eco_spares.rpt`` (every spare
    taken, with its distances).
 
 ``make eco-bounds`` then holds the result to the bounds of a metal-only change, against the routed frozen
-cluster (release 1.2, run E3):
+cluster (run X1). All 58 bounds are met:
 
 ======================================================= ================================================
 Bound                                                   Result
 ======================================================= ================================================
-cells added, removed, resized, swapped or moved,        none of 46,764
+cells added, removed, resized, swapped or moved,        none of 46,890
 fill included
-spares taken, by kind                                   4 INV, 3 NAND2, 1 NOR2, 3 AO22, 1 scan flop, from
-                                                        groups 011, 014, 015, 019 and 020
-nets rerouted                                           31 (the 29 touched and 2 neighbours), 410.8 um of
-                                                        wire on them; lengths in ``eco_nets.csv``
-macros, pins, clock tree                                6 macros, 374 pins, 130 tree cells and 131 clock
+spares taken, by kind                                   3 INV, 2 NAND2, 2 NOR2, 3 AO22, 1 scan flop, from
+                                                        groups 000, 019 and 020
+nets rerouted                                           27 (the 26 routed again and the removed output
+                                                        net ``_19561_``), 424.1 um of wire on them
+                                                        against 228.7 um before; lengths in
+                                                        ``eco_nets.csv``
+macros, pins, clock tree                                6 macros, 374 pins, 107 tree cells and 108 clock
                                                         nets with their sinks unchanged
-flop on an existing leaf                                ``spare_020_flop_0`` on ``clknet_leaf_43_clk``,
+flop on an existing leaf                                ``spare_020_flop_0`` on ``clknet_leaf_59_clk``,
                                                         as before
-flop inside an existing chain                           ``scan_in[1]`` to ``scan_out[1]``, 960 to 961
+flop inside an existing chain                           ``scan_in[2]`` to ``scan_out[2]``, 960 to 961
                                                         flops (at most 1,000), between
-                                                        ``u_issue_queue.entry_imm[8][9]`` and
-                                                        ``u_issue_queue.entry_imm[15][9]``
+                                                        ``u_issue_queue.entry_imm[7][0]`` and
+                                                        ``u_issue_queue.entry_imm[5][0]``
 slack of the changed paths                              setup at SS and hold at SS and FF, all 48 at or
                                                         above 0
 ======================================================= ================================================
 
 ``make test-eco-bounds`` moves one logic cell of the ECO layout by one site and passes only if the bounds
-fail on the cell bound alone. The sign-off configuration of the second stepping's cluster keeps the base
-layers, the placement, the ports, pins, pin order, outline and clock tree of the frozen cluster in its
-[frozen] table, with no exception. The scan shift check passes on the ECO netlist with all four chains
-(``make own-scan-iex_cluster OWN_LAYOUT_DIR_iex_cluster=build/eco/iex_cluster OWN_DIR=build/eco/own_checks``).
+fail on the cell bound alone (run X1: 1 of 58 broken). The sign-off configuration of the second stepping's
+cluster keeps the base layers, the placement, the ports, pins, pin order, outline and clock tree of the
+frozen cluster in its [frozen] table, with no exception. The scan shift check passes on the ECO netlist with
+all four chains (``make own-scan-iex_cluster OWN_LAYOUT_DIR_iex_cluster=build/eco/iex_cluster
+OWN_DIR=build/eco/own_checks``).
 
 Mask layers
 -----------
@@ -231,32 +245,32 @@ tiled region operation, over the areas where the two layouts' cells differ, and 
 shapes in both streams, differing shapes and area to a table, with a picture of the differences over the
 cluster. It fails when a base layer differs, when a layer has no class, or when a stream can't be read.
 
-For release 1.2 the cluster differs in M2 to M6 and V1 to V5 alone (run E3), and the top in the same
-layers, four times over (run W3). Release 1.3, whose top has a new power grid, keeps the same list with
-the same counts (runs W4 and R4):
+The cluster differs in M2 to M6 and V1 to V5 alone, and the top in the same layers, four times over
+(run X1):
 
-============ ========= ================ ================
-Layer        GDS       Differing shapes Area (um2)
-============ ========= ================ ================
-M2           20/0      149              0.7279
-V1           21/0      124              0.0402
-V2           25/0      233              0.0755
-M3           30/0      152              1.9939
-V3           35/0      119              0.0514
-M4           40/0      77               2.9009
-V4           45/0      72               0.0415
-M5           50/0      34               2.5423
-V5           55/0      18               0.0138
-M6           60/0      8                2.1361
-============ ========= ================ ================
+============ ========= ========= ============ ========= ============
+Layer        GDS       Cluster   Cluster      Top       Top
+                       shapes    area (um2)   shapes    area (um2)
+============ ========= ========= ============ ========= ============
+M2           20/0      117       0.5122       468       2.0488
+V1           21/0      78        0.0253       312       0.1011
+V2           25/0      215       0.0697       860       0.2786
+M3           30/0      149       2.3609       596       9.4437
+V3           35/0      124       0.0536       496       0.2143
+M4           40/0      81        2.3046       324       9.2182
+V4           45/0      70        0.0403       280       0.1613
+M5           50/0      36        4.1365       144       16.5462
+V5           55/0      20        0.0154       80        0.0614
+M6           60/0      10        1.5078       40        6.0311
+============ ========= ========= ============ ========= ============
 
 .. image:: ../doc/images/eco_masks.png
    :alt: The second stepping's changed wiring over the cluster: metal in blue, vias in green
 
 On release 1.1's builds the check fails on eight base layers (GCut, Active, LIG, LISD, V0, SDT, SLVT and
-LVT), since that ECO added cells. ``make test-mask-diff`` moves one cell of the base cluster by one
-placement site (0.054 um) and sees the check fail on 12 base layers. Release 1.1's second stepping stays
-buildable from commit a20f79a.
+LVT), since that ECO added cells. ``make test-mask-diff`` passes an unchanged copy of the base cluster,
+and fails a copy with one cell moved by one placement site (0.054 um) on 12 base layers (run X1). Release
+1.1's second stepping stays buildable from commit a20f79a.
 
 Testbench
 ---------
