@@ -133,3 +133,12 @@ R7,4243d99,iex-lp,release (whole),148.4,0,9.3,0,0,1051,2658,SIGNOFF PASS with th
 R7,4243d99,iex_cluster-1066,release (whole),22.1,0,7.1,0,0,3343,19334,SIGNOFF PASS with the release bars: 29 checks; DEF and masks equal to R6
 R7,4243d99,iex_network-1066,release (whole),27.1,0,7.4,0,0,8663,52104,SIGNOFF PASS with the release bars: 28 checks; DEF and masks equal to R6
 R7,4243d99,iex-1066,release (whole),68.6,0,9.4,0,0,1029,2673,SIGNOFF PASS with the release bars: 31 checks; IR 2.205% within 2.3%; own checks 17 of 17; DEF and masks equal to R6
+X1,0877c25,all,new RTL: bench cases (directed) on the RTL before and after the mend,,,,,,,,full_window_flush and old_results_case (a) (b) fail on e5c4320 (identifier 65 completes in F+6; tag 98 never reported; report of a result granted in F dropped) and pass on 0877c25; sign-off bench 21.0 s of simulation
+X1,fccc5f1,iex_cluster,route (flow),95.5,0,8.2,0,0,5044,19263,flow's SDC; sign-off --only: setup +20.8 ps hold +7.7 ps; power 53.13 mW
+X1,fccc5f1,iex_network,route (flow),21.7,0,10.0,0,0,8887,52730,outline fixed at 221.184 x 77.760 um (computed one would be 222.912); sign-off --only: setup +29.7 ps hold +11.1 ps; power 24.15 mW
+X1,fccc5f1,iex,route (flow),32.3,0,9.8,0,0,57170,2652,sign-off --only: setup +121.7 ps hold +9.9 ps
+X1,fccc5f1,iex_cluster-eco,layout ECO,47.8,0,8.2,0,0,5044,19184,anchors found again (scripts/eco_net_map.py); 11 spares; 27 nets rerouted; 58 bounds met; equivalent to the patched RTL; masks M2-M6 and V1-V5 only
+X1,fccc5f1,iex_cluster-lp,route (flow),50.2,0,7.0,0,0,5200,19904,sign-off --only: setup +55.1 ps hold +7.0 ps; power 37.44 mW
+X1,fccc5f1,iex_cluster-1066,route (flow),26.2,0,8.2,0,0,5097,19376,sign-off --only: setup +9.6 ps hold +8.2 ps; power 58.80 mW
+X1,fccc5f1,iex_network-1066,route (flow),22.5,0,7.0,0,0,8746,51972,sign-off --only: setup +25.0 ps hold +11.5 ps; power 26.67 mW
+X1,fccc5f1,iex-1066,route (flow),28.6,0,9.7,0,0,57202,2655,sign-off --only: setup +112.9 ps hold +9.8 ps
