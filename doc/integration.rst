@@ -9,19 +9,31 @@ buffer takes its completions, and the SoC fabric reaches its configuration and
 counters over AHB-Lite. The interface specification gives every port, rule and
 register, and the specification gives the design behind them.
 
-The figures below name the run that made them. Run R4 (release 1.3) built
-every level of both steppings from one clean checkout, ran the sign-off
-command on each level and then the project's own checks on the same layouts.
-The partitions' layouts are those of release 1.2 (run R3) bit for bit, and the
-top is new on a new power grid (run G1), so the partitions' figures of R3
-stand and the top's come from R4. Release 1.5 (runs R6) keeps every partition's
-layout and lays out the top again, with the same ports, pins and outline, under
-a rule that holds its side of every partition budget; the top's timing, clock
-and power figures that it changed are R6's and say so. Release 1.6 (runs R7)
-rebuilds every released layout unchanged, so its figures equal R6's, and adds
-the low-power derivative, whose figures come from runs L1 and L2. Where none of
-these runs measured a figure, the older run that did is named. Figures that rest on the
-register file's typical-only model are estimates.
+Release 1.7 (runs R8) laid out every level of all four products anew, from one
+clean checkout, and ran the sign-off command with its release bars on each
+level. The project's own checks of the base, the second stepping and the
+derivative passed on the same layouts. The top keeps its outline, pins and
+power grid, and the network keeps its outline of 221.184 by 77.760 um in every
+product. The figures below come from R8 unless a row or sentence names another
+run, and Open items names the levels without a sign-off result in R8. Figures
+that rest on the register file's typical-only model are estimates.
+
+Some figures that a new layout can change were not measured again on release
+1.7's layouts. They were measured on earlier layouts, so take them as a guide
+to the present one only:
+
+* Port budgets: the setup and hold slack of each group of ports and the
+  block's part of the AHB-Lite HREADY loop, measured on the top's layout of
+  run W1, from before release 1.0.
+* Power: the landing pairs' distance of 0.34 to 0.40 um from each cluster's
+  centre, and the sign-off command's IR check with a cluster centre between
+  pairs (2.81% and 2.45%), measured on the grid of run G1, which release 1.3
+  took.
+* Speed grade: every figure of the grade's top (timing, power, static drop
+  and the frozen check of its pins) and every figure of the project's own
+  checks on the grade. The grade's top and its own checks had no result on
+  release 1.7's layouts, so the notes give release 1.6's figures for them
+  where they give any (runs R6 and R7).
 
 
 Views
@@ -64,7 +76,7 @@ folder. Your integration reads the top's own LEF and Liberty of the stepping
 that you build (``base/iex`` or ``eco/iex``).
 
 The top's Liberty views carry timing arcs, 1,050 timing groups in each corner
-(run R4), so you can time the block from its views. The kit has one RC corner,
+(run R8), so you can time the block from its views. The kit has one RC corner,
 so each level has one SPEF, which serves all three corners.
 
 A partition's functional SDC holds the port delays that its layout was closed
@@ -72,7 +84,9 @@ against. Its budgets SDC, read after it, holds the budgets that its sign-off
 and the top keep (specification, section Budgets for sign-off and hand-off).
 Time a partition alone, for a change made to it alone, with both files in that
 order. The top's flow holds its side of every budget by rule, and the project's
-budget check times the top flat against each one (release 1.5, runs R6).
+budget check times the top flat against each one. It passes all 57 groups
+(run R8), and the least margin is 35.0 ps, at the ``scan_out`` outputs of
+``u_cluster2``.
 
 The register-file macro has no layout in the kit, so the GDS holds it as an
 empty cell that you fill with the memory's own layout. The SDC files read a
@@ -113,7 +127,7 @@ Its signals route up to M7, and M8 and M9 carry its power stripes.
      - ``VDD``, ``VSS``
      - M9 stripes
 
-All 557 signal pins lie on their edges and layers (runs R3 and R4). The
+All 557 signal pins lie on their edges and layers (run R8). The
 specification, section Floorplan, gives the exact places of the partitions and
 the band.
 
@@ -134,37 +148,37 @@ own registers. The tree is balanced on the arrival at the flops of every level.
    * - Figure
      - Value
      - Run
-   * - ``clk``, mean arrival at the top's registers
-     - 387.8 ps at SS, 234.3 ps at FF
-     - R4
-   * - ``clk``, mean arrival at the 408 port registers
-     - 367.6 ps at SS, 277.8 ps at TT, 226.6 ps at FF
-     - W1
+   * - ``clk``, mean arrival at the 409 port registers
+     - 403.8 ps at SS, 304.1 ps at TT, 246.4 ps at FF
+     - R8
    * - ``clk``, largest offset of a port register from that mean
-     - 9.0 ps at SS, 7.4 ps at TT, 6.2 ps at FF
-     - W1
+     - 8.8 ps at SS, 11.4 ps at TT, 12.5 ps at FF
+     - R8
    * - ``clk``, latest arrival at a flop of any level
-     - 396.6 ps at SS, 244.7 ps at FF
-     - R6, estimate
+     - 408.2 ps at SS, 246.7 ps at FF
+     - R8, estimate
    * - ``clk``, skew from flop to flop across the levels
-     - 29.0 ps at SS, 24.1 ps at FF
-     - R6, estimate
-   * - ``ahb_hclk``, arrival at its registers
-     - 68.0 to 69.6 ps at SS, 37.9 to 42.4 ps at FF
-     - R4
-   * - Slew at the top's clock pins
-     - at most 28.9 ps at TT
-     - W1
+     - 41.6 ps at SS, 24.7 ps at FF
+     - R8, estimate
+   * - ``ahb_hclk``, mean arrival at its 45 port registers
+     - 59.8 ps at SS, 44.0 ps at TT, 35.1 ps at FF
+     - R8
+   * - ``ahb_hclk``, largest offset of a port register from that mean
+     - 4.5 ps at SS, 5.3 ps at TT, 5.8 ps at FF
+     - R8
+   * - Slew at the clock pins of the top's own flops
+     - at most 43.9 ps at TT
+     - R8
 
-The limits are 595 ps of insertion and 100 ps of skew. The latest flop at SS
-is a register of the top's own logic (``u_broadcast.bus_data[77]``, run R4);
-within the network it is a spare flop (``spare_052_flop_0``), which drives
-nothing. No run measured the
-typical corner at the top's own registers. The port budgets count from the
-mean clock arrival at the block's registers, not from the clock pin. Balance
-your tree so that your flops at the other end of each port see the clock at
-that mean arrival, which means that you drive the ``clk`` pin earlier than your
-own flops by the block's insertion.
+The limits are 595 ps of insertion and 100 ps of skew. The latest flop is a
+register of the top's own logic, ``u_broadcast.bus_data[0]`` at SS and
+``u_report.rpt_loc_tag[27]`` at FF (run R8). The project's flat timing runs at
+SS and FF only, so the table gives no typical figure for a flop of any level.
+The port budgets count from the mean clock arrival at the block's port
+registers, not from the clock pin. Balance your tree so that your flops at the
+other end of each port see the clock at that mean arrival, which means that
+you drive the ``clk`` pin earlier than your own flops by the block's
+insertion.
 
 
 Port budgets
@@ -175,10 +189,12 @@ at its registers. The block was timed with every input driven by
 ``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF, with 32 ps of setup
 and 8 ps of hold uncertainty. Minimum delays are 0. Your signals into the block
 must not change before the mean clock arrival, and the block's outputs do not
-change before it either, so your registers may need no more hold than that. The
-slacks are the block's own margin at sign-off (run W1), the worst of each
-group. Runs R4 and R6 did not break their slacks down by port. The worst over the
-whole top in release 1.5 are +113.5 ps of setup and +9.3 ps of hold (run R6).
+change before it either, so your registers may need no more hold than that.
+On release 1.7's layout the worst slacks over the whole top are +121.7 ps of
+setup at SS and +9.9 ps of hold at FF, and that worst hold path starts at a
+dispatch input (``disp_src2_tag[15]``, run R8). The slacks of each group in
+the table were measured on a layout of the top from before release 1.0 (run
+W1), the worst of each group, and no later run broke its slacks down by port.
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +203,8 @@ whole top in release 1.5 are +113.5 ps of setup and +9.3 ps of hold (run R6).
    * - Ports
      - Clock
      - Outside
-     - Setup slack, SS
-     - Hold slack, FF
+     - Setup slack, SS, run W1
+     - Hold slack, FF, run W1
      - Your side
    * - ``disp_*`` inputs
      - ``clk``
@@ -237,17 +253,18 @@ The budgets assume the following of the units around the block.
 
 * Rename launches every dispatch signal from a register and gives
   ``disp_valid`` no logic path from ``disp_ready`` (rule 2 of the interface
-  specification, section Rename's obligations). The hold slack of 7.3 ps at the
-  dispatch inputs is all that covers an early clock at rename's registers, so
-  balance them to the block's mean arrival.
+  specification, section Rename's obligations). The hold slack at the
+  dispatch inputs (+9.9 ps at FF, run R8) is all that covers an early clock at
+  rename's registers, so balance them to the block's mean arrival.
 * Rename and the reorder buffer take ``disp_ready``, ``rpt_*`` and ``cmp_*``
   straight into registers. Rule 3 of rename's obligations counts one register
   on the report path and one cycle to re-steer.
 * The fabric returns HREADYOUT to the slave's own ``ahb_hready`` within the
   same cycle through its multiplexer, which neither budget covers as one path.
-  At sign-off the block's part of that loop took 284 ps out and 278 ps in at SS
-  (run W1, from the slacks of ``ahb_hreadyout`` and ``ahb_hready``), which
-  leaves about 1.9 ns of the 2.5 ns period for your multiplexer and wires.
+  On the layout of run W1, from before release 1.0, the block's part of that
+  loop took 284 ps out and 278 ps in at SS (from the slacks of
+  ``ahb_hreadyout`` and ``ahb_hready``), which left about 1.9 ns of the 2.5 ns
+  period for your multiplexer and wires.
 * The fabric waits for HREADYOUT. The data phase lasts up to 12 ``ahb_hclk``
   cycles while the core is out of reset.
 
@@ -297,7 +314,7 @@ on. The AHB reset alone leaves the core running and its registers as they were.
 The interface specification, section Resets, gives what every port does in
 both cases. With both resets held for their minimum lengths from an unknown
 state, no control output of the RTL or of the top's netlist is unknown after
-reset (runs R3 and R4).
+reset (run R8).
 
 
 Scan
@@ -311,58 +328,49 @@ the east edge. Each chain stays within one level and one clock domain. In
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 26 14 14 30
+   :widths: 22 38 20 20
 
    * - Chains
      - Level
      - Clock
      - Flops
-     - Layout
    * - 0, 4, 8, 12
      - cluster 0 to 3, first chain
      - ``clk``
      - 959
-     - R3
    * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
      - cluster 0 to 3, other chains
      - ``clk``
      - 960
-     - R3
    * - 16, 17, 19, 21, 23
      - network
      - ``clk``
      - 972
-     - R3
    * - 18, 20, 22, 24
      - network
      - ``clk``
      - 973
-     - R3
    * - 25
      - top
      - ``clk``
-     - 445
-     - R4
+     - 446
    * - 26
      - top
      - ``clk``
-     - 446
-     - R4
+     - 445
    * - 27
      - top
      - ``ahb_hclk``
      - 56
-     - R4
 
-The longest chain takes 973 shift cycles, 9.73 us at 10 ns. Every scan flop
-(``SDFHx1``) has only an inverting output, so a chain of odd length returns
-its data inverted, and your pattern tools must read the chains from the
-netlist. The AHB-side chain grew from 53 to 56 flops when the AHB reset fix
-(design review, row D8) added three. In the second stepping the second chain of
-each cluster (chains 1, 5, 9 and 13) takes a spare flop and grows from 960 to
-961 flops, so those chains return their data inverted there and not in the
-base. Every chain of both steppings shifts in the project's scan shift
-simulation, through each partition and through the whole block (runs R3 and R4). The
+The table gives the chain lengths of run R8. The longest chain takes 973 shift
+cycles, 9.73 us at 10 ns. Every scan flop (``SDFHx1``) has only an inverting
+output, so a chain of odd length returns its data inverted, and your pattern
+tools must read the chains from the netlist. In the second stepping the third
+chain of each cluster (chains 2, 6, 10 and 14) takes a spare flop and grows
+from 960 to 961 flops, so those chains return their data inverted there and not
+in the base. Every chain of both steppings shifts in the project's scan shift
+simulation, through each partition and through the whole block (run R8). The
 free spare flops (see Spare cells) are on no chain.
 
 
@@ -374,8 +382,9 @@ in metal alone. A group holds two inverters (``INVx2``), two NAND and two NOR
 gates (``NAND2x1``, ``NOR2x1``), one ``AO22x1`` and one scan flop (``SDFHx1``),
 with a tie-low cell (``TIELOx1``) that holds every input of the group at 0. The
 kit has no two-input multiplexer, so ``AO22x1`` with one of the group's
-inverters on the select serves as one. The groups give about 1% of each level's
-cells at placement.
+inverters on the select serves as one. The number of groups is 1% of the
+level's logic cells at placement, divided by the eight cells of a group and
+rounded up.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +397,7 @@ cells at placement.
      - NOR
      - MUX
      - Flop
-     - Spares, share of cells
+     - Spares, share of logic cells
    * - Cluster (each)
      - 26
      - 52
@@ -398,13 +407,13 @@ cells at placement.
      - 26
      - 208, 1.0%
    * - Network
-     - 71
-     - 142
-     - 142
-     - 142
-     - 71
-     - 71
-     - 568, 1.0%
+     - 72
+     - 144
+     - 144
+     - 144
+     - 72
+     - 72
+     - 576, 1.0%
    * - Top's own area
      - 8
      - 16
@@ -412,21 +421,23 @@ cells at placement.
      - 16
      - 8
      - 8
-     - 64, 1.1%
+     - 64, 1.0%
 
-The block holds 1,464 spare cells in 110 groups (runs S2 and R3). The first half of
+The base block holds 1,472 spare cells in 184 groups (run R8). The grade's
+and the derivative's clusters hold 27 groups each, and the grade's network 71,
+because their netlists differ from the base's (run R8). The first half of
 each level's groups, by number, lies over the logic that late changes touch:
-in a cluster groups 0 to 12 over the issue select and the drivers of the
-register files' write enables and addresses, beside the macros' pin edges; in
-the network groups 0 to 35 over the pool heads and the grant; at the top groups
-0 to 3 over the AHB-Lite slave and the report registers. The other half is
-spread by cell density. The hand-off's ``common/spare_cells.csv``, also kept
-as ``doc/spare_cells.csv``, gives every group's place in its level's own
-coordinates, its cells and its flop's clock net. The top places the clusters as ``u_cluster0`` (N), ``u_cluster1`` (FN),
-``u_cluster2`` (FS) and ``u_cluster3`` (S), so their groups are mirrored
-accordingly. The
-cells are named ``spare_NNN_KIND_I``, and each group's tie net
-``spare_NNN_low``.
+in a cluster groups 0 to 12 (0 to 13 in the grade and the derivative) lie over
+the issue select and the drivers of the register files' write enables and
+addresses, beside the macros' pin edges. In the network groups 0 to 35 lie
+over the pool heads and the grant, and at the top groups 0 to 3 over the
+AHB-Lite slave and the report registers. The other half is spread by cell
+density.
+The hand-off's ``common/spare_cells.csv`` gives every group's place in its
+level's own coordinates, its cells and its flop's clock net. The top places
+the clusters as ``u_cluster0`` (N), ``u_cluster1`` (FN), ``u_cluster2`` (FS)
+and ``u_cluster3`` (S), so their groups are mirrored accordingly. The cells
+are named ``spare_NNN_KIND_I``, and each group's tie net ``spare_NNN_low``.
 
 The spare flops are clocked from a leaf of their level's tree beside them, so
 the tree already carries their load. Their D, SI and SE are tied low and QN is
@@ -436,9 +447,9 @@ spare, take its inputs off the group's tie net, connect them and its output in
 metal, and remove the dont-touch mark. A flop that a change uses stays off the
 chains unless the change stitches it in.
 
-The second stepping is made from the cluster's spares in metal alone (run
-E3). It takes twelve spares of five groups, and every other cell, filler cells
-included, stays as it is in the base:
+The second stepping is made from the base cluster's spares in metal alone
+(runs X1 and R8). It takes eleven spares of three groups, and every other
+cell, filler cells included, stays as it is in the base:
 
 .. list-table::
    :header-rows: 1
@@ -447,30 +458,25 @@ included, stays as it is in the base:
    * - Group
      - Taken by the second stepping
      - Left for a later change
-   * - 011
-     - one INV
-     - one INV, two NAND, two NOR, the AO22 and the flop
-   * - 014
-     - one NOR
-     - two INV, two NAND, one NOR, the AO22 and the flop
-   * - 015
-     - one INV, one NAND and the AO22
-     - one INV, one NAND, two NOR and the flop
+   * - 000
+     - two NOR and the AO22
+     - two INV, two NAND and the flop
    * - 019
-     - the AO22
-     - two INV, two NAND, two NOR and the flop
+     - one INV and the AO22
+     - one INV, two NAND, two NOR and the flop
    * - 020
      - two INV, two NAND, the AO22 and the flop
      - two NOR
 
-Each cluster of the second stepping therefore keeps 196 free spares (48 INV,
-49 NAND, 51 NOR, 23 AO22 and 25 flops) in 25 groups with a free flop, and the
+Each cluster of the second stepping therefore keeps 197 free spares (49 INV,
+50 NAND, 50 NOR, 23 AO22 and 25 flops) in 25 groups with a free flop, and the
 base keeps all 208. The network and the top's own area are the same in both
 revisions and keep all of theirs. The spare-cell table gives each group's free
 spares by kind and the spares taken (columns ``free_*`` and ``taken``, rows
 ``iex_cluster-eco``). Group 020 sits beside the ALU's result register and has
-only its NOR gates left, so a later change there draws on groups 011, 021 and
-023, 10 to 24 um away.
+only its NOR gates left, so a later change there draws on the nearest groups,
+024, 002, 021 and 019, whose centres lie 16.5 to 19.9 um from group 020's in
+R8's layout.
 
 
 Power
@@ -500,17 +506,17 @@ so the core's grid must leave the block that share.
      - 2.3%
      - 0.44%
      - 0.42%
-     - G1
+     - R8
    * - Cluster
      - 0.7%
-     - 0.40%
-     - 0.37%
-     - R3
+     - 0.35%
+     - 0.32%
+     - R8
    * - Network
      - 0.7%
-     - 0.25%
-     - 0.26%
-     - R3
+     - 0.34%
+     - 0.32%
+     - R8
 
 Both analyses hold every M9 stripe at the supply along its whole length. No
 bump pitch or feed from your grid was analysed, so the figures hold only where
@@ -520,23 +526,24 @@ The top's figures come from the project's own IR check. It feeds each
 partition pin shape with the current that the partition's own sign-off run, on
 the same layout, writes through that shape, and judges the drop at every point
 where a partition draws current, out along its M6 pin shapes to the
-partition's own vias. A cluster draws 87% of its current through the six pin
+partition's own vias. A cluster draws 88% of its current through the six pin
 shapes over its register files. The top's M7 landings cover each partition's
 pin shapes from end to end at a pitch of at most 5.4 um, and M8 runs at 5.4 um,
 so the worst points lie within a few um of a landing: 3.08 mV on VDD in
-``u_cluster3`` and 2.91 mV on VSS in ``u_cluster0``, of which about 1 mV runs
-along the pin shape and 1 mV along M8 (run G1). The sign-off command's IR
+``u_cluster3`` and 2.91 mV on VSS in ``u_cluster0``, of which 0.7 to 0.9 mV
+runs along the pin shape and 1.3 mV along M8 (run R8). The sign-off command's IR
 check at the top, which draws each partition's whole power at one terminal at
-its centre, reads 1.995% on VDD and 1.585% on VSS (runs W4 and R4). A landing
-pair stands 0.34 to 0.40 um from each cluster's centre. With the centre
-between pairs that check read 2.81% and 2.45% (run G1), over the top's 2.3%,
-so a change of the partition's width or of the landing pitch calls for that
-check again.
+its centre, reads 1.992% on VDD in ``u_cluster3`` and 1.582% on VSS in
+``u_cluster1`` (run R8). On the grid of run G1, which release 1.3 took, a
+landing pair stood 0.34 to 0.40 um from each cluster's centre, and with the
+centre between pairs that check read 2.81% and 2.45%, over the top's 2.3%. A
+change of the partition's width or of the landing pitch therefore calls for
+that check again.
 
 The grid's largest currents on this load are 1.14 mA through a landing (28
-V6 cuts, 0.04 mA a cut), 2.3 mA through an M8-M9 via (196 cuts) and 1.6 mA
-along an M8 stripe (1.0 mA per um of width) (run G1). The kit states no
-current-density limits, so electromigration was not judged; check these
+V6 cuts, 0.04 mA a cut), 2.27 mA through an M8-M9 via (196 cuts) and 1.62 mA
+along an M8 stripe (1.01 mA per um of width) (run R8). The kit states no
+current-density limits, so electromigration was not judged. Check these
 currents against your process's limits.
 
 The power figures are the sign-off command's, on the testbench's workload at
@@ -554,28 +561,27 @@ all. For the core's power budget the complex is given both ways:
      - Of which macros
      - Each macro at 2 mW alone
    * - Cluster, each
-     - 53.22 mW
-     - 43.08 mW (6 x 7.18)
-     - 22.15 mW
+     - 53.13 mW
+     - 43.06 mW (6 x 7.18)
+     - 22.07 mW
    * - Network
-     - 23.59 mW
+     - 24.15 mW
      - none
-     - 23.59 mW
+     - 24.15 mW
    * - Top's own logic
-     - 5.11 mW
+     - 4.95 mW
      - none
-     - 5.11 mW
+     - 4.95 mW
    * - Complex
      - 241.6 mW
-     - 172.3 mW (24 macros)
-     - 117.3 mW
+     - 172.2 mW (24 macros)
+     - 117.4 mW
 
 The measured figure holds both the macro's Liberty power and the limits'
 2 mW, which the specification set as a macro's whole share. The register
 file's model is a typical-corner stand-in, so both macro figures are
-estimates. The partitions' figures come from the sign-off runs of release 1.2
-(run R3), the top's and the complex's from those of release 1.3 (run R4); the
-second stepping adds 0.01 mW.
+estimates. Every figure in the table comes from the sign-off runs of release
+1.7 (run R8). The second stepping adds 0.01 mW to the complex.
 
 AHB-Lite
 --------
@@ -616,11 +622,11 @@ held before the first metal layer until the second stepping is chosen. The
 hand-off lists the layers that differ, with the count of differing shapes in
 each, for the cluster and for the top (``eco/masks/iex_cluster.csv`` and
 ``eco/masks/iex.csv``), and a picture of the changed wiring over the cluster
-(``eco/masks/iex_cluster.png``):
+(``eco/masks/iex_cluster.png``).
 
 Mask layers that differ from the base, with the number of differing shapes in
-each (runs R3 and R4). Every other layer, each one below M1 among them, is the same in
-both revisions:
+each (run R8). Every other layer, each one below M1 among them, is the same
+in both revisions:
 
 .. list-table::
    :header-rows: 1
@@ -632,44 +638,44 @@ both revisions:
      - Top
    * - M2
      - 20/0
-     - 149
-     - 596
+     - 117
+     - 468
    * - V1
      - 21/0
-     - 124
-     - 496
+     - 78
+     - 312
    * - V2
      - 25/0
-     - 233
-     - 932
+     - 215
+     - 860
    * - M3
      - 30/0
-     - 152
-     - 608
+     - 149
+     - 596
    * - V3
      - 35/0
-     - 119
-     - 476
+     - 124
+     - 496
    * - M4
      - 40/0
-     - 77
-     - 308
+     - 81
+     - 324
    * - V4
      - 45/0
-     - 72
-     - 288
+     - 70
+     - 280
    * - M5
      - 50/0
-     - 34
-     - 136
+     - 36
+     - 144
    * - V5
      - 55/0
-     - 18
-     - 72
+     - 20
+     - 80
    * - M6
      - 60/0
-     - 8
-     - 32
+     - 10
+     - 40
 
 .. list-table::
    :header-rows: 1
@@ -681,41 +687,41 @@ both revisions:
      - Run
    * - Cells added, removed or moved on the routed base
      - none
-     - none; 12 spare cells taken
-     - R3
+     - none, 11 spare cells taken
+     - R8
    * - Nets rerouted
      - none
-     - 31
-     - R3
-   * - Flops in its second scan chain
+     - 27
+     - R8
+   * - Flops in its third scan chain (``scan_in[2]``)
      - 960
      - 961
-     - R3
-   * - Setup slack at SS, hold slack at FF
-     - +104.2 ps, +7.2 ps
-     - +66.2 ps, +7.2 ps
-     - R3
+     - R8
+   * - Setup slack at SS, hold slack at FF, at the sign-off budgets
+     - +20.8 ps, +7.7 ps
+     - +20.8 ps, +7.6 ps
+     - R8
    * - Power on the workload
-     - 53.22 mW
-     - 53.23 mW
-     - R3
+     - 53.13 mW
+     - 53.13 mW
+     - R8
    * - Sign-off of the cluster
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - R3
+     - R8
 
 The top with the second stepping's cluster is built by ``make eco-route-iex``
-on the same network and the same top logic as the base. Runs R3 and R4 ran the
+on the same network and the same top logic as the base. Run R8 ran the
 sign-off command on it as on the base top, and the hand-off's ``MANIFEST``
 states for each level of each stepping which sign-off run passed on its files.
-The behaviour differs only for an operation that reads an absent
-operand, which rename never causes while it keeps its obligations. Only the
+The behaviour differs only for an operation that reads an absent operand,
+which rename never causes while it keeps its obligations. Only the
 second stepping then completes that operation with ``cmp_exc`` = 0xF. The
 interface specification, section Second stepping, gives what rename and the
 reorder buffer must then do, and the notes Second-stepping ECO: machine check
-on an absent operand describe the change. Release 1.1's second stepping added
-six cells to the cluster and changed its base layers; it stays buildable from
-commit a20f79a.
+on an absent operand describe the change. The second stepping of each earlier
+release rests on that release's base layout. Release 1.6's stays buildable
+from commit 4243d99, and release 1.1's from commit a20f79a.
 
 
 Speed grade at 1066 MHz
@@ -725,8 +731,10 @@ The speed grade is the base revision built for a 1066 MHz core clock (period
 938.1 ps), for cores whose memory controller runs LPDDR5X-8533. It has the
 base's function cycle for cycle, its outline and its pins on the same layers,
 at the same places and in the same order, so it drops into the base's slot of
-your floorplan. The sign-off command's frozen check holds its top to the base
-top's ports, pins, pin order and outline (run K8). Its views are in
+your floorplan. The grade's flow keeps the base top's ports, pins, pin order
+and outline, and the sign-off command's frozen check held its top to them from
+run K8 to release 1.6 (runs R7). That check had no result on release 1.7's
+layout of the grade's top. Its views are in
 ``build/handoff/grade_1066/<level>/``, named as the base's, with its own
 functional SDC under the base's name.
 
@@ -758,9 +766,12 @@ These budgets keep the base budgets' share of the period. They assume that
 rename and the reorder buffer close at 1066 MHz with the same share, so
 confirm them against your own timing before you take the grade.
 
-The figures of both come from the whole sign-off of release 1.5 and its own
-checks on the same layouts (runs R6). The partitions are release 1.4's
-layouts, timed against their sign-off budgets.
+The figures of both come from the sign-off runs of release 1.7 (runs R8),
+and the base's flat timing, Vt mix and own IR figures from the project's own
+checks on the same layouts. The partitions are timed against their sign-off
+budgets. The grade's top has no sign-off result in R8, and the project's own
+checks did not run on the grade, so those figures of the grade were not
+measured on release 1.7's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -770,49 +781,50 @@ layouts, timed against their sign-off budgets.
      - Base, 933 MHz
      - Grade, 1066 MHz
    * - Setup slack at SS: cluster, network, top
-     - +32.6, +17.4, +113.5 ps
-     - +22.1, +27.1, +68.6 ps
-   * - Hold slack: cluster, network, top
-     - +7.2, +3.9, +9.3 ps
-     - +7.1, +7.4, +9.4 ps
+     - +20.8, +29.7, +121.7 ps
+     - +9.6, +25.0 ps, top not measured
+   * - Hold slack at FF: cluster, network, top
+     - +7.7, +11.1, +9.9 ps
+     - +8.2, +11.5 ps, top not measured
    * - Flat setup at SS, flat hold at SS and FF
-     - +34.0, +19.5, +2.2 ps
-     - +29.6, +25.0, +7.2 ps
+     - +38.1, +7.3, +1.5 ps
+     - not measured
    * - ``clk``, insertion and skew across the levels
-     - 396.6 and 29.0 ps at SS, 244.7 and 24.1 ps at FF
-     - 376.6 and 24.7 ps at SS, 240.0 and 23.0 ps at FF
+     - 408.2 and 41.6 ps at SS, 246.7 and 24.7 ps at FF
+     - not measured
    * - Power on the workload at TT: cluster, network, complex
-     - 53.2, 23.6, 241.7 mW
-     - 58.8, 26.4, 267.5 mW
+     - 53.1, 24.1, 241.6 mW
+     - 58.8, 26.7 mW, complex not measured
    * - Leakage at TT: cluster, network, top's own cells
-     - 0.804, 0.105, 0.041 mW
-     - 0.809, 0.104, 0.028 mW
+     - 0.804, 0.142, 0.036 mW
+     - 0.813, 0.100 mW, top not measured
    * - SLVT share: cluster, network, top
-     - 0.9%, 5.5%, 19.4%
-     - 2.8%, 5.6%, 11.9%
+     - 1.2%, 12.2%, 15.2%
+     - not measured
    * - Static drop at the top, own check (VDD, VSS)
      - 0.44%, 0.42%
-     - 0.48%, 0.46%
+     - not measured
    * - Static drop at the top, sign-off command (VDD)
-     - 1.995%
-     - 2.205%
-   * - Static drop in a cluster, in the network
-     - 0.40%, 0.26%
-     - 0.42%, 0.56%
+     - 1.992%
+     - not measured
+   * - Static drop in a cluster, in the network (worse rail)
+     - 0.35%, 0.34%
+     - 0.41%, 0.32%
 
-Power grows with the clock, by 10.7% for the complex, almost all of it in
-the register files' Liberty power. The grade's SLVT cells add 0.005 mW of
-leakage to each cluster and none to the network, whose share is the base's,
-so leakage is not a reason to choose between the two. The grade's top uses
-the released grid. On the grade's load the own IR check reads 0.48% of the
-top's 2.3%, and the sign-off command's model, which draws each partition's
-whole power at its centre, reads 2.205% on VDD and 1.752% on VSS (run R6).
-That model put the grade's top over the top's former share of 2%, and it is
-within the present 2.3% (run I3).
+The grade's cluster draws 10.7% more than the base's on the workload, three
+quarters of it in the register files' Liberty power, and its network 10.4%
+more. The grade's cluster leaks 0.008 mW more than the base's and its network
+0.042 mW less, so leakage is not a reason to choose between the two. The
+grade's top uses the released grid. On release 1.6's layouts the sign-off
+command's model of the grade's top, which draws each partition's whole power
+at its centre, read 2.205% on VDD and 1.752% on VSS, within the top's 2.3%
+(runs R6 and R7). It was not measured on release 1.7's layout.
 
-In release 1.5 the testbench's AHB case raises holdback by construction and
-passes at both clocks from every start state (run H1), and the grade's
-partitions hold budgets that the top keeps in every group (runs U4 and R6).
+The testbench's AHB case passes at the grade's clock, in RTL and at gate
+level from four start states, in the sign-off runs of both grade partitions
+(runs R8). Whether the grade's partitions hold budgets that the top keeps in
+every group was last judged on the layouts of releases 1.5 and 1.6 (runs R6
+and R7), and not on release 1.7's.
 
 
 Low-power derivative
@@ -836,37 +848,41 @@ files.
 In each cluster the twelve register-file clocks run through clock gates whose
 test enable is ``scan_en``. Every gated clock therefore runs in ``shift``, and
 the chains keep the base's ports and clocks. A cluster holds 3,994 flops
-against the base's 3,865, the bank fields among them (run L1), so its chains
-are longer, and your pattern tools read their lengths from the netlist.
+against the base's 3,865, spare flops and the bank fields among them (run R8),
+so its chains are longer, and your pattern tools read their lengths from the
+netlist.
 
 The gates are leaves of the cluster's own tree, and the cluster's flops keep
 the base's insertion. The specification, section Low-power derivative, gives
-the derivative's clock figures, and its results give the power on the
-workload.
+the derivative's clock figures. On the workload a cluster of the derivative
+draws 37.4 mW against the base's 53.1 mW, and the complex 178.8 mW against
+241.6 mW (run R8).
 
 
 Open items
 ----------
 
-In release 1.6 (runs R7) every level of all four products ends in SIGNOFF
-PASS with the release bars. These items stay open:
+In release 1.7 (runs R8) every level of the base, the second stepping and
+the derivative, and the grade's cluster and network, end in SIGNOFF PASS with
+the release bars. These items stay open:
 
-* The sign-off command's IR check at the top passes by 0.095% on VDD at
-  1066 MHz (2.205% of 2.3%) and by 0.305% at 933 MHz (1.995%), and both
-  figures rest on a landing pair standing 0.34 to 0.40 um from each
-  cluster's centre, where its model draws the cluster's power (see Power).
-
+* The grade's top has no sign-off result on release 1.7's layout, and the
+  project's own checks (flat timing, budgets, Vt mix, own IR) have not run on
+  any of the grade's layouts.
+* The sign-off command's IR check at the top passes by 0.308% on VDD at
+  933 MHz (1.992% of 2.3%, run R8). At 1066 MHz it read 2.205% on release
+  1.6's layout and has not been measured on release 1.7's. Both rest on a
+  landing pair standing close to each cluster's centre, where the check's
+  model draws the cluster's power (see Power).
+* The base's flat hold slack at FF is +1.5 ps (run R8), the thinnest timing
+  margin of the release.
 * The kit states no current-density limits, so electromigration was not
-  judged; the grid's largest currents are given under Power.
+  judged. The grid's largest currents are given under Power.
 * The register file has a typical-corner model only, so every timing figure
   that involves it is an estimate, and so are the macros' power figures.
 * The interface checker sees no retirement, so it judges rule 7 by the
   completion of the producer and of every reader. A reallocation after those
   completions but before the register's next writer retires passes it. It
   does not judge rules 2 to 6 or 9.
-
-* For the 1066 MHz grade: its top has had no whole sign-off run since the
-  split moved to 2.3% and 0.7%. Its release run failed on the IR check alone,
-  whose figures are within the present shares (run I3).
 
 The README lists these and the project's other open items.

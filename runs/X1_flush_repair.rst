@@ -146,5 +146,6 @@ margin at its sign-off budgets is the thinnest of the set, +9.6 ps against +22.1
 
 One step went wrong in the work folder: a make call with another thread count (4) rebuilt the base cluster
 from synthesis, since the thread count is an input of every stage, and the second stepping's ECO on it.
-The ECO's figures in its document come from that run. Run R8 builds every level at 8 threads from a clean
-clone and compares.
+The ECO's figures in its document come from that run. The clean clone of run R8, built at 8 threads, gave
+the same synthesized netlists and the same final DEF of every level of the base, the second stepping and
+the derivative, byte for byte.
