@@ -142,3 +142,12 @@ X1,fccc5f1,iex_cluster-lp,route (flow),50.2,0,7.0,0,0,5200,19904,sign-off --only
 X1,fccc5f1,iex_cluster-1066,route (flow),26.2,0,8.2,0,0,5097,19376,sign-off --only: setup +9.6 ps hold +8.2 ps; power 58.80 mW
 X1,fccc5f1,iex_network-1066,route (flow),22.5,0,7.0,0,0,8746,51972,sign-off --only: setup +25.0 ps hold +11.5 ps; power 26.67 mW
 X1,fccc5f1,iex-1066,route (flow),28.6,0,9.7,0,0,57202,2655,sign-off --only: setup +112.9 ps hold +9.8 ps
+R8,5e51c64,iex_cluster,release (whole),20.8,0,7.7,0,0,3334,19257,SIGNOFF PASS with the release bars: 29 checks (lock N/A: clone without the lock folder)
+R8,5e51c64,iex_network,release (whole),29.7,0,11.1,0,0,8837,52730,SIGNOFF PASS with the release bars: 28 checks (lock N/A)
+R8,5e51c64,iex,release (whole),121.7,0,9.9,0,0,1021,2652,SIGNOFF PASS with the release bars: 31 checks; power 241.6 mW; IR 1.992%; own checks 16 of 16 (flat hold FF +1.5 ps)
+R8,5e51c64,iex_cluster-eco,release (whole),20.8,0,7.6,0,0,3334,19184,SIGNOFF PASS with the release bars: 29 checks (lock N/A)
+R8,5e51c64,iex-eco,release (whole),121.7,0,9.9,0,0,1021,2652,SIGNOFF PASS with the release bars: 30 checks; own checks 17 of 17
+R8,5e51c64,iex_cluster-lp,release (whole),55.1,0,7.0,0,0,3490,19904,SIGNOFF PASS with the release bars: 30 checks; power 37.44 mW (goal 46.0) (lock N/A)
+R8,5e51c64,iex-lp,release (whole),159.7,0,9.9,0,0,1021,2652,SIGNOFF PASS with the release bars: 30 checks; complex 178.85 mW (goal 212.0); own checks 14 of 14 (utilization 54.0%)
+R8,5e51c64,iex_cluster-1066,release (whole),9.6,0,8.2,0,0,3388,19376,SIGNOFF PASS with the release bars: 28 checks (lock N/A)
+R8,5e51c64,iex_network-1066,release (whole),25.0,0,11.5,0,0,8697,51972,SIGNOFF PASS with the release bars: 27 checks (lock N/A)
