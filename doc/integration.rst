@@ -11,12 +11,13 @@ register, and the specification gives the design behind them.
 
 Release 1.7 (runs R8) laid out every level of all four products anew, from one
 clean checkout, and ran the sign-off command with its release bars on each
-level. The project's own checks of the base, the second stepping and the
-derivative passed on the same layouts. The top keeps its outline, pins and
-power grid, and the network keeps its outline of 221.184 by 77.760 um in every
-product. The figures below come from R8 unless a row or sentence names another
-run, and Open items names the levels without a sign-off result in R8. Figures
-that rest on the register file's typical-only model are estimates.
+level; runs R9 judged the grade's levels whole in the same checkout. Every
+level ends in SIGNOFF PASS, and the project's own checks of all four products
+passed on the same layouts. The top keeps its outline, pins and power grid,
+and the network keeps its outline of 221.184 by 77.760 um in every product.
+The figures below come from R8, and the grade's from R9, unless a row or
+sentence names another run. Figures that rest on the register file's
+typical-only model are estimates.
 
 Some figures that a new layout can change were not measured again on release
 1.7's layouts. They were measured on earlier layouts, so take them as a guide
@@ -29,11 +30,6 @@ to the present one only:
   centre, and the sign-off command's IR check with a cluster centre between
   pairs (2.81% and 2.45%), measured on the grid of run G1, which release 1.3
   took.
-* Speed grade: every figure of the grade's top (timing, power, static drop
-  and the frozen check of its pins) and every figure of the project's own
-  checks on the grade. The grade's top and its own checks had no result on
-  release 1.7's layouts, so the notes give release 1.6's figures for them
-  where they give any (runs R6 and R7).
 
 
 Views
@@ -732,9 +728,8 @@ The speed grade is the base revision built for a 1066 MHz core clock (period
 base's function cycle for cycle, its outline and its pins on the same layers,
 at the same places and in the same order, so it drops into the base's slot of
 your floorplan. The grade's flow keeps the base top's ports, pins, pin order
-and outline, and the sign-off command's frozen check held its top to them from
-run K8 to release 1.6 (runs R7). That check had no result on release 1.7's
-layout of the grade's top. Its views are in
+and outline, and the sign-off command's frozen check holds its top to them
+(0 changes on release 1.7's layout, runs R9). Its views are in
 ``build/handoff/grade_1066/<level>/``, named as the base's, with its own
 functional SDC under the base's name.
 
@@ -766,12 +761,10 @@ These budgets keep the base budgets' share of the period. They assume that
 rename and the reorder buffer close at 1066 MHz with the same share, so
 confirm them against your own timing before you take the grade.
 
-The figures of both come from the sign-off runs of release 1.7 (runs R8),
-and the base's flat timing, Vt mix and own IR figures from the project's own
-checks on the same layouts. The partitions are timed against their sign-off
-budgets. The grade's top has no sign-off result in R8, and the project's own
-checks did not run on the grade, so those figures of the grade were not
-measured on release 1.7's layouts.
+The base's figures come from the sign-off runs of release 1.7 (runs R8) and
+the grade's from those of runs R9, on release 1.7's layouts, with the flat
+timing, Vt mix and own IR figures from the project's own checks on the same
+layouts. The partitions are timed against their sign-off budgets.
 
 .. list-table::
    :header-rows: 1
@@ -782,31 +775,31 @@ measured on release 1.7's layouts.
      - Grade, 1066 MHz
    * - Setup slack at SS: cluster, network, top
      - +20.8, +29.7, +121.7 ps
-     - +9.6, +25.0 ps, top not measured
+     - +9.6, +25.0, +112.9 ps
    * - Hold slack at FF: cluster, network, top
      - +7.7, +11.1, +9.9 ps
-     - +8.2, +11.5 ps, top not measured
+     - +8.2, +11.5, +9.8 ps
    * - Flat setup at SS, flat hold at SS and FF
      - +38.1, +7.3, +1.5 ps
-     - not measured
+     - +31.4, +19.8, +8.7 ps
    * - ``clk``, insertion and skew across the levels
      - 408.2 and 41.6 ps at SS, 246.7 and 24.7 ps at FF
-     - not measured
+     - 383.9 and 30.9 ps at SS, 238.1 and 21.0 ps at FF
    * - Power on the workload at TT: cluster, network, complex
      - 53.1, 24.1, 241.6 mW
-     - 58.8, 26.7 mW, complex not measured
+     - 58.8, 26.7, 267.5 mW
    * - Leakage at TT: cluster, network, top's own cells
      - 0.804, 0.142, 0.036 mW
-     - 0.813, 0.100 mW, top not measured
+     - 0.813, 0.100, 0.026 mW
    * - SLVT share: cluster, network, top
      - 1.2%, 12.2%, 15.2%
-     - not measured
+     - 3.8%, 4.8%, 8.7%
    * - Static drop at the top, own check (VDD, VSS)
      - 0.44%, 0.42%
-     - not measured
+     - 0.48%, 0.46%
    * - Static drop at the top, sign-off command (VDD)
      - 1.992%
-     - not measured
+     - 2.204%
    * - Static drop in a cluster, in the network (worse rail)
      - 0.35%, 0.34%
      - 0.41%, 0.32%
@@ -815,16 +808,15 @@ The grade's cluster draws 10.7% more than the base's on the workload, three
 quarters of it in the register files' Liberty power, and its network 10.4%
 more. The grade's cluster leaks 0.008 mW more than the base's and its network
 0.042 mW less, so leakage is not a reason to choose between the two. The
-grade's top uses the released grid. On release 1.6's layouts the sign-off
-command's model of the grade's top, which draws each partition's whole power
-at its centre, read 2.205% on VDD and 1.752% on VSS, within the top's 2.3%
-(runs R6 and R7). It was not measured on release 1.7's layout.
+grade's top uses the released grid. The sign-off command's model of the
+grade's top, which draws each partition's whole power at its centre, reads
+2.204% on VDD and 1.752% on VSS, within the top's 2.3% by 0.096% on VDD
+(runs R9; release 1.6's layout read 2.205%).
 
 The testbench's AHB case passes at the grade's clock, in RTL and at gate
-level from four start states, in the sign-off runs of both grade partitions
-(runs R8). Whether the grade's partitions hold budgets that the top keeps in
-every group was last judged on the layouts of releases 1.5 and 1.6 (runs R6
-and R7), and not on release 1.7's.
+level from four start states, in the sign-off runs of every grade level
+(runs R9). The grade's top keeps its side of all 57 budget groups
+of the grade's partitions on release 1.7's layouts (runs R9).
 
 
 Low-power derivative
@@ -862,16 +854,13 @@ draws 37.4 mW against the base's 53.1 mW, and the complex 178.8 mW against
 Open items
 ----------
 
-In release 1.7 (runs R8) every level of the base, the second stepping and
-the derivative, and the grade's cluster and network, end in SIGNOFF PASS with
-the release bars. These items stay open:
+In release 1.7 every level of all four products ends in SIGNOFF PASS with
+the release bars (runs R8, and runs R9 for the grade). These items stay
+open:
 
-* The grade's top has no sign-off result on release 1.7's layout, and the
-  project's own checks (flat timing, budgets, Vt mix, own IR) have not run on
-  any of the grade's layouts.
 * The sign-off command's IR check at the top passes by 0.308% on VDD at
-  933 MHz (1.992% of 2.3%, run R8). At 1066 MHz it read 2.205% on release
-  1.6's layout and has not been measured on release 1.7's. Both rest on a
+  933 MHz (1.992% of 2.3%, run R8) and by 0.096% at 1066 MHz (2.204%, runs
+  R9). Both rest on a
   landing pair standing close to each cluster's centre, where the check's
   model draws the cluster's power (see Power).
 * The base's flat hold slack at FF is +1.5 ps (run R8), the thinnest timing

@@ -72,7 +72,8 @@ Port budgets, the top's side        57 of 57         57 of 57         not run   
 The flat hold at FF of the base, +1.5 ps (release 1.6: +2.2 ps), is the thinnest figure of the release; the
 network's SLVT share rose from 5.5% to 12.2% with its new layout.
 
-The grade's top shows run X1's partial figures in the table; the grade's own checks did not run.
+The grade's top shows run X1's partial figures in the table; the grade's own checks did not run in runs R8.
+Runs R9 gives the grade's whole figures.
 
 Grade's top
 -----------
@@ -82,8 +83,11 @@ closed, its run with the release bars had passed 26 checks (lock, design, size, 
 electrical, slack, corners, grid, crossings, power, routing, clocks, constrained, exceptions, sdc, macros,
 coverage, IR and the gate-level runs) and had not yet given its mutant, DRC,
 fault, goal, level and record checks, so the grade's top and the grade's own
-checks have no result for release 1.7. Run X1's partial run of the same layout passed its layout and timing
+checks have no result in runs R8. Run X1's partial run of the same layout passed its layout and timing
 checks (setup +112.9 ps, hold +9.8 ps).
+
+Runs R9 then judged the grade whole in the same clone, on the same layouts, and ran its own checks: all
+three levels end in SIGNOFF PASS with the release bars and the own checks pass 17 of 17 (``runs/R9_grade_release.rst``).
 
 Hand-off
 --------
@@ -91,6 +95,7 @@ Hand-off
 ``make handoff`` (5 minutes, after the 933 MHz products' runs) copied 131 files of ten levels and wrote the
 manifest at commit 5e51c64. It marks nine levels signed off and the grade's top NOT signed off, since that
 top's run had not ended. ``doc/spare_cells.csv`` is its spare-cell table.
+Runs R9 wrote it again after the grade's top had passed, and it then marks all ten levels signed off.
 
 CI
 --

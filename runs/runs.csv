@@ -151,3 +151,6 @@ R8,5e51c64,iex_cluster-lp,release (whole),55.1,0,7.0,0,0,3490,19904,SIGNOFF PASS
 R8,5e51c64,iex-lp,release (whole),159.7,0,9.9,0,0,1021,2652,SIGNOFF PASS with the release bars: 30 checks; complex 178.85 mW (goal 212.0); own checks 14 of 14 (utilization 54.0%)
 R8,5e51c64,iex_cluster-1066,release (whole),9.6,0,8.2,0,0,3388,19376,SIGNOFF PASS with the release bars: 28 checks (lock N/A)
 R8,5e51c64,iex_network-1066,release (whole),25.0,0,11.5,0,0,8697,51972,SIGNOFF PASS with the release bars: 27 checks (lock N/A)
+R9,5e51c64,iex_cluster-1066,release (whole),9.6,0,8.2,0,0,3388,19376,SIGNOFF PASS with the release bars: 29 checks (lock compared)
+R9,5e51c64,iex_network-1066,release (whole),25.0,0,11.5,0,0,8697,51972,SIGNOFF PASS with the release bars: 28 checks (lock compared)
+R9,5e51c64,iex-1066,release (whole),112.9,0,9.8,0,0,1053,2655,SIGNOFF PASS with the release bars: 31 checks; complex 267.5 mW; IR 2.204% within 2.3%; own checks 17 of 17 (flat setup +31.4 ps; hold +8.7 ps FF)

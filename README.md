@@ -23,28 +23,26 @@ table and the records of the runs that decided something are in `runs/`.
 Release 1.7 is commit 5e51c64. Every level of all four products was built from a clean clone of that
 commit at 8 threads and judged whole by the sign-off command with its release bars: the 933 MHz products
 (base, second stepping and derivative) with `make signoff SIGNOFF_ARGS="--release -j 5" SIGNOFF_JOBS=3`,
-followed by their own checks, and beside them the grade with `GRADE=1066` (`-j 3`, two jobs), whose top's
-run had not ended when the session closed; then `make handoff`: runs R8, recorded in
-`runs/R8_release.rst`. The figures that the
-record check compares with were recorded on the same layouts before the release (run X1). A clean clone of commit
-5e51c64 with an empty HOME was running CI (`.ci/run`) when the session closed, with its first 15 of 29
-steps passed (bench with coverage and mutants, the cluster through placement with its checks, equivalence,
-the own checks' planted faults, the interface checker and the pool proof).
-Commits after 5e51c64 touch only documents (the README, `doc/`, `runs/`).
+followed by their own checks (runs R8, `runs/R8_release.rst`), and the grade with
+`make signoff GRADE=1066 SIGNOFF_ARGS="--release -j 5" SIGNOFF_JOBS=3` and its own checks in the same clone
+on the same layouts (runs R9, `runs/R9_grade_release.rst`); then `make handoff`. The figures that the
+record check compares with were recorded on the same layouts before the release (run X1). A clean clone of
+commit e9e0ff1 (the release's sources with the documents of runs R8) with an empty HOME passed CI
+(`.ci/run`), all 29 steps in 29 minutes (runs R9). Commits after 5e51c64 touch only documents (the README,
+`doc/`, `runs/`).
 
 | Level | Base, 933 MHz | Second stepping, 933 MHz | Grade, 1066 MHz | Low-power derivative, 933 MHz |
 |---|---|---|---|---|
-| `iex_cluster` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks, frozen base layers) | SIGNOFF PASS (28 checks) | SIGNOFF PASS (30 checks, power goal at most 46.0 mW: 37.4 mW) |
-| `iex_network` | SIGNOFF PASS (28 checks) | the base network | SIGNOFF PASS (27 checks) | the base network |
-| `iex` | SIGNOFF PASS (31 checks) | SIGNOFF PASS (30 checks) | run not ended (see Open) | SIGNOFF PASS (30 checks, power goal at most 212.0 mW: 178.9 mW) |
-| Own checks | 16 of 16 | 17 of 17 | not run (see Open) | 14 of 14 |
+| `iex_cluster` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks, frozen base layers) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks, power goal at most 46.0 mW: 37.4 mW) |
+| `iex_network` | SIGNOFF PASS (28 checks) | the base network | SIGNOFF PASS (28 checks) | the base network |
+| `iex` | SIGNOFF PASS (31 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) | SIGNOFF PASS (30 checks, power goal at most 212.0 mW: 178.9 mW) |
+| Own checks | 16 of 16 | 17 of 17 | 17 of 17 | 14 of 14 |
 
-Every level of the base, the second stepping and the derivative ends in SIGNOFF PASS with the release bars,
-the derivative's power goals among them, with no pending row, and so do the grade's partitions. The
-partition runs count one check fewer than in release 1.6 because the clone stood where the lock could not
-be compared (N/A); the tops compared it, and `signoff lock` passes at the release commit. `make handoff` lists 131 files of ten
-levels; its manifest marks nine levels signed off and the grade's top not, since that top's run had not
-ended when it was written (see Open).
+Every level of all four products ends in SIGNOFF PASS with the release bars, the derivative's power goals
+among them, with no pending row. The partition runs of runs R8 count one check fewer than those of runs R9
+because that clone first stood where the lock could not be compared (N/A); the tops compared it, and
+`signoff lock` passes at the release commit. `make handoff` lists 131 files of ten levels, and its manifest
+marks all ten signed off (runs R9).
 
 Release 1.6 is commit 4243d99, with its figures in `runs/R7_release.rst`. Every level of every product
 was laid out anew for release 1.7, so no layout or mask of release 1.6 is kept; release 1.6's second
@@ -103,30 +101,30 @@ typical-only model, so those figures are estimates.
 | Second stepping, cells added, removed or moved | 200 | | none (11 spares taken, 27 nets rerouted), base layers frozen | X1 (`make eco-bounds`), R8 (sign-off) |
 | Second stepping, mask layers that differ | metal and via only | | 5 metal and 5 via layers, at the cluster and the top | X1 (`make mask-diff`), R8 |
 
-The 1066 MHz grade, from runs R8 (sign-off command and own checks on the same layouts) unless another
-run is named:
+The 1066 MHz grade, from runs R9 (sign-off command and own checks on release 1.7's layouts, the same
+as those of runs R8) unless another run is named:
 
 | Target | Limit | Grade, 1066 MHz | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 0.9381 ns | cluster +9.6 ps on its sign-off budgets, network +25.0 ps, top +112.9 ps (run X1's partial run; the whole run had not ended) | R8 (sign-off) |
-| Hold at SS and FF | 0 ps | cluster +8.2 ps, network +11.5 ps, top +9.8 ps (X1) | R8 (sign-off) |
-| Flat setup and hold, all levels | 0 ps | not run for release 1.7 | R8 (own flat timing) |
-| Clock insertion and skew, across levels | 595 ps, 100 ps | not run for release 1.7 | R8 (own flat timing) |
-| Partition insertion, pin to flop | 280 ps | not run for release 1.7 | R8 (own partition clock check) |
-| Partition port budgets, the top's side | the grade's sign-off shares | not run for release 1.7 | R8 (`make own-budgets`) |
-| Outline and pins of the top | the base's | the same ports, pins, pin order and outline (the top's frozen check passed) | R8 (frozen check) |
-| Outline of each partition | the base's | 160.704 x 60.480 and 221.184 x 77.760 um, as the base | R8 (sign-off figures), X1 |
-| Results per cycle, global per cycle | 4, 2 | 4.000, 2.000 | R8 (workload run) |
-| SLVT share | 32% | not run for release 1.7 | R8 (own Vt check) |
-| Utilization at placement | cluster 52% +/- 2, network 50% +/- 2 | not run for release 1.7 (the sign-off command reads 54.6% and 52.8% routed) | R8 (own floorplan check) |
-| Power on the workload at TT | | cluster 58.8 mW, network 26.7 mW, complex not measured for release 1.7 | R8 (sign-off) |
-| Leakage at TT | | cluster 0.813 mW, network 0.100 mW | R8 (sign-off) |
-| Static IR drop, partitions | 0.7% | cluster 0.41%, network 0.32% | R8 (sign-off) |
-| Static IR drop, top | 2.3% | not measured for release 1.7 | R8 |
-| Router violations, DRC, LVS | none | none at every level of the partitions; the top passed routing and LVS, and its DRC had not run | R8 (sign-off) |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | cluster 27 and 20, network 26 and 16, top not run | R8 (sign-off) |
-| Gate-level runs | every case | every case at the partitions, the top's not yet run | R8 (sign-off) |
-| Equivalence of the routed netlists with the RTL | | every level EQUIVALENT (the top's equiv and rtl checks passed) | R8 (sign-off) |
+| Core clock, setup at SS with OCV | 0.9381 ns | cluster +9.6 ps on its sign-off budgets, network +25.0 ps, top +112.9 ps | R9 (sign-off) |
+| Hold at SS and FF | 0 ps | cluster +8.2 ps, network +11.5 ps, top +9.8 ps | R9 (sign-off) |
+| Flat setup and hold, all levels | 0 ps | setup +31.4 ps at SS, hold +19.8 ps at SS and +8.7 ps at FF | R9 (own flat timing) |
+| Clock insertion and skew, across levels | 595 ps, 100 ps | 383.9 ps and 30.9 ps at SS, 238.1 ps and 21.0 ps at FF | R9 (own flat timing) |
+| Partition insertion, pin to flop | 280 ps | latest flop: cluster 141.2 ps, network 171.5 ps at SS | R9 (own partition clock check) |
+| Partition port budgets, the top's side | the grade's sign-off shares | 57 of 57 groups kept | R9 (`make own-budgets`) |
+| Outline and pins of the top | the base's | the same ports, pins, pin order and outline (the top's frozen check: 0 changes) | R9 (frozen check) |
+| Outline of each partition | the base's | 160.704 x 60.480 and 221.184 x 77.760 um, as the base | R9 (own outline check) |
+| Results per cycle, global per cycle | 4, 2 | 4.000, 2.000 | R9 (workload run) |
+| SLVT share | 32% | cluster 3.8%, network 4.8%, top 8.7% | R9 (own Vt check) |
+| Utilization at placement | cluster 52% +/- 2, network 50% +/- 2 | 52.9% (54.6% routed), 51.3% (52.8% routed) | R9 (own floorplan check) |
+| Power on the workload at TT | | cluster 58.8 mW, network 26.7 mW, complex 267.5 mW | R9 (sign-off) |
+| Leakage at TT | | cluster 0.813 mW, network 0.100 mW, top's own cells 0.026 mW | R9 (sign-off) |
+| Static IR drop, partitions | 0.7% | cluster 0.41%, network 0.32% | R9 (sign-off) |
+| Static IR drop, top | 2.3% | sign-off command: 2.204% on VDD, 1.752% on VSS; own check, each pin shape's own current: 0.48% on VDD and 0.46% on VSS | R9 (sign-off, own IR check) |
+| Router violations, DRC, LVS | none | none at every level | R9 (sign-off) |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | cluster 27 and 20, network 26 and 16, top 29 and 20 | R9 (sign-off) |
+| Gate-level runs | every case | every case at every level | R9 (sign-off) |
+| Equivalence of the routed netlists with the RTL | | every level EQUIVALENT | R9 (sign-off) |
 
 The low-power derivative at 933 MHz, from runs R8 (the sign-off command on its cluster and top, and its
 own checks) unless another run is named. Its network is the base's build, and its top is the base's routed
@@ -173,8 +171,9 @@ Closed:
   57 groups of each product among its own checks, and the top's flow holds its side by rule (interface
   registers at the partition pins, budget views), with margins that covered its swing over two top layouts
   in release 1.5 (runs U1 to U4).
-- The grade's partitions end in SIGNOFF PASS with the release bars (runs R8), and its top keeps the base
-  top's ports, pins, pin order and outline (frozen check).
+- Every level of the grade ends in SIGNOFF PASS with the release bars (runs R9), and its top keeps the base
+  top's ports, pins, pin order and outline (frozen check, 0 changes). Its own checks pass 17 of 17, its
+  57 budget groups among them.
 - The low-power derivative ends in SIGNOFF PASS with the release bars at both its levels, its power goals
   among them (cluster 37.4 mW, complex 178.9 mW; runs R8). Its cluster's power by part is recorded
   before and after (runs L0 and L2): the macros' clock pins fell from 30.1 to 14.2 mW, and the logic and
@@ -188,10 +187,9 @@ Closed:
 - The top's grid has margin: the own IR check reads 0.44% on VDD and 0.42% on VSS against the top's 2.3%, with every
   partition pin shape fed with its own current, and the sign-off command's IR check reads 1.992% (run R8). The grid's rule stands in `flow/iex/pdn.tcl` and refuses a partition it
   cannot serve alike in every orientation (`make test-pdn-landings`, in CI).
-- Every level carries spare cells, routed to GDS with no router violations, and DRC and LVS pass (the
-  grade's top: LVS passed, its DRC had not run). Flat timing across the hierarchy, clock insertion and
-  skew, the own IR check, the scan shift simulation and the reset-from-X simulation pass on the layouts of
-  the base, the second stepping and the derivative. Each own check has a planted fault in the
+- Every level carries spare cells, routed to GDS with no router violations, and DRC and LVS pass. Flat
+  timing across the hierarchy, clock insertion and skew, the own IR check, the scan shift simulation and
+  the reset-from-X simulation pass on the layouts of all four products. Each own check has a planted fault in the
   sign-off configuration that the command shows failing, among them a partition current file without one
   pin shape's rows.
 - The bound on the result pools is proved on the RTL by k-induction (`make pool-bound`, also in CI, and
@@ -211,20 +209,14 @@ Closed:
   derivative and the grade byte for byte (runs X1 and R8).
 - The tops' structure check judges AHB write data bits 1 and 0, which the waiver no longer covers, and
   passes at every top (31 listed unread inputs: HTRANS bit 0 and HWDATA bits 31 to 2).
-- The 1066 MHz grade's partitions meet their timing, power, IR, DRC and LVS targets and the workload's
-  full rate with the release bars, and its top meets setup and hold in run X1's partial run; it keeps the
-  base's outline at every level and the base top's ports, pins and pin order (frozen check). Its RTL is the
-  base's, and its routed netlists are proved equal to it. Its plan, its review (rows G1 to G10) and its
+- The 1066 MHz grade meets its timing, power, IR, DRC and LVS targets and the workload's full rate with
+  the release bars at every level (runs R9); it keeps the base's outline at every level and the base top's
+  ports, pins and pin order (frozen check). Its RTL is the base's, and its routed netlists are proved equal
+  to it. Its plan, its review (rows G1 to G10) and its
   runs K1 to K8 are recorded.
 
 Open:
 
-- The grade's top has no whole sign-off run on release 1.7's layout: its run with the release bars was still
-  going when the session closed, after 26 checks had passed (lock, design, size, structure, frozen,
-  placement, equivalence, rtl, LVS, bench, parasitics, electrical, slack, corners, grid, crossings, power,
-  routing, clocks, constrained, exceptions, sdc, macros, coverage, IR and the gate-level runs) and before
-  its mutant, DRC, fault, goal, level and record checks. The grade's own checks (flat timing, budgets,
-  floorplan, Vt, own IR) did not run, and its top's figures in the tables are run X1's partial run's. Run `make signoff GRADE=1066 SIGNOFF_ARGS=--release` to close it.
 - Some figures of the integration notes that a new layout can change were not measured again on release
   1.7's layouts (each port group's slack of run W1, the grid's landing distances of run G1, the macros'
   clock-pin power split of runs L0 and L2); the notes list them. The derivative's power split and the top
@@ -255,14 +247,15 @@ Open:
   and the least margin over the swing is 0.6 ps (base) and 0.5 ps (grade), on a cluster's completion
   outputs (run U4, release 1.5's tops; the swing was not measured again on release 1.7's). Only one
   perturbation (the placer's density) was tried.
-- The top's SLVT share is 15.2% at 933 MHz (the grade's was not measured for release 1.7), within 32%, as its repair shortens interface paths; flat hold at FF
+- The top's SLVT share is 15.2% at 933 MHz (8.7% in the grade), within 32%, as its repair shortens interface paths; flat hold at FF
   is +1.5 ps in the base (release 1.6: +2.2 ps), the thinnest figure of the release.
-- The sign-off command's IR check passes at the top by 0.308% at 933 MHz (1.992%) and was not measured at
-  1066 MHz (run R8). Its model draws a
+- The sign-off command's IR check passes at the top by 0.308% at 933 MHz (1.992%, run R8) and by 0.096% at
+  1066 MHz (2.204% on VDD, run R9), the thinnest IR margin of the release. Its model draws a
   partition's whole power at one terminal at its centre, and its figure rests on a landing pair of the
   grid's rule standing 0.34 to 0.40 um from each cluster's centre: the same rule with one pair more read
   2.81% and 2.45% (run G1), over 2.3%. A change of a partition's width or of the landing pitch calls for that check
-  again; the own IR check, on the current that the partitions draw, reads 0.39% to 0.44% at 933 MHz.
+  again; the own IR check, on the current that the partitions draw, reads 0.39% to 0.44% at 933 MHz and 0.48% at
+  1066 MHz.
 - Electromigration is not judged: the kit states no current-density limits (no DCCURRENTDENSITY in its
   LEFs, none in the design rule manual's text). The largest currents of the new grid on the real load
   are 1.14 mA through a V6 landing of 28 cuts (0.04 mA a cut), 1.12 mA through an M7-M8 via of 147
